@@ -1,0 +1,311 @@
+Hayward-BRU interface
+=====================
+
+Hayward-BRU refines the bokeh of one 128x128 tile of a camera frame at a time. A small convolutional network runs
+on a 16x16 guide tile at one-eighth resolution and writes a four-channel blend map. The blender interpolates the
+map to full resolution and mixes the sharp image and three blur layers into each output pixel. This document gives
+what is seen at the ports and in the registers, fully enough to build a reference model and a testbench from it.
+
+Ports
+-----
+
+Every port is synchronous to ``clk`` unless the table says otherwise.
+
+=================  =====  =====  ===============================================================
+port               dir    bits   function
+=================  =====  =====  ===============================================================
+``clk``            in     1      core clock, 1.1 GHz (909 ps)
+``rst_n``          in     1      core reset, active low, asynchronous to both clocks
+``guide_tdata``    in     32     guide pixel, bytes 0 to 3: luma, depth, blur difference 1 and 2
+``guide_tvalid``   in     1      guide beat valid
+``guide_tready``   out    1      guide beat accepted when high together with ``guide_tvalid``
+``guide_tlast``    in     1      last beat of a guide tile
+``layer_tdata``    in     128    full-resolution pixel, twelve 10-bit samples, bits 127:120 ignored
+``layer_tvalid``   in     1      layer beat valid
+``layer_tready``   out    1      layer beat accepted
+``layer_tlast``    in     1      last beat of a layer tile
+``out_tdata``      out    32     output pixel, red 9:0, green 19:10, blue 29:20, bits 31:30 zero
+``out_tvalid``     out    1      output beat valid
+``out_tready``     in     1      output beat taken
+``out_tlast``      out    1      last beat of an output tile
+``ring_clk``       in     1      register ring clock, 200 MHz, asynchronous to ``clk``
+``ring_rst_n``     in     1      ring reset, active low, asynchronous to both clocks
+``ring_in_data``   in     16     ring word in, on ``ring_clk``
+``ring_in_valid``  in     1      ring word valid, on ``ring_clk``
+``ring_out_data``  out    16     ring word out, on ``ring_clk``
+``ring_out_valid`` out    1      ring word valid out, on ``ring_clk``
+``scan_en``        in     1      scan shift enable, low in functional mode
+``scan_in``        in     8      scan chain inputs
+``scan_out``       out    8      scan chain outputs
+=================  =====  =====  ===============================================================
+
+The three streams follow AXI4-Stream. A beat is transferred on a rising ``clk`` edge where ``tvalid`` and
+``tready`` are both high. The block never lowers ``out_tvalid`` or changes ``out_tdata`` and ``out_tlast`` before the
+beat is taken, except at a core reset. It may hold ``guide_tready`` and ``layer_tready`` low for any number of cycles.
+
+Number formats
+--------------
+
+All network activations and weights are signed INT8 in two's complement. Guide bytes are taken as signed INT8 as
+they arrive. Layer samples and output samples are unsigned 10-bit. ``>>>`` is an arithmetic shift right, so it rounds
+toward minus infinity. ``clamp(v, lo, hi)`` limits ``v`` to the closed range.
+
+Streams and tile framing
+------------------------
+
+Guide tile
+   256 beats, one 1/8-resolution pixel each, in raster order. Beat ``n`` is pixel ``(y, x) = (n / 16, n % 16)``.
+   Channel ``k`` of the pixel is byte ``k`` of ``guide_tdata`` for ``k`` = 0 to 3. Channels 4 to 7 are zero.
+
+Layer tile
+   16,384 beats, one full-resolution pixel each, in raster order. Beat ``n`` is pixel ``(Y, X) = (n / 128, n % 128)``.
+   The sample of layer ``L`` and colour ``C`` is ``layer_tdata[10*(3L+C) +: 10]``, with ``L`` = 0 sharp, 1 to 3 the
+   blur radii from small to large, and ``C`` = 0 red, 1 green, 2 blue.
+
+Output tile
+   One output beat for each accepted layer beat, in the same order. ``out_tlast`` is high on the output beat of the
+   layer beat that ended the layer tile.
+
+The block counts the beats of each input stream and realigns on ``tlast``.
+
+* A tile ends at its full count (256 or 16,384) or at an earlier ``tlast``, whichever comes first.
+* Early ``tlast``. The tile ends there and is used as it stands. Guide pixels past the last beat of a short guide
+  tile read as zero. The output tile is short and carries ``out_tlast`` on its last pixel. The sticky status flag
+  ``GUIDE_EARLY`` or ``LAYER_EARLY`` is set.
+* Missing ``tlast``. A tile that reaches its full count without ``tlast`` ends there. The status flag
+  ``GUIDE_MISSING`` or ``LAYER_MISSING`` is set and the block halts at once (see Halt below), because the source and
+  the block no longer agree on where the next tile starts.
+* A stream starts a new tile only while ``CTRL.ENABLE`` is high. A tile that has started always runs to its end.
+
+Pairing and the guide lead
+--------------------------
+
+Guide tile ``n`` and layer tile ``n`` form one pair. The network computes the blend map of tile ``n`` from guide tile
+``n``, and the blender mixes layer tile ``n`` with that map. Pairing holds because both streams count tiles from the
+same start (a reset or a restart after a halt), and because each short tile still counts as one tile.
+
+* ``guide_tready`` is low while ``u_feat0`` holds a guide tile that the first network layer has not finished reading.
+  The next guide tile can enter as soon as ``L1`` of the previous tile has issued its last read.
+* ``layer_tready`` stays low at the start of layer tile ``n`` until the blend map of tile ``n`` is complete.
+* The guide stream must therefore run ahead of the layer stream. For the period of 32,768 cycles a tile, guide tile
+  ``n+1`` must be complete within 10,000 cycles of the first beat of layer tile ``n``. A source pair that sends each
+  tile's guide and layer data in lockstep gets one tile in about 55,000 cycles.
+
+Throughput
+   The network takes about 22,000 cycles a tile. The blender takes up to one layer beat a cycle. With independent
+   sources that never stall and an output that is always ready, the block completes one tile per at most 32,768
+   cycles in steady state. The testbench measures this as ``tile_cycles``, the mean number of cycles between the
+   ends of consecutive output tiles.
+
+Network
+-------
+
+The network has four layers. Each output is computed as
+
+.. code-block:: text
+
+   acc[o]   = sum over taps t and input channels i of W[o][i][t] * A(y + dy(t), x + dx(t), i)
+   out[o]   = requant(acc[o], P[o])
+
+where ``dy(t) = t / 3 - 1`` and ``dx(t) = t % 3 - 1`` for a 3x3 layer (taps 0 to 8) and ``dy = dx = 0`` for the 1x1
+layer. ``A`` is zero for a position outside the layer's map (zero padding at the tile edge).
+
+=====  ===============================  =======================  ========  ======  ==============  =================
+layer  input channels                   output channels          size      taps    weight words    parameter entries
+=====  ===============================  =======================  ========  ======  ==============  =================
+L1     guide, 8 (4 to 7 zero)           8                        16x16     9       0 to 17         0 to 7
+L2     L1 pooled, 8                     16                       8x8       9       18 to 53        8 to 23
+L3     L2 upsampled 16, then L1 8       8                        16x16     9       54 to 107       24 to 31
+L4     L3, 8                            4 (the blend map)        16x16     1       108             32 to 35
+=====  ===============================  =======================  ========  ======  ==============  =================
+
+Pooling and upsampling
+   The input of ``L2`` at ``(y, x)`` with ``y, x`` in 0 to 7 is, for each channel, the maximum of the four ``L1``
+   outputs at ``(2y + a, 2x + b)`` with ``a, b`` in 0 and 1. The input of ``L3`` at ``(y, x)`` is channel ``i`` of
+   ``L2`` at ``(y / 2, x / 2)`` for ``i`` = 0 to 15 and channel ``i - 16`` of ``L1`` at ``(y, x)`` for ``i`` = 16 to 23.
+   Zero padding applies at the 16x16 edge before upsampling.
+
+Weight words
+   A weight word is 256 bits and serves one output group of four channels, one input group of eight channels and one
+   tap. Its address is ``base + (g * NI + j) * T + t``, with ``g`` the output group, ``j`` the input group, ``NI``
+   the layer's input groups (1, 1, 3, 1), ``T`` its taps (9, 9, 9, 1) and ``base`` 0, 18, 54 and 108. Bits
+   ``64c + 8k + 7 : 64c + 8k`` hold the weight from input channel ``8j + k`` to output channel ``4g + c``. Words 0 to 63
+   are stored in ``u_wmem0`` and 64 to 127 in ``u_wmem1``. Words 109 to 127 can be written and are never read.
+
+Accumulator
+   The sum is formed in 24-bit two's complement. With INT8 inputs it cannot overflow (at most 27 x 8 x 16,384).
+
+Requantizer
+   Each output channel has a parameter entry ``P`` with a signed 24-bit ``bias``, an unsigned 16-bit ``scale``, a
+   5-bit ``shift`` and a ``relu`` flag.
+
+   .. code-block:: text
+
+      s = acc + bias                                   (25-bit signed, exact)
+      p = s * scale                                    (41-bit signed, exact)
+      r = shift == 0 ? p : (p + 2^(shift-1)) >>> shift (round half up)
+      r = relu && r < 0 ? 0 : r
+      out = clamp(r, -128, 127)
+
+Blend map
+   ``L4`` writes the map of a tile as 256 words of 32 bits, word ``16y + x`` for map pixel ``(y, x)``, with channel
+   ``k`` in byte ``k``. Channels 0 to 2 are the blend weights of blur layers 1 to 3 and channel 3 is the residual
+   gain. Tiles alternate between ``u_map0`` (even tiles after a reset or restart) and ``u_map1`` (odd tiles).
+
+Blender
+-------
+
+For output pixel ``(Y, X)`` the map is read at ``((Y - 4) / 8, (X - 4) / 8)`` in eighths of a map pixel.
+
+.. code-block:: text
+
+   ux = X - 4            ix = ux >>> 3        fx = ux & 7
+   x0 = clamp(ix, 0, 15) x1 = clamp(ix + 1, 0, 15)
+   (the same for Y gives y0, y1 and fy)
+
+   m[k] = ( (8-fy)*(8-fx)*M[y0][x0][k] + (8-fy)*fx*M[y0][x1][k]
+          + fy*(8-fx)*M[y1][x0][k]     + fy*fx*M[y1][x1][k] + 32 ) >>> 6
+
+``m[k]`` lies in -128 to 127. The weights are ``w1 = max(m[0], 0)``, ``w2 = max(m[1], 0)`` and ``w3 = max(m[2], 0)``,
+read as ``w / 128``. The gain is ``g = m[3]``, signed and read as ``g / 64``. For each colour, with ``s`` the sharp
+sample and ``b1`` to ``b3`` the blur samples:
+
+.. code-block:: text
+
+   v0  = s
+   v1  = v0 + ((w1 * (b1 - v0) + 64) >>> 7)
+   v2  = v1 + ((w2 * (b2 - v1) + 64) >>> 7)
+   v3  = v2 + ((w3 * (b3 - v2) + 64) >>> 7)
+   out = clamp(v3 + ((g * (s - b1) + 32) >>> 6), 0, 1023)
+
+Each ``v`` stays in 0 to 1023 because a weight is below 128. The blender uses the map buffer of its tile's parity,
+and frees it after the last beat of the tile.
+
+Register ring
+-------------
+
+The ring is a 16-bit daisy chain on ``ring_clk`` without backpressure. A word is valid when ``ring_in_valid`` is high.
+Every word that arrives is sent on one ``ring_clk`` cycle later, with its valid bit. The forwarding register has no
+reset, so a ring reset never cuts a packet that passes through to other blocks. The only word that the block changes
+is the placeholder of a status read addressed to it.
+
+A packet is a header, an address word and ``N`` data words, all valid in consecutive cycles. Packets are separated by
+at least one idle word (valid low).
+
+=====  ===========  =================================================================
+word   bits         field
+=====  ===========  =================================================================
+0      15:12        block identifier, ``0xB`` for this block (others are forwarded only)
+0      11:8         command
+0      7:0          ``N``, the number of data words
+1      15:0         address
+2..    15:0         data
+=====  ===========  =================================================================
+
+=========  ==============  ====================================================================================
+command    name            data
+=========  ==============  ====================================================================================
+``0x1``    weight write    ``N = 16 k``. Weight word ``address[6:0] + m`` gets data words ``16m`` to ``16m + 15``,
+                           word ``16m + q`` holding bits ``16q + 15 : 16q``.
+``0x2``    parameter       ``N = 3 k``. Entry ``address[5:0] + m`` gets words ``3m`` to ``3m + 2``: bias bits
+           write           15:0; then relu in bit 15, shift in bits 12:8 and bias bits 23:16 in bits 7:0; then scale.
+                           Entries 36 and above are ignored.
+``0x3``    control write   ``N = 1``. The data word is written to ``CTRL``.
+``0x4``    status read     ``N = 1``. The data word is a placeholder, which leaves the block as ``STATUS``.
+other      none            forwarded and otherwise ignored
+=========  ==============  ====================================================================================
+
+Words left over at the end of a packet that do not fill a whole weight word or parameter entry are dropped.
+After a ring reset the block takes no header until it has seen an idle word, so it never takes a data word of a
+passing packet for a header.
+
+Every data word of a write packet for this block crosses to ``clk`` through an eight-entry asynchronous FIFO with
+Gray-coded pointers, tagged with its command and its place in the packet. The core side takes one word a cycle and
+assembles weight words and parameter entries. A weight word is written into ``u_wmem0`` or ``u_wmem1`` within 8
+``clk`` cycles of its last ring word reaching the core, and a parameter entry within 2 cycles.
+
+Registers
+---------
+
+``CTRL`` (core domain, reset value 0)
+
+=====  ==============  ============================================================================================
+bit    name            function
+=====  ==============  ============================================================================================
+0      ``ENABLE``      The streams may start new tiles, and the network may start ``L1``, only while it is high.
+1      ``CLEAR``       Writing 1 clears the sticky flags of ``STATUS``. Reads as 0.
+=====  ==============  ============================================================================================
+
+``STATUS`` (copy in the ring domain)
+
+=====  ==================  ===========================================================================================
+bit    name                function
+=====  ==================  ===========================================================================================
+0      ``ENABLE``          ``CTRL.ENABLE``
+1      ``BUSY``            a tile is held in ``u_feat0``, in the network, in a map buffer or in the blender
+2      ``GUIDE_EARLY``     sticky, a guide tile ended on an early ``tlast``
+3      ``GUIDE_MISSING``   sticky, a guide tile reached its count without ``tlast``
+4      ``LAYER_EARLY``     sticky, a layer tile ended on an early ``tlast``
+5      ``LAYER_MISSING``   sticky, a layer tile reached its count without ``tlast``
+6      ``RING_DROPPED``    sticky, ring write words for this block arrived while the core was in reset and were lost
+7      ``HALTED``          sticky, the block halted on a missing ``tlast``
+15:8   ``TILES``           output tiles completed since the core reset, modulo 256
+=====  ==================  ===========================================================================================
+
+The core keeps the status and the ring side keeps a copy, which a handshake across the two clocks refreshes
+continuously. The value that a status read returns was sampled by the core at most 12 ``ring_clk`` cycles before the
+placeholder word leaves the block. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
+
+Shared resources
+----------------
+
+=======================================  ==========================================================================
+resource and requesters                  outcome
+=======================================  ==========================================================================
+weight port: ring weight write and       The network leaves a one-cycle gap for the write. A write that lands while
+network read                             a tile runs changes that tile's result from some tap on, in an order that
+                                         is free. Weights are loaded with ``ENABLE`` low for a defined result.
+``u_feat0``: guide write and ``L1``      Never in the same cycle. The full flag gives the port to ``L1`` from the last
+read                                     guide beat of a tile until ``L1``'s last read, and to the guide stream
+                                         otherwise.
+map buffer: ``L4`` write and blender     Never in the same cycle. A buffer is full from the end of ``L4`` until the
+read                                     blender has taken the last pixel of the tile, and ``L4`` waits while it is.
+parameter table: ring write and          A write takes effect on the next cycle. A requantizer lane that reads the
+requantizer read                         entry in the same cycle gets the old or the new value, which is free.
+=======================================  ==========================================================================
+
+Resets
+------
+
+Each reset is synchronised in its own domain by a two-flop chain, and drives synchronous resets there. Both clocks
+must run during a reset.
+
+Core reset (``rst_n``)
+   From the third ``clk`` edge after ``rst_n`` falls no stream accepts or presents a beat: ``guide_tready``,
+   ``layer_tready`` and ``out_tvalid`` are low. The network, the streams, the map and feature full flags, ``CTRL``
+   and the parameter table are cleared. The weight memory keeps its contents. Words for this block that the ring
+   delivers while the core is in reset are dropped and set ``RING_DROPPED``. After the reset ``ENABLE`` is low, so no
+   stream starts a tile until software sets it. The sources must then restart at the same tile. ``rst_n`` must stay
+   low for at least 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer.
+
+Ring reset (``ring_rst_n``)
+   The decoder and the status copy are cleared, and the decoder waits for an idle word. Words keep passing through the
+   forwarding register. ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
+
+Crossing FIFO
+   Each reset is also synchronised into the other domain. While either side is in reset, both FIFO pointers and both
+   pointer synchronisers are held at zero, so no stale entry can be read after one side resets alone. Pushing and
+   popping resume only when both sides are out of reset. Ring write words that arrive in that window are dropped and
+   set ``RING_DROPPED``.
+
+Halt
+   A missing ``tlast`` on either input stream halts the block. ``CTRL.ENABLE`` is cleared and ``HALTED`` is set. Every
+   tile held in the block is discarded (``u_feat0``, the network, both map buffers, the blender and the output FIFO),
+   both input streams hold ``tready`` low, and ``out_tvalid`` is low. Weights and parameters are kept. Software restarts
+   both sources at the same tile and then sets ``ENABLE``.
+
+Scan
+----
+
+``scan_en`` high shifts the eight scan chains from ``scan_in`` to ``scan_out`` on both clocks at 100 MHz. The clock
+gates pass the clock while ``scan_en`` is high. In functional mode ``scan_en`` is low and ``scan_in`` is ignored.

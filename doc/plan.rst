@@ -1,0 +1,150 @@
+Hayward-BRU plan
+================
+
+Hayward-BRU is the neural bokeh refinement unit of the camera ISP. It sits between the gather-blur stage and the
+compositor, and refines one 128x128 tile at a time. A small convolutional network runs on a 16x16 guide tile at
+one-eighth resolution and writes a four-channel blend map. The blender interpolates the map to full resolution and
+mixes the sharp image and three blur layers into each output pixel. The block is hardened flat on ASAP7 and signs off
+at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C.
+
+The ports, registers and every arithmetic step are specified in the Hayward-BRU interface document. This
+plan gives the structure, the sizes and the margins, and the floorplan and clocking.
+
+Throughput
+----------
+
+4K at 60 frames a second is 3840 x 2160 x 60 = 497.7 Mpixel/s, and 547 Mpixel/s with a 10% stall margin. At 1.1 GHz
+that is 0.498 pixel a cycle, so one 128x128 tile of 16,384 pixels must complete every 32,768 cycles.
+
+The network's MAC cycles for one tile follow from its layers. Each cycle a MAC column multiplies eight input channels
+of one pixel by one tap's weights and adds them to its accumulator, and the four columns serve one output group of
+four channels.
+
+=====  ===========  ==============  ==============  =====  ==============
+layer  pixels       output groups   input groups    taps   MAC cycles
+=====  ===========  ==============  ==============  =====  ==============
+L1     256          2               1               9      4,608
+L2     64           4               1               9      2,304
+L3     256          2               3               9      13,824
+L4     256          1               1               1      256
+total                                                      20,992
+=====  ===========  ==============  ==============  =====  ==============
+
+Pipeline drain between layers and the one-cycle gaps for weight writes add well under 1,000 cycles, so a tile takes
+about 22,000 cycles of the 32,768. The blender takes up to one pixel a cycle, which is twice the required rate, so
+it keeps up with the required 0.5 pixel a cycle even with gaps in its input stream.
+
+Column count
+   Four columns were planned and three to five accepted. The weight memory decides. Three columns need
+   27 + 54 + 81 + 2 = 164 weight words against the 128 that the two 64x256 macros hold, and 31,616 MAC cycles a tile.
+   Five columns need a 320-bit word, which the two macros give only if both are read at once, and then they hold 64
+   words against the 109 that the network needs. ``COLUMNS`` is therefore 4.
+
+Units
+-----
+
+=====================  ==================================================================================
+unit                   job
+=====================  ==================================================================================
+``u_guide``            skid buffer at the west pins, guide tile framing, writes guide pixels into ``u_feat0``
+``u_network``          sequencer, feature mux, four MAC columns, four requantizer lanes, write-back with
+                       2x2 max pooling and nearest 2x upsampling, 36-entry parameter table
+``u_blender``          layer tile framing, map fetch, bilinear interpolation, three chained blends, residual,
+                       10-bit saturation, output FIFO, map buffer full flags
+``u_ring``             ``ring_clk`` domain: forwarding register, packet decoder, status copy
+``u_cfifo``            eight-entry crossing FIFO with Gray-coded pointers
+``u_config``           core side of the crossing: weight word and parameter assembly, ``CTRL``, ``STATUS``
+=====================  ==================================================================================
+
+Memories
+--------
+
+=============  ==================  ===============  ===================================================
+instance       macro               size (um)        contents
+=============  ==================  ===============  ===================================================
+``u_wmem0``    fakeram7_64x256     33.25 x 46.8     weight words 0 to 63
+``u_wmem1``    fakeram7_64x256     33.25 x 46.8     weight words 64 to 127 (109 used in all)
+``u_feat0``    fakeram_256x64      16.72 x 42.0     guide tile, channels 0 to 3, upper half zero
+``u_feat1``    fakeram_256x64      16.72 x 42.0     pooled ``L1`` output, then ``L3`` output
+``u_skip``     fakeram_256x64      16.72 x 42.0     ``L1`` output, held through ``L2`` for ``L3``
+``u_level2``   fakeram7_128x64     16.72 x 21.6     ``L2`` output, two words a pixel
+``u_map0``     fakeram7_256x32     8.36 x 42.0      blend map of even tiles
+``u_map1``     fakeram7_256x32     8.36 x 42.0      blend map of odd tiles
+=============  ==================  ===============  ===================================================
+
+The macros have typical timing views only (218 ps clock to data, 50 ps setup and hold), so they are derated by 10%
+in timing and every figure that rests on them is an estimate. None has a write mask, so the network writes whole
+words, and each layer reads one set of macros and writes another. The project's own simulation models replace the
+word on a write and hold read data while ``ce_in`` is low.
+
+Port budgets
+------------
+
+The budgets count from the mean clock arrival at the registers. Uncertainty and 5% derates come off the remainder.
+
+================  ===============  ===========================================================
+interface         budget           remainder inside the block
+================  ===============  ===========================================================
+layer stream      455 ps           909 - 455 - 27 = 427 ps, so the input registers sit at the pins
+guide stream      364 ps           909 - 364 - 27 = 518 ps
+output stream     410 ps           909 - 410 - 27 = 472 ps from the output registers to the pins
+register ring     2.0 ns           5.0 - 2.0 - 0.15 = 2.85 ns
+scan in shift     2.0 ns           10 - 2.0 = 8 ns
+================  ===============  ===========================================================
+
+Every crossing between ``clk`` and ``ring_clk`` and every asynchronous input is bounded by one ``clk`` period
+(0.909 ns) with ``set_max_delay -ignore_clock_latency``.
+
+Clocking
+--------
+
+``clk`` enters at the southwest corner, at the ISP's clock tap, far from most flops and macros. The tree starts with a
+trunk of buffers on M6 and M7 at double width and spacing toward the centroid of the sinks. The clock gates of the
+four MAC columns and the blender stand at the trunk's end, and the tree below the trunk is built in one run over gated
+and free sinks with a skew bound, because trees built for each tap net leave gated branches unbalanced. The SRAM clock
+pins hang on the register tree. The limits are 350 ps of insertion delay and 80 ps of skew at SS, at every sink,
+macro clock pins included.
+
+``ring_clk`` has few sinks near the south pins and gets an ordinary tree.
+
+Scan
+----
+
+Every flop is swapped to a scan flop after the floorplan. Eight chains are stitched by placement after global
+placement, within 5% of each other in length, with a lockup latch where a chain crosses from ``ring_clk`` to ``clk``.
+No chain ends on a synchroniser's first stage. ``scan_en`` gets its own buffer tree, and the flow's constraints leave
+it free so that shift paths through the gated registers get hold repair. In shift mode both clocks run at 100 MHz.
+
+Resets
+------
+
+Each reset is synchronised in its own domain by a two-flop chain and drives synchronous resets, because ASAP7's scan
+flops have no asynchronous reset. Each reset is also synchronised into the other domain for the crossing FIFO. Every
+clock gate's enable is ORed with its domain's synchronised reset, so registers behind a closed gate are reset too.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps at the SoC grid's pitch, with the
+supply pins on M9. Macros join it by M5 straps over their M4 rails. The static drop limit is 2% of the supply on each
+rail. The requirements' SRAM power (3.0 mW for each 64x256, 2.0 mW for each 256x64, 1.2 mW for the 128x64 and each
+256x32) is added to the macros' own Liberty power, so the analysis counts it twice and is conservative.
+
+Floorplan
+---------
+
+The outline is a rectangle near 4:3, sized from the trial netlist with scan flops at 53% utilization, counting
+standard cells and macros over the core. Placement follows the data flow.
+
+* North edge, macros flush with it, from west to east: ``u_feat0`` and ``u_feat1`` facing each other across a
+  channel; ``u_wmem1`` and ``u_wmem0`` facing each other across the MAC channel; ``u_skip`` and ``u_level2`` at the
+  east end, or down the east edge below the north row where the row does not fit.
+* Every pin edge of a macro faces a channel of standard-cell rows, never the die edge or another macro.
+* The MAC column slices sit in the MAC channel at the weight macros' read-data pins. Column ``c`` takes bits
+  ``64c`` to ``64c+63`` of both macros at the same height. Adder trees, requantizer lanes and write-back lie south of
+  the channel, with the sequencer and feature mux between the two flanks.
+* Guide pins on the west edge below ``u_feat0``, layer pins below them, with the blender's layer slices aligned to
+  them and the blend stages running east. Output pins on the east edge, lower part, with the output FIFO beside them.
+* ``u_map0`` and ``u_map1`` at the south edge near the centre, facing each other across a channel that holds the map
+  read registers and the hold buffers of their inputs. Ring and scan pins on the south edge, west of the map macros.
+* Signals on M1 to M7. M8 and M9 carry the SoC grid.
