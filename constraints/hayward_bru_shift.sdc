@@ -1,0 +1,64 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -setup 150 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have only a typical view, so they take twice the cells' derate.
+set macros [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
+set_timing_derate -early 0.90 -cell_delay $macros
+set_timing_derate -late 1.10 -cell_delay $macros
+
+# MODE
+# Scan shift: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# DRIVE AND LOAD
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# SCAN PORTS
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 2000 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
+set_output_delay {*}$outside -max 2000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+
+# STREAMS
+set_input_delay {*}$outside -max 2000 [get_ports {guide_tdata[*] guide_tvalid guide_tlast layer_tdata[*] layer_tvalid layer_tlast out_tready}]
+set_input_delay {*}$outside -min 0 [get_ports {guide_tdata[*] guide_tvalid guide_tlast layer_tdata[*] layer_tvalid layer_tlast out_tready}]
+set_output_delay {*}$outside -max 2000 [get_ports {guide_tready layer_tready out_tdata[*] out_tvalid out_tlast}]
+set_output_delay {*}$outside -min 0 [get_ports {guide_tready layer_tready out_tdata[*] out_tvalid out_tlast}]
+
+# REGISTER RING
+set ring_outside [at_mean_arrival ring_clk]
+set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out_data[*] ring_out_valid}]
+set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
+
+# CLOCK CROSSINGS
+# clk and ring_clk come from separate tester pins with no stated phase. The chains cross from ring_clk to clk
+# through lockup latches, which keep hold, so a crossing only has to settle within one core period here too.
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ASYNCHRONOUS RESETS
+# rst_n and ring_rst_n are asynchronous to both clocks and reach only their two-flop synchronisers, so they get
+# a bound of one core period and no hold check.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
+set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
