@@ -1,0 +1,31 @@
+# LAYOUT STAGES
+FLOW_DIR ?= build/flow
+FLOW_SDC ?= constraints/hayward_bru_flow.sdc
+FLOW_SETTINGS ?= flow/settings.tcl
+FLOW_COMMON = $(FLOW_SETTINGS) flow/views.tcl $(FLOW_SDC)
+FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST)
+
+# A stage reruns when the content of its inputs changes: its .sum file is rewritten only then.
+define stage
+$(FLOW_DIR)/$(1).sum: $(2) $(FLOW_COMMON) FORCE
+	@mkdir -p $$(@D)/logs
+	@sha256sum $(2) $(FLOW_COMMON) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
+	$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/$(1).log $(3) > /dev/null || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+endef
+
+$(eval $(call stage,1_1_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_twin.tcl,flow/floorplan.tcl))
+
+.PHONY: floorplan
+floorplan: $(FLOW_DIR)/1_4_slices.odb
+$(eval $(call stage,1_2_pdn,$(FLOW_DIR)/1_1_floorplan.odb flow/pdn.tcl,flow/pdn.tcl))
+$(eval $(call stage,1_3_scan,$(FLOW_DIR)/1_2_pdn.odb flow/scan_swap.tcl flow/scan_twin.tcl,flow/scan_swap.tcl))
+$(eval $(call stage,1_4_slices,$(FLOW_DIR)/1_3_scan.odb flow/slices.tcl,flow/slices.tcl))
+$(eval $(call stage,2_1_global,$(FLOW_DIR)/1_4_slices.odb flow/global_place.tcl,flow/global_place.tcl))
+$(eval $(call stage,2_2_stitch,$(FLOW_DIR)/2_1_global.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl))
+$(eval $(call stage,2_place,$(FLOW_DIR)/2_2_stitch.odb flow/place.tcl,flow/place.tcl))
+
+.PHONY: place
+place: $(FLOW_DIR)/2_place.odb

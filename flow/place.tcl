@@ -1,0 +1,32 @@
+source $::env(FLOW_SETTINGS)
+source flow/views.tcl
+read_db $::env(FLOW_DIR)/2_2_stitch.odb
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $dont_use
+
+# DETAILED PLACEMENT AND REPAIR
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+
+write_db $::env(FLOW_DIR)/2_place.odb
+write_def $::env(FLOW_DIR)/2_place.def
+
+# PLACED TIMING AT SS
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_design_area
+report_wns -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $reports/2_place_worst.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
+  > $reports/2_place_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.rpt
+
+# CONGESTION
+global_route -congestion_report_file $reports/2_place_congestion.rpt -allow_congestion
