@@ -40,8 +40,9 @@ foreach inst [$block getInsts] {
 }
 
 # CHAIN ORDER
-# Horizontal bands of equal flop count, one a chain, walked east and west in turn. Within a chain the ring_clk
-# flops go first, so each chain crosses into clk at most once, through one lockup latch.
+# Horizontal bands of equal flop count, one a chain, walked east and west in turn. A chain's ring_clk flops are
+# gathered where its first one lies, between clk flops, so that every scan port meets a clk flop and a chain
+# changes clock at most twice, each time through a lockup latch.
 set flops [lsort -integer -index 3 $flops]
 set total [llength $flops]
 set chains {}
@@ -54,14 +55,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set ring {}
   set core {}
+  set split -1
   foreach flop $band {
     if {[lindex $flop 1] eq "ring_clk"} {
+      if {$split < 0} {
+        set split [llength $core]
+      }
       lappend ring $flop
     } else {
       lappend core $flop
     }
   }
-  set order [concat $ring $core]
+  set split [expr {min(max($split, 1), [llength $core] - 1)}]
+  set order [concat [lrange $core 0 $split-1] $ring [lrange $core $split end]]
 
   # A chain must not end on a synchroniser's first stage, whose output the crossing check follows.
   set end [expr {[llength $order] - 1}]
@@ -99,12 +105,12 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     if {$previous ne "" && [lindex $previous 1] ne $clock} {
       # Lockup latch, open while the launching clock is low, so the capturing flop sees a held bit.
       lassign $previous launch
-      set latch [odb::dbInst_create $block $latch_master scan_lockup_$chain]
+      set latch [odb::dbInst_create $block $latch_master scan_lockup_${chain}_[incr lockups($chain)]]
       $latch setLocation [expr {([lindex $previous 2] + $x) / 2}] [expr {([lindex $previous 3] + $y) / 2}]
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect [[$launch findITerm CLK] getNet]
-      set net [output_net [$latch findITerm Q] scan_lockup_${chain}_q]
+      set net [output_net [$latch findITerm Q] [$latch getName]_q]
     }
     [$inst findITerm SI] connect $net
     set net [output_net [$inst findITerm QN] [$inst getName]_scan_qn]
