@@ -29,3 +29,8 @@ $(eval $(call stage,2_place,$(FLOW_DIR)/2_2_stitch.odb flow/place.tcl,flow/place
 
 .PHONY: place
 place: $(FLOW_DIR)/2_place.odb
+
+# PICTURE
+$(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb flow/image.tcl
+	IMAGE_DEF=$(FLOW_DIR)/2_place.def IMAGE_FILE=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl > $(FLOW_DIR)/logs/2_place_image.log 2>&1

@@ -11,7 +11,14 @@ detailed_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# CHECKS
 check_placement -verbose
+foreach supply {VDD VSS} {
+  if {![check_power_grid -net $supply]} {
+    error "$supply is not connected throughout"
+  }
+}
 
 write_db $::env(FLOW_DIR)/2_place.odb
 write_def $::env(FLOW_DIR)/2_place.def
@@ -29,4 +36,5 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.rpt
 
 # CONGESTION
-global_route -congestion_report_file $reports/2_place_congestion.rpt -allow_congestion
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -verbose -congestion_report_file $reports/2_place_congestion.rpt -allow_congestion

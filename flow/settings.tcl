@@ -21,9 +21,11 @@ set soc_grid_width 1.6
 
 # SLICES
 set layer_stages {u_blender.layer_q u_blender.hold_sample u_blender.sample2 u_blender.sample3}
+set layer_slice_gap 2.0              ;# um between pipeline stages, for the logic between them
 set mac_columns {u_network.u_mac_array.u_column_0 u_network.u_mac_array.u_column_1
                  u_network.u_mac_array.u_column_2 u_network.u_mac_array.u_column_3}
 set mac_registers {accumulator_q 24 weight_q 64 activation_q 64}   ;# west to east in each column slice
+set mac_slice_gap 1.0                ;# um beside each register, for its weight select and product logic
 
 # PLACEMENT
 set place_density 0.62

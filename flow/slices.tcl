@@ -78,6 +78,7 @@ for {set sample 0} {$sample < 12} {incr sample} {
     set x [$core_box xMin]
     foreach stage $layer_stages {
       set x [place_register "$stage\[$index\]" $x $y layer${layer}_$colour]
+      set x [expr {$x + round($layer_slice_gap * $dbu)}]
     }
   }
 }
@@ -103,7 +104,7 @@ foreach prefix $mac_columns {
   foreach {name bits} $mac_registers {
     incr width [expr {($bits + $rows - 1) / $rows}]
   }
-  set pitch [expr {[[$register($prefix.weight_q\[0\]) getMaster] getWidth] + 2 * $site_width}]
+  set pitch [expr {[[$register($prefix.weight_q\[0\]) getMaster] getWidth] + round($mac_slice_gap * $dbu / $site_width) * $site_width}]
   set x [expr {$middle - $width * $pitch / 2}]
   foreach {name bits} $mac_registers {
     for {set bit 0} {$bit < $bits} {incr bit} {
