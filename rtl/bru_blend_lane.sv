@@ -12,6 +12,9 @@ module bru_blend_lane (
   output logic [9:0]        result         // stage 10
 );
 
+  // Each product is split at bit 4 of its weight or gain. The two short products take one stage, and the next
+  // stage adds them together with the rounding constant and the value that the rounded product updates.
+
   // Stage 4
   logic [9:0]         base4;
   logic signed [10:0] diff1_4;             // b1 - s
@@ -21,8 +24,10 @@ module bru_blend_lane (
   logic [9:0]         base5;
   logic signed [10:0] rest2_5;
   logic signed [10:0] rest3_5;
-  logic signed [10:0] step1;
-  logic signed [11:0] residual5;
+  logic signed [13:0] high1;               // w1[6:4] * d1
+  logic signed [14:0] low1;                // w1[3:0] * d1
+  logic signed [14:0] edge_high;           // g[7:4] * d1, signed
+  logic signed [14:0] edge_low;            // g[3:0] * d1
   // Stage 6
   logic [9:0]         value1_6;
   logic signed [10:0] diff2_6;             // b2 - v1
@@ -32,16 +37,22 @@ module bru_blend_lane (
   logic [9:0]         value1_7;
   logic signed [10:0] rest3_7;
   logic signed [11:0] residual7;
-  logic signed [10:0] step2;
+  logic signed [13:0] high2;
+  logic signed [14:0] low2;
   // Stage 8
   logic [9:0]         value2_8;
   logic signed [10:0] diff3_8;             // b3 - v2
   logic signed [11:0] residual8;
   // Stage 9
   logic signed [12:0] adjusted9;
-  logic signed [10:0] step3;
-  // Stage 10
-  logic signed [12:0] total;
+  logic signed [13:0] high3;
+  logic signed [14:0] low3;
+  // Sums
+  logic signed [19:0] product1;
+  logic signed [19:0] product2;
+  logic signed [19:0] product3;
+  logic signed [19:0] edge_product;
+  logic signed [19:0] total;
 
   // DIFFERENCES
   always_ff @(posedge clk) begin
@@ -52,21 +63,27 @@ module bru_blend_lane (
   end
 
   // FIRST BLEND AND EDGE PRODUCTS
-  // The residual gain multiplies b1 - s instead of s - b1, so its rounding is mirrored: 31 here and a
-  // subtraction in stage 9 give exactly the rounded product of s - b1.
   always_ff @(posedge clk) begin
     base5     <= base4;
     rest2_5   <= rest2_4;
     rest3_5   <= rest3_4;
-    step1     <= 11'(($signed({1'b0, weight1}) * diff1_4 + 18'sd64) >>> 7);
-    residual5 <= 12'((gain * diff1_4 + 18'sd31) >>> 6);
+    high1     <= 14'($signed({1'b0, weight1[6:4]}) * diff1_4);
+    low1      <= 15'($signed({1'b0, weight1[3:0]}) * diff1_4);
+    edge_high <= 15'($signed(gain[7:4]) * diff1_4);
+    edge_low  <= 15'($signed({1'b0, gain[3:0]}) * diff1_4);
   end
 
+  // Here v1 = (128 s + w1 d1 + 64) >> 7, and b - v1 = (128 (b - s) - w1 d1 + 63) >> 7 with the same rounding.
+  // The gain multiplies b1 - s instead of s - b1, so its rounding is mirrored: 31 here and a subtraction in
+  // stage 9 give exactly the rounded product of s - b1.
+  assign product1 = (20'(high1) <<< 4) + 20'(low1);
+  assign edge_product = (20'(edge_high) <<< 4) + 20'(edge_low);
+
   always_ff @(posedge clk) begin
-    value1_6  <= 10'(base5 + step1);
-    diff2_6   <= rest2_5 - step1;
-    rest3_6   <= rest3_5 - step1;
-    residual6 <= residual5;
+    value1_6  <= 10'(($signed({3'b000, base5, 7'd0}) + product1 + 20'sd64) >>> 7);
+    diff2_6   <= 11'(((20'(rest2_5) <<< 7) - product1 + 20'sd63) >>> 7);
+    rest3_6   <= 11'(((20'(rest3_5) <<< 7) - product1 + 20'sd63) >>> 7);
+    residual6 <= 12'((edge_product + 20'sd31) >>> 6);
   end
 
   // SECOND BLEND
@@ -74,27 +91,32 @@ module bru_blend_lane (
     value1_7  <= value1_6;
     rest3_7   <= rest3_6;
     residual7 <= residual6;
-    step2     <= 11'(($signed({1'b0, weight2}) * diff2_6 + 18'sd64) >>> 7);
+    high2     <= 14'($signed({1'b0, weight2[6:4]}) * diff2_6);
+    low2      <= 15'($signed({1'b0, weight2[3:0]}) * diff2_6);
   end
 
+  assign product2 = (20'(high2) <<< 4) + 20'(low2);
+
   always_ff @(posedge clk) begin
-    value2_8  <= 10'(value1_7 + step2);
-    diff3_8   <= rest3_7 - step2;
+    value2_8  <= 10'(($signed({3'b000, value1_7, 7'd0}) + product2 + 20'sd64) >>> 7);
+    diff3_8   <= 11'(((20'(rest3_7) <<< 7) - product2 + 20'sd63) >>> 7);
     residual8 <= residual7;
   end
 
   // THIRD BLEND AND RESIDUAL
   always_ff @(posedge clk) begin
     adjusted9 <= $signed({3'b000, value2_8}) - residual8;
-    step3     <= 11'(($signed({1'b0, weight3}) * diff3_8 + 18'sd64) >>> 7);
+    high3     <= 14'($signed({1'b0, weight3[6:4]}) * diff3_8);
+    low3      <= 15'($signed({1'b0, weight3[3:0]}) * diff3_8);
   end
 
-  assign total = adjusted9 + 13'(step3);
+  assign product3 = (20'(high3) <<< 4) + 20'(low3);
+  assign total = ((20'(adjusted9) <<< 7) + product3 + 20'sd64) >>> 7;
 
   always_ff @(posedge clk) begin
     if (total < 0) begin
       result <= 10'd0;
-    end else if (total > 13'sd1023) begin
+    end else if (total > 20'sd1023) begin
       result <= 10'd1023;
     end else begin
       result <= total[9:0];

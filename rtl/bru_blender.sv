@@ -90,6 +90,8 @@ module bru_blender (
   logic         tile_begun;
   logic         end_near;
   logic         room;
+  logic [4:0]   entered;                 // pixels past stage 0, modulo 32
+  logic [4:0]   left;                    // pixels taken at the output, modulo 32
   logic [4:0]   occupancy;               // pixels past stage 0 and not yet taken
   logic         fetch_ready;
   logic [63:0]  column_left;
@@ -206,13 +208,18 @@ module bru_blender (
 
   assign layer_tready = ready_q & !rst;
 
+  // The pixels in flight are the difference of two counters, so the late out_tready only steps its own one.
   always_ff @(posedge clk) begin
     if (clear) begin
-      occupancy <= '0;
+      entered <= '0;
+      left    <= '0;
     end else begin
-      occupancy <= occupancy + 5'(in_valid) - 5'(taken);
+      entered <= entered + 5'(in_valid);
+      left    <= taken ? left + 5'd1 : left;
     end
   end
+
+  assign occupancy = entered - left;
 
   // MAP FETCH
   bru_map_fetch u_fetch (

@@ -30,7 +30,9 @@ module bru_map_fetch (
   input  logic [31:0] map1_rdata
 );
 
-  localparam int QUEUE_DEPTH = 4;
+  // Two columns cover the densest use, x0 and x1 of a row start four pixels apart, and a column comes back
+  // five cycles after the pixel that frees its entry.
+  localparam int QUEUE_DEPTH = 2;
 
   logic        clear;
   logic        restart;
@@ -39,7 +41,7 @@ module bru_map_fetch (
   logic [6:2]  fetch_row;
   logic [3:0]  fetch_column;
   logic        fetch_half;               // 0 reads map row y0, 1 reads map row y1
-  logic [2:0]  reserved;                 // queue entries filled or being read
+  logic [1:0]  reserved;                 // queue entries filled or being read
   logic        issue;
   logic [4:0]  row_upper;                // map row y1 before the clamp
   logic [3:0]  map_row;
@@ -50,9 +52,9 @@ module bru_map_fetch (
   logic        word_valid;
   logic        word_half;
   logic [63:0] queue [QUEUE_DEPTH];
-  logic [1:0]  queue_write;
-  logic [1:0]  queue_read;
-  logic [2:0]  queue_count;
+  logic        queue_write;
+  logic        queue_read;
+  logic [1:0]  queue_count;
   logic        queue_push;
   logic        take;
   logic [63:0] queue_head;
@@ -87,7 +89,7 @@ module bru_map_fetch (
   // READ SEQUENCE
   // Every pixel row reads the 16 columns of its two map rows in order, two reads a column. Reads past the last
   // row fill the queue with columns that the end of the tile discards.
-  assign issue = map_full[parity] & (fetch_half | (reserved < 3'(QUEUE_DEPTH)));
+  assign issue = map_full[parity] & (fetch_half | (reserved < 2'(QUEUE_DEPTH)));
 
   always_ff @(posedge clk) begin
     if (restart) begin
@@ -108,7 +110,7 @@ module bru_map_fetch (
     if (restart) begin
       reserved <= '0;
     end else begin
-      reserved <= reserved + 3'(issue & !fetch_half) - 3'(take);
+      reserved <= reserved + 2'(issue & !fetch_half) - 2'(take);
     end
   end
 
@@ -176,14 +178,14 @@ module bru_map_fetch (
       queue_read  <= '0;
       queue_count <= '0;
     end else begin
-      queue_write <= queue_write + 2'(queue_push);
-      queue_read  <= queue_read + 2'(take);
-      queue_count <= queue_count + 3'(queue_push) - 3'(take);
+      queue_write <= queue_write ^ queue_push;
+      queue_read  <= queue_read ^ take;
+      queue_count <= queue_count + 2'(queue_push) - 2'(take);
     end
   end
 
   assign queue_head = queue[queue_read];
-  assign fetch_ready = (queue_count >= 3'd2);
+  assign fetch_ready = (queue_count == 2'(QUEUE_DEPTH));
 
   // COLUMNS OF THE PIXEL IN STAGE 2
   always_ff @(posedge clk) begin

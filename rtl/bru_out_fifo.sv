@@ -19,9 +19,8 @@ module bru_out_fifo #(
 
   logic                    clear;
   logic [30:0]             storage [DEPTH];
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
-  logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   write_pointer;  // one bit more than the address tells full from empty
+  logic [POINTER_BITS:0]   read_pointer;
   logic                    filled;
   logic                    load;
   logic [29:0]             out_data_q;
@@ -33,29 +32,28 @@ module bru_out_fifo #(
   // STORAGE
   always_ff @(posedge clk) begin
     if (push) begin
-      storage[write_pointer] <= {push_last, push_data};
+      storage[write_pointer[POINTER_BITS-1:0]] <= {push_last, push_data};
     end
   end
 
-  assign filled = (count != '0);
+  // out_tready arrives late, so it only selects the next read pointer and the output registers' inputs.
+  assign filled = (write_pointer != read_pointer);
   assign load = filled & (!out_valid_q | out_tready);
 
   always_ff @(posedge clk) begin
     if (clear) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_BITS'(push);
-      read_pointer  <= read_pointer + POINTER_BITS'(load);
-      count         <= count + (POINTER_BITS + 1)'(push) - (POINTER_BITS + 1)'(load);
+      write_pointer <= write_pointer + (POINTER_BITS + 1)'(push);
+      read_pointer  <= load ? read_pointer + 1'b1 : read_pointer;
     end
   end
 
   // OUTPUT REGISTERS
   always_ff @(posedge clk) begin
     if (load) begin
-      out_data_q <= storage[read_pointer][29:0];
+      out_data_q <= storage[read_pointer[POINTER_BITS-1:0]][29:0];
     end
   end
 
@@ -63,7 +61,7 @@ module bru_out_fifo #(
     if (clear) begin
       out_last_q <= 1'b0;
     end else if (load) begin
-      out_last_q <= storage[read_pointer][30];
+      out_last_q <= storage[read_pointer[POINTER_BITS-1:0]][30];
     end
   end
 
