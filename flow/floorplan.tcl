@@ -66,12 +66,16 @@ source $platform/openRoad/make_tracks.tcl
 set row_width [expr {$width(u_feat0) + $pin_channel + $width(u_feat1) + 2 * $macro_halo + $width(u_wmem1) \
   + $mac_channel + $width(u_wmem0)}]
 set east_stack [expr {$row_width + $pin_channel + $width(u_skip) <= $core_width}]
+# Room to spare widens the feature channel and the channel east of u_wmem0, or the MAC channel once u_skip and
+# u_level2 have left the row.
 if {$east_stack} {
   set spare [expr {$core_width - $row_width - $pin_channel - $width(u_skip)}]
   set feat_channel [expr {$pin_channel + $spare / 2}]
 } else {
   puts "north row: [format %.2f [expr {$row_width + $pin_channel + $width(u_skip)}]] um does not fit, so u_skip and u_level2 move down the east edge"
-  set feat_channel [expr {$pin_channel + ($core_width - $row_width) / 2}]
+  set spare [expr {$core_width - $row_width}]
+  set feat_channel [expr {$pin_channel + $spare / 2}]
+  set mac_channel [expr {$mac_channel + $spare / 2}]
 }
 set place(u_feat0) [list $x0 [expr {$y1 - $height(u_feat0)}] MY]
 set x [expr {$x0 + $width(u_feat0) + $feat_channel}]
@@ -169,8 +173,14 @@ place_pin -pin_name rst_n -layer $pin_layer_south -location [list [expr {$x0 + 2
 # OTHER PINS BY EDGE
 set_io_pin_constraint -pin_names [get_ports {guide_tdata[*] guide_tvalid guide_tlast guide_tready}] \
   -region left:$guide_bottom-$guide_top
+# Output pins stay below the lowest macro on the east edge.
+if {$east_stack} {
+  set out_top [expr {$y0 + 35.0}]
+} else {
+  set out_top [expr {[lindex $place(u_level2) 1] - 2 * $macro_halo}]
+}
 set_io_pin_constraint -pin_names [get_ports {out_tdata[*] out_tvalid out_tlast out_tready}] \
-  -region right:[expr {$y0 + 5.0}]-[expr {$y0 + 35.0}]
+  -region right:[expr {$y0 + 2.0}]-$out_top
 set map_west [lindex $place(u_map0) 0]
 set map_east [expr {[lindex $place(u_map1) 0] + $width(u_map1)}]
 set_io_pin_constraint -pin_names [get_ports {ring_*}] -region bottom:[expr {$x0 + 5.0}]-[expr {$map_west - 5.0}]
