@@ -76,6 +76,8 @@ The block counts the beats of each input stream and realigns on ``tlast``.
   ``GUIDE_MISSING`` or ``LAYER_MISSING`` is set and the block halts at once (see Halt below), because the source and
   the block no longer agree on where the next tile starts.
 * A stream starts a new tile only while ``CTRL.ENABLE`` is high. A tile that has started always runs to its end.
+* ``guide_tready`` and ``layer_tready`` are registers. After an early ``tlast`` the block may accept one more beat
+  before the next tile may start. That beat is the first beat of the next tile and is held until the tile starts.
 
 Pairing and the guide lead
 --------------------------
@@ -215,12 +217,23 @@ command    name            data
 other      none            forwarded and otherwise ignored
 =========  ==============  ====================================================================================
 
-Words left over at the end of a packet that do not fill a whole weight word or parameter entry are dropped.
-After a ring reset the block takes no header until it has seen an idle word, so it never takes a data word of a
-passing packet for a header.
+Packet edge cases are settled as follows.
 
-Every data word of a write packet for this block crosses to ``clk`` through an eight-entry asynchronous FIFO with
-Gray-coded pointers, tagged with its command and its place in the packet. The core side takes one word a cycle and
+* Words left over at the end of a packet that do not fill a whole weight word or parameter entry are dropped.
+* A weight word address of 128 or more (``address[6:0] + m``) and a parameter entry of 36 or more are ignored, not
+  wrapped.
+* A packet ends at its first idle word, even before ``N`` data words. Valid words after the ``N``-th are ignored up to
+  the next idle word.
+* A status read replaces only its first data word. With ``N = 0`` nothing is replaced. Every data word of a control
+  write is written to ``CTRL``, so the last one wins.
+* After a ring reset the block takes no header until it has seen an idle word, so it never takes a data word of a
+  passing packet for a header.
+* A write packet that loses a word (see Resets) is dropped from that word to its end, so the core never takes data
+  without its address.
+
+The address word and every data word of a write packet for this block cross to ``clk`` through an eight-entry
+asynchronous FIFO with Gray-coded pointers. Each entry is ``{kind[1:0], address flag, word[15:0]}``, with kind 1 for a
+weight write, 2 for a parameter write and 3 for a control write. The core side takes one word a cycle and
 assembles weight words and parameter entries. A weight word is written into ``u_wmem0`` or ``u_wmem1`` within 8
 ``clk`` cycles of its last ring word reaching the core, and a parameter entry within 2 cycles.
 
@@ -252,9 +265,13 @@ bit    name                function
 15:8   ``TILES``           output tiles completed since the core reset, modulo 256
 =====  ==================  ===========================================================================================
 
-The core keeps the status and the ring side keeps a copy, which a handshake across the two clocks refreshes
-continuously. The value that a status read returns was sampled by the core at most 12 ``ring_clk`` cycles before the
-placeholder word leaves the block. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
+``BUSY`` is the OR of the ``u_feat0`` full flag, a tile in ``L1`` to ``L4``, both map full flags and a started layer
+tile or pixels still in the blender. The core keeps the status and the ring side keeps a copy, which a handshake
+across the two clocks refreshes every 3 to 4 ``ring_clk`` cycles. The value that a status read returns was sampled by
+the core at most 12 ``ring_clk`` cycles before the placeholder word leaves the block. While the core is in reset its
+fields read as zero. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6. ``CTRL.CLEAR``
+clears flag 6 too, on the ring side, when its control word passes. An event in the same cycle as ``CLEAR`` leaves its
+flag set, and a halt wins over a control write to ``ENABLE`` in the same cycle.
 
 Shared resources
 ----------------
@@ -295,8 +312,10 @@ Ring reset (``ring_rst_n``)
 Crossing FIFO
    Each reset is also synchronised into the other domain. While either side is in reset, both FIFO pointers and both
    pointer synchronisers are held at zero, so no stale entry can be read after one side resets alone. Pushing and
-   popping resume only when both sides are out of reset. Ring write words that arrive in that window are dropped and
-   set ``RING_DROPPED``.
+   popping resume only when both sides are out of reset. Ring write words that arrive while the FIFO is held (from
+   2 to 3 ``ring_clk`` cycles after ``rst_n`` falls until 2 to 3 after it rises) are dropped and set ``RING_DROPPED``.
+   Words already in the FIFO, or arriving in the first 2 to 3 ``ring_clk`` cycles of a core reset, are lost without
+   the flag.
 
 Halt
    A missing ``tlast`` on either input stream halts the block. ``CTRL.ENABLE`` is cleared and ``HALTED`` is set. Every
