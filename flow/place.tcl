@@ -30,7 +30,7 @@ estimate_parasitics -placement
 report_design_area
 report_wns -digits 1
 report_tns -digits 1
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -digits 1 > $reports/2_place_worst.rpt
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format summary -digits 1 > $reports/2_place_worst.rpt
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1 \
   > $reports/2_place_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/2_place_electrical.rpt
