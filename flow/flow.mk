@@ -16,19 +16,25 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/$(1).log $(3) > /dev/null || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
 endef
 
+# FLOORPLAN
 $(eval $(call stage,1_1_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_twin.tcl,flow/floorplan.tcl))
-
-.PHONY: floorplan
-floorplan: $(FLOW_DIR)/1_4_slices.odb
 $(eval $(call stage,1_2_pdn,$(FLOW_DIR)/1_1_floorplan.odb flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,1_3_scan,$(FLOW_DIR)/1_2_pdn.odb flow/scan_swap.tcl flow/scan_twin.tcl,flow/scan_swap.tcl))
 $(eval $(call stage,1_4_slices,$(FLOW_DIR)/1_3_scan.odb flow/slices.tcl,flow/slices.tcl))
+
+.PHONY: floorplan
+floorplan: $(FLOW_DIR)/1_4_slices.odb
+
+# PLACEMENT
 $(eval $(call stage,2_1_global,$(FLOW_DIR)/1_4_slices.odb flow/global_place.tcl,flow/global_place.tcl))
 $(eval $(call stage,2_2_stitch,$(FLOW_DIR)/2_1_global.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl))
 $(eval $(call stage,2_place,$(FLOW_DIR)/2_2_stitch.odb flow/place.tcl,flow/place.tcl))
 
 .PHONY: place
 place: $(FLOW_DIR)/2_place.odb
+
+$(FLOW_DIR)/2_place.def: $(FLOW_DIR)/2_place.odb
+$(FLOW_DIR)/slice_sites.tsv: $(FLOW_DIR)/1_4_slices.odb
 
 # PICTURE
 $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb flow/image.tcl
