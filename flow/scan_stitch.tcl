@@ -71,7 +71,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 
   # A chain must not end on a synchroniser's first stage, whose output the crossing check follows.
   set end [expr {[llength $order] - 1}]
-  while {$end > 0 && [regexp {\.stage1[\[$]} [[lindex $order $end 0] getName]]} {
+  while {$end > 0 && [regexp {\.stage1(\\?\[|\$|$)} [[lindex $order $end 0] getName]]} {
     incr end -1
   }
   set order [concat [lrange $order 0 $end-1] [lrange $order $end+1 end] [list [lindex $order $end]]]
