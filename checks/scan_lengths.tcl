@@ -1,0 +1,13 @@
+source checks/scan_chains.tcl
+read_db $::env(CHECK_DB)
+
+# Lengths and inversions of the chains as stitched, for the shift simulation.
+set arguments {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lassign [trace_chain [ord::get_db_block] $chain] flops inverted
+  lappend arguments +chain${chain}_length=$flops +chain${chain}_invert=$inverted
+}
+set file [open $::env(CHAIN_FILE) w]
+puts $file [join $arguments]
+close $file
+puts [join $arguments]
