@@ -12,3 +12,20 @@ check_placement
 # Written before any parasitic extraction, which would drop the router's patches.
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def
+
+# FINAL TIMING
+# From extracted parasitics, once the files are written: setup at SS, hold at SS and FF.
+set corners {ss ff}
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -format end -endpoint_count 1 -group_path_count 5
+  report_checks -path_delay min -corner $corner -format end -endpoint_count 1 -group_path_count 5
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_design_area

@@ -42,7 +42,5 @@ if {[check_antennas -report_file $::env(FLOW_DIR)/reports/antenna.rpt] > 0} {
 
 # DETAILED ROUTE
 detailed_route -output_drc $::env(FLOW_DIR)/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-set violations [detailed_route -check_only]
-puts "router_violations $violations"
 
 write_db $::env(FLOW_DIR)/4_route.odb
