@@ -8,13 +8,16 @@ JOBS       ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test signoff signoff-run early bench mutants coverage checks clean
+.PHONY: all test signoff signoff-run early bench mutants coverage place-check clean
 
 all: signoff
 
--include tools/tools.mk
+include tools/tools.mk
 -include tools/sim.mk
--include flow/flow.mk
+-include tools/equiv.mk
+include flow/flow.mk
+include flow/backend.mk
+include checks/checks.mk
 
 # FUNCTION
 bench:
@@ -28,3 +31,24 @@ coverage:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# PLACED DESIGN
+# Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supplies.
+place-check: $(FLOW_DIR)/2_place.odb
+	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/place_check.log flow/check_global.tcl > /dev/null; status=$$?; \
+	  grep -E '^(unmatched|unconstrained|macro|illegal|supply|unconnected|setup check)' $(FLOW_DIR)/logs/place_check.log; exit $$status
+
+early: $(FLOW_DIR)/2_place.def
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def --out $(BUILD)/signoff-early
+
+# CI
+# Each step runs even when an earlier one fails, and the last line counts them.
+TEST_STEPS ?= bench place-check equiv early check-floorplan xcheck
+
+test:
+	@passed=0; failed=0; \
+	for step in $(TEST_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; passed=$$((passed + 1)); \
+	  else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
