@@ -49,3 +49,27 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters a two-flop chain in its own domain and one in the other domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["shift"]
+reason = "in scan shift the reset chains are only part of the scan path, which the scan shift simulation flushes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfifo.write_gray", "u_cfifo.read_gray", "u_ring.status_req", "u_config.status_ack"]
+gated_by = ["u_rst_sync.stage2", "u_ring_rst_sync.stage2", "u_rst_ring_sync.stage2", "u_ring_rst_core_sync.stage2"]
+reason = "Gray-coded FIFO pointers and the status handshake toggles, each cleared while either reset is active"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfifo.entry*", "u_config.status_sample"]
+reason = "FIFO words read only behind the synchronised write pointer, and the status sample held until its acknowledge has crossed"
