@@ -1,6 +1,8 @@
+source $::env(FLOW_SETTINGS)
 set corners {ss ff}
 source flow/corners.tcl
 read_db $::env(FLOW_DIR)/2_place.odb
+set_dont_use $dont_use
 read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -121,7 +123,7 @@ create_ndr -name clk_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
 foreach name [lrange $trunk_nets 0 end-1] {
   assign_ndr -ndr clk_trunk -net $name
 }
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal $signal_layers -clock M6-M7
 
 # TREE BELOW THE TRUNK
 # One run from the clock roots with the trunk held, so gated and free branches are balanced against each other.
@@ -204,6 +206,7 @@ set_clock_uncertainty -hold 28 [get_pins $macro_pins]
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 5
+repair_design
 detailed_placement
 check_placement -verbose
 

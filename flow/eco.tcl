@@ -1,6 +1,8 @@
+source $::env(FLOW_SETTINGS)
 set corners {ss ff}
 source flow/corners.tcl
 read_db $::env(FLOW_DIR)/6_final.odb
+set_dont_use $dont_use
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -33,6 +35,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+repair_design
 detailed_placement
 global_route -end_incremental
 

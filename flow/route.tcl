@@ -1,6 +1,8 @@
+source $::env(FLOW_SETTINGS)
 set corners {ss ff}
 source flow/corners.tcl
 read_db $::env(FLOW_DIR)/3_cts.odb
+set_dont_use $dont_use
 file mkdir $::env(FLOW_DIR)/reports
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -16,7 +18,7 @@ set_clock_uncertainty -hold 28 [get_pins $macro_clock_pins]
 
 # LAYERS
 # Signals stay on M1 to M7; M8 and M9 belong to the SoC grid. The clock trunk and the upper tree keep to M6 and M7.
-set_routing_layers -signal M2-M7 -clock M6-M7
+set_routing_layers -signal $signal_layers -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.25
 
@@ -28,6 +30,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
+repair_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing
