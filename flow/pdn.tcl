@@ -37,6 +37,12 @@ add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 
+# GRID CHECK
+# Each macro's M4 rails count as shapes of the net, so a macro rail that no strap reaches stops the stage here.
+foreach supply {VDD VSS} {
+  check_power_grid -net $supply
+}
+
 # M8 AND M9 RESISTANCE
 # The kit gives these layers no resistance, which stops drop analysis: the extraction rules' values go in here.
 set_layer_rc -layer M8 -resistance 8.4e-3
