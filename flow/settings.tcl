@@ -25,10 +25,14 @@ set layer_slice_gap 2.0              ;# um between pipeline stages, for the logi
 set mac_columns {u_network.u_mac_array.u_column_0 u_network.u_mac_array.u_column_1
                  u_network.u_mac_array.u_column_2 u_network.u_mac_array.u_column_3}
 set mac_registers {accumulator_q 24 weight_q 64 activation_q 64}   ;# west to east in each column slice
+set mac_paired {weight_q activation_q}                              ;# their slot columns alternate
 set mac_slice_gap 1.0                ;# um beside each register, for its weight select and product logic
+set mac_strap_clearance 0.2          ;# um between a column slice register and an M5 strap
 
 # PLACEMENT
 set place_density 0.62
+set mac_band_density 0.55            ;# cap in the band of the weight macros' read-data pins
+set mac_band_margin 2.7              ;# um beyond the band's end pins
 set scan_chain_count 8
 set lockup_latch DLLx1_ASAP7_75t_L
 

@@ -90,6 +90,44 @@ for {set sample 0} {$sample < 12} {incr sample} {
 set west [[$macro_inst(u_wmem1) getBBox] xMax]
 set east [[$macro_inst(u_wmem0) getBBox] xMin]
 set middle [expr {($west + $east) / 2}]
+set band_bottom [[[$macro_inst(u_wmem0) findITerm "rd_out\[0\]"] getBBox] yMin]
+set band_top [[[$macro_inst(u_wmem0) findITerm "rd_out\[255\]"] getBBox] yMax]
+
+# SLOTS BETWEEN M5 STRAPS
+# Register columns stand between the core grid's M5 straps. A flop under a strap's via stacks has poor pin
+# access, and the stacks already take some of the horizontal tracks that the read data crosses the channel on.
+set straps {}
+foreach supply {VDD VSS} {
+  foreach swire [[$block findNet $supply] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box xMax] > $west && [$box xMin] < $east
+          && [$box yMin] < $band_top && [$box yMax] > $band_bottom} {
+        lappend straps [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set flop_width [[$register([lindex $mac_columns 0].weight_q\[0\]) getMaster] getWidth]
+set pitch [expr {$flop_width + round($mac_slice_gap * $dbu / $site_width) * $site_width}]
+set clearance [expr {round($mac_strap_clearance * $dbu)}]
+set slots {}
+set x [expr {($west + round($macro_halo * $dbu) + $site_width - 1) / $site_width * $site_width}]
+while {$x + $flop_width <= $east - round($macro_halo * $dbu)} {
+  set clash 0
+  foreach strap $straps {
+    lassign $strap left right
+    if {$x < $right + $clearance && $x + $flop_width > $left - $clearance} {
+      set x [expr {($right + $clearance + $site_width - 1) / $site_width * $site_width}]
+      set clash 1
+      break
+    }
+  }
+  if {!$clash} {
+    lappend slots $x
+    incr x $pitch
+  }
+}
+
 set column 0
 foreach prefix $mac_columns {
   set low [[$macro_inst(u_wmem0) findITerm "rd_out\[[expr {64 * $column}]\]"] getBBox]
@@ -104,14 +142,42 @@ foreach prefix $mac_columns {
   foreach {name bits} $mac_registers {
     incr width [expr {($bits + $rows - 1) / $rows}]
   }
-  set pitch [expr {[[$register($prefix.weight_q\[0\]) getMaster] getWidth] + round($mac_slice_gap * $dbu / $site_width) * $site_width}]
-  set x [expr {$middle - $width * $pitch / 2}]
-  foreach {name bits} $mac_registers {
-    for {set bit 0} {$bit < $bits} {incr bit} {
-      set y [expr {$bottom + ($bit % $rows) * $row_height}]
-      place_register "$prefix.$name\[$bit\]" [expr {$x + ($bit / $rows) * $pitch}] $y column$column
+
+  # The run of slots whose centre lies nearest the channel's middle.
+  set first 0
+  set best ""
+  for {set index 0} {$index + $width <= [llength $slots]} {incr index} {
+    set centre [expr {([lindex $slots $index] + [lindex $slots [expr {$index + $width - 1}]] + $flop_width) / 2}]
+    if {$best eq "" || abs($centre - $middle) < $best} {
+      set best [expr {abs($centre - $middle)}]
+      set first $index
     }
-    set x [expr {$x + (($bits + $rows - 1) / $rows) * $pitch}]
+  }
+  if {$first + $width > [llength $slots]} {
+    error "the MAC channel has [llength $slots] register slots between its straps, and column $column needs $width"
+  }
+
+  # Slot columns in order, each a register and its first bit. The columns of a paired weight and activation
+  # register alternate, so that each product's operands stand side by side.
+  set order {}
+  foreach {name bits} $mac_registers {
+    set paired [lsearch -exact $mac_paired $name]
+    if {$paired == 1} continue
+    set partner [expr {$paired == 0 ? [lindex $mac_paired 1] : ""}]
+    for {set bit 0} {$bit < $bits} {incr bit $rows} {
+      lappend order [list $name $bit $bits]
+      if {$partner ne ""} {
+        lappend order [list $partner $bit [dict get $mac_registers $partner]]
+      }
+    }
+  }
+  foreach entry $order {
+    lassign $entry name start bits
+    for {set bit $start} {$bit < min($start + $rows, $bits)} {incr bit} {
+      set y [expr {$bottom + ($bit % $rows) * $row_height}]
+      place_register "$prefix.$name\[$bit\]" [lindex $slots $first] $y column$column
+    }
+    incr first
   }
   incr column
 }
