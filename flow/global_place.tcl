@@ -27,6 +27,41 @@ set screens {}
 lappend screens [create_blockage -region [list $west [expr {$low - $mac_band_margin}] $east [expr {$high + $mac_band_margin}]] \
   -max_density [expr {round(100 * $mac_band_density)}]]
 
+# HOLD ROOM AT MACRO INPUTS
+# The macros need about 50 ps of hold at every input, which the hold repair meets with a few buffers an input.
+# A screen along each macro's span of input pins leaves room for them next to the pins, sized by the input count.
+set hold_buffer_area [expr {[[[ord::get_db] findMaster $hold_buffer_cell] getWidth] * \
+  double([[[ord::get_db] findMaster $hold_buffer_cell] getHeight]) / $dbu / $dbu}]
+foreach wrapper [lsort [array names macro_inst]] {
+  set inst $macro_inst($wrapper)
+  set box [$inst getBBox]
+  set inputs 0
+  set low [$box yMax]
+  set high [$box yMin]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set pin [$iterm getBBox]
+    set low [expr {min($low, [$pin yMin])}]
+    set high [expr {max($high, [$pin yMax])}]
+    set edge [expr {abs([$pin xMin] - [$box xMin]) < abs([$pin xMax] - [$box xMax]) ? "west" : "east"}]
+    incr inputs
+  }
+  set low [expr {$low / double($dbu)}]
+  set high [expr {$high / double($dbu)}]
+  set room [expr {$hold_buffers_per_input * $inputs * $hold_buffer_area}]
+  set depth [expr {max($macro_halo, $room / ($high - $low) / (1.0 - $hold_room_density))}]
+  if {$edge eq "west"} {
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x0 [expr {$x1 - $depth}]
+  } else {
+    set x0 [expr {[$box xMax] / double($dbu)}]
+    set x1 [expr {$x0 + $depth}]
+  }
+  lappend screens [create_blockage -region [list $x0 $low $x1 $high] -max_density [expr {round(100 * $hold_room_density)}]]
+  puts [format "hold room: %s, %d inputs, %.1f um2 in %.2f x %.2f um on its %s edge" $wrapper $inputs $room $depth \
+    [expr {$high - $low}] $edge]
+}
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density
 

@@ -33,6 +33,9 @@ set mac_strap_clearance 0.2          ;# um between a column slice register and a
 set place_density 0.62
 set mac_band_density 0.55            ;# cap in the band of the weight macros' read-data pins
 set mac_band_margin 2.7              ;# um beyond the band's end pins
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set hold_buffers_per_input 5         ;# room kept free beside each macro input
+set hold_room_density 0.2            ;# cap in that room during global placement
 set scan_chain_count 8
 set lockup_latch DLLx1_ASAP7_75t_L
 
