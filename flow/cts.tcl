@@ -68,9 +68,11 @@ set stages [expr {max(1, int(ceil($path_um / $trunk_step)))}]
 set step_dbu [expr {$path_um * $dbu / $stages}]
 set run_x [expr {abs($centroid_x - $start_x)}]
 
+# Each buffer goes in between the last one and the loads, so its input net is a span of the trunk and its output
+# net is the trunk's end.
 set trunk_net $clock_net
 set trunk_insts {}
-set trunk_nets [list $clock_net]
+set trunk_nets {}
 for {set stage 1} {$stage <= $stages} {incr stage} {
   set along [expr {$stage * $step_dbu}]
   if {$along <= $run_x} {
@@ -86,9 +88,9 @@ for {set stage 1} {$stage <= $stages} {incr stage} {
   set buffer [insert_buffer -net $trunk_net -buffer_cell $trunk_cell \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clk_trunk_$stage -net_name clk_trunk_$stage]
-  set trunk_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]]]
   lappend trunk_insts [get_full_name [get_cells $buffer]]
-  lappend trunk_nets $trunk_net
+  lappend trunk_nets [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == input"]]]
+  set trunk_net [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells $buffer] -filter "direction == output"]]]
 }
 puts "trunk $stages stages over $path_um um, end net $trunk_net"
 
@@ -116,20 +118,22 @@ foreach gate $gates {
   $gate setPlacementStatus FIRM
 }
 
-# TRUNK ROUTING RULE
-# The width table of M6 and M7 has no step at twice the minimum (0.064 um), so the trunk takes the next legal width,
-# 0.16 um, and the spacing that the spacing table asks of a wide wire, which is more than twice the minimum.
-create_ndr -name clk_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
-foreach name [lrange $trunk_nets 0 end-1] {
-  assign_ndr -ndr clk_trunk -net $name
-}
-set_routing_layers -signal $signal_layers -clock M6-M7
-
 # TREE BELOW THE TRUNK
 # One run from the clock roots with the trunk held, so gated and free branches are balanced against each other.
+# Clock nets that reach no register, the trunk among them, keep to M6 and M7.
+set_routing_layers -signal $signal_layers -clock M6-M7
 set_dont_touch $trunk_insts
 clock_tree_synthesis -max_skew 40 -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+
+# TRUNK ROUTING RULE
+# The width table of M6 and M7 has no step at twice the minimum (0.064 um), so the trunk takes the next legal width,
+# 0.16 um, and the spacing that the spacing table asks of a wide wire, which is more than twice the minimum.
+# The tree builder clears the rules of the clock nets that it visits, so the rule is given after it.
+create_ndr -name clk_trunk -width {M6:M7 0.16} -spacing {M6:M7 0.072}
+foreach name $trunk_nets {
+  assign_ndr -ndr clk_trunk -net $name
+}
 
 # MACRO CLOCK PINS ON THE REGISTER TREE
 # Each macro clock pin gets a buffer of its own, fed from the net above the ungated leaf buffer nearest to it, so
