@@ -6,6 +6,8 @@ set_dont_use $dont_use
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# SRAM HOLD MARGIN
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {

@@ -1,5 +1,3 @@
-# One session for each view: a Liberty view is written with its corner alone loaded, because with several corners
-# loaded every view takes the slow corner's clock-to-output.
 set view $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
 set corners [expr {$view in {ss tt ff} ? $view : "tt"}]
@@ -9,7 +7,9 @@ set_extraction_rules_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 
 # LIBERTY
-# The SDC has no set_driving_cell lines here, since the model would count the clock port's driver into every arc.
+# Each corner's view is written in a session of its own with that corner alone loaded, because with several loaded
+# every view takes the slow corner's clock-to-output. The SDC has no set_driving_cell lines here, since the model
+# would count the clock port's driver into every arc.
 if {$view in {ss tt ff}} {
   read_sdc $view_dir/model.sdc
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -21,8 +21,8 @@ if {$view in {ss tt ff}} {
 read_sdc $::env(FLOW_SDC_FUNC)
 write_abstract_lef -bloat_occupied_layers $view_dir/hayward_bru.lef
 set physical_only {}
-foreach master [[ord::get_db] getLibs] {
-  foreach cell [$master getMasters] {
+foreach library [[ord::get_db] getLibs] {
+  foreach cell [$library getMasters] {
     if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
       lappend physical_only [$cell getName]
     }

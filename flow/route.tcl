@@ -8,6 +8,8 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
+
+# SRAM HOLD MARGIN
 set macro_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -17,7 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 set_clock_uncertainty -hold 28 [get_pins $macro_clock_pins]
 
 # LAYERS
-# Signals stay on M1 to M7; M8 and M9 belong to the SoC grid. The clock trunk and the upper tree keep to M6 and M7.
+# Signals stay below M8, which carries the SoC grid with M9. The clock trunk and the upper tree keep to M6 and M7.
 set_routing_layers -signal $signal_layers -clock M6-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3-M7 0.25
