@@ -14,7 +14,7 @@ all: signoff
 
 include tools/tools.mk
 -include tools/sim.mk
--include tools/equiv.mk
+include tools/equiv.mk
 include flow/flow.mk
 include flow/backend.mk
 include checks/checks.mk
