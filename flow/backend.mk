@@ -29,16 +29,17 @@ gds: $(FLOW_DIR)/6_final.gds
 
 # GDS MERGE
 # The cell layouts come from the kit's GDS. The SRAMs have an abstract only and stay empty.
-GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) IN_DEF=$(FLOW_DIR)/6_final.def OUT_GDS=$(FLOW_DIR)/6_final.gds \
-  GDS_ALLOW_EMPTY='fakeram.*' \
+GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) GDS_ALLOW_EMPTY='fakeram.*' \
   LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)" \
   CELL_GDS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
 
 $(eval $(call content_sum,$(FLOW_DIR)/6_final.gds.sum,$(FLOW_DIR)/6_final.def flow/merge_gds.py))
+$(eval $(call content_sum,$(FLOW_DIR)/7_eco.gds.sum,$(FLOW_DIR)/7_eco.def flow/merge_gds.py))
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.gds.sum
-	$(GDS_ENV) $(KLAYOUT) -zz -r flow/merge_gds.py > $(FLOW_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/logs/6_final_gds.log; exit 1; }
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.gds.sum
+	$(GDS_ENV) IN_DEF=$(FLOW_DIR)/$*.def OUT_GDS=$@ $(KLAYOUT) -zz -r flow/merge_gds.py > $(FLOW_DIR)/logs/$*_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/logs/$*_gds.log; exit 1; }
 
 # HAND-OFF VIEWS
 VIEW_ENV = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) FLOW_SDC_FUNC=$(FLOW_SDC_FUNC)
@@ -81,4 +82,4 @@ $(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/7_eco.sum
 $(FLOW_DIR)/7_eco.def: $(FLOW_DIR)/7_eco.odb
 	@test -f $@
 
-eco: $(FLOW_DIR)/7_eco.def
+eco: $(FLOW_DIR)/7_eco.gds
