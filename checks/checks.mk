@@ -4,7 +4,7 @@
 CHECK_DIR ?= build/checks
 YOSYS ?= yosys
 VERILATOR ?= verilator
-CHECK_LOG = grep -v -e '^\[' -e '^read ' -e '^generated-by' -e '^Error: ' -e '^$$'
+CHECK_LOG = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^read ' -e '^generated-by' -e '^$$'
 
 .PHONY: checks check-floorplan check-clock check-slvt check-slices check-scan
 
