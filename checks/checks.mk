@@ -65,3 +65,21 @@ check-scan: $(CHECK_DIR)/scan_shift $(FLOW_DIR)/6_final.odb
 	  { $(CHECK_LOG) $(CHECK_DIR)/scan_chains.log; exit 1; }
 	@$(CHECK_DIR)/scan_shift $$(cat $(CHECK_DIR)/scan_chains.args) > $(CHECK_DIR)/scan_shift.log 2>&1; status=$$?; \
 	  grep '^scan' $(CHECK_DIR)/scan_shift.log; exit $$status
+
+# CLOCK-PATH SLEW
+# Only where a mode's SDC limits the slew on clock paths: every clock-tree pin at every corner of that mode.
+SLEW_MODES = $(foreach mode,func shift,$(if $(shell grep -l 'set_max_transition.*-clock_path' \
+  constraints/hayward_bru_$(mode).sdc 2>/dev/null),$(mode)))
+SLEW_CHECKS = $(foreach mode,$(SLEW_MODES),$(foreach corner,ss tt ff,check-clock-slew-$(mode)-$(corner)))
+
+.PHONY: check-clock-slew $(SLEW_CHECKS)
+checks: check-clock-slew
+check-clock-slew: $(SLEW_CHECKS)
+
+$(SLEW_CHECKS): check-clock-slew-%: $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/hayward_bru.spef
+	@mkdir -p $(CHECK_DIR)
+	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	  CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef \
+	  CHECK_SDC=constraints/hayward_bru_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	  $(PNR) -log $(CHECK_DIR)/clock_slew_$*.log checks/clock_slew.tcl > /dev/null; status=$$?; \
+	  $(CHECK_LOG) $(CHECK_DIR)/clock_slew_$*.log; exit $$status
