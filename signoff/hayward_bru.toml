@@ -58,12 +58,6 @@ modes = ["func"]
 reason = "each reset enters a two-flop chain in its own domain and one in the other domain"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "ring_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset chains are only part of the scan path, which the scan shift simulation flushes"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfifo.write_gray", "u_cfifo.read_gray", "u_ring.status_req", "u_config.status_ack"]
 gated_by = ["u_rst_sync.stage2", "u_ring_rst_sync.stage2", "u_rst_ring_sync.stage2", "u_ring_rst_core_sync.stage2"]
@@ -73,3 +67,19 @@ reason = "Gray-coded FIFO pointers and the status handshake toggles, each cleare
 scheme = "qualified"
 from = ["u_cfifo.entry*", "u_config.status_sample"]
 reason = "FIFO words read only behind the synchronised write pointer, and the status sample held until its acknowledge has crossed"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between ring_clk and clk flops"
+
+[[allow]]
+what = "constant_output"
+names = ["out_tdata[30]", "out_tdata[31]"]
+reason = "the output beat's bits 31:30 are zero by the interface's field layout"
+
+[[allow]]
+what = "unread_input"
+names = ["layer_tdata[120]", "layer_tdata[121]", "layer_tdata[122]", "layer_tdata[123]", "layer_tdata[124]", "layer_tdata[125]", "layer_tdata[126]", "layer_tdata[127]"]
+reason = "the layer beat's bits 127:120 are ignored by the interface's field layout"
