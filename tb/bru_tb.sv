@@ -20,6 +20,7 @@ module bru_tb;
   longint ring_cycle;
   int     seed;
   string  test;
+  bit     verbose;
 
   // DUT PORTS
   logic         rst_n;
@@ -733,7 +734,6 @@ module bru_tb;
 
   // WAITS
   longint timeout_cycles;
-  bit     verbose;
 
   always @(posedge clk) begin
     if (timeout_cycles > 0 && cycle > timeout_cycles) begin
