@@ -52,7 +52,29 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "bru_tb",
+    "files": [
+      "tb/bru_model_pkg.sv",
+      "tb/bru_bench_pkg.sv",
+      "tb/bru_tb.sv"
+    ],
+    "inc": [],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=ring +seed=3",
+      "+test=resets +seed=4",
+      "+test=framing +seed=5",
+      "+test=lead +seed=6",
+      "+test=lockstep +seed=7",
+      "+test=weights +seed=8",
+      "+test=extremes +seed=9",
+      "+test=stalls +seed=10",
+      "+test=resets +seed=11"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "tb/bru_model_pkg.sv",
   "macros": [
