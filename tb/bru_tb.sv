@@ -886,6 +886,13 @@ module bru_tb;
     // long output stalls fill the output FIFO and must hold the layer stream back
     out_stall_pct = 90;
     wait_out_tiles(3);
+
+    // the layer stream is offered a tile ahead of a late guide tile
+    out_stall_pct = 30;
+    layer_push_short(1200);
+    wait_cycles(6000);
+    guide_push();
+    wait_out_tiles(4);
     wait_drained();
   endtask
 
@@ -909,6 +916,15 @@ module bru_tb;
     // leftover words of a weight packet and of a parameter packet are dropped
     weight_write(20, 1, 1'b0, 1, 15);
     param_write(3, 1, 1'b0, 1, 2);
+    // packets for this block with no data words change nothing
+    begin
+      logic [15:0] none [$];
+      void'(ring_packet({4'hB, 4'h1, 8'd0}, 16'd7, none));
+      void'(ring_packet({4'hB, 4'h2, 8'd0}, 16'd7, none));
+      param_write(5, 1);
+      void'(ring_packet({4'hB, 4'h1, 8'd0}, 16'd9, none));
+      weight_write(9, 1);
+    end
     // entries past 35 are ignored
     begin
       logic [15:0] data [$];
@@ -980,11 +996,13 @@ module bru_tb;
     end
     guide_push();
 
-    // guide source two tiles ahead of the layer source
+    // guide source two tiles ahead of the layer source; the layer source waits long enough for L4 of tile 3
+    // to find both map buffers full
     guide_push();
     guide_push(256, 255, 3);
     guide_push();
     wait_guide_tiles(4);
+    wait_cycles(24000);
     layer_push_short(400);
     layer_push_short(400);
     layer_push_short(400);
@@ -1145,6 +1163,24 @@ module bru_tb;
     guide_push(256, 255, 3);
     layer_push(16384, 16383, 2);
     wait_out_tiles(3);
+
+    // every bit of every parameter entry at random
+    set_enable(1'b0);
+    wait_drained();
+    random_weights();
+    for (int o = 0; o < 36; o++) begin
+      setup.shadow_params[o] = param_t'({$urandom, $urandom});
+      if (o >= 32 || $urandom_range(1)) begin
+        setup.shadow_params[o].shift = 5'(16 + $urandom_range(15));
+      end
+    end
+    load_weights();
+    load_params();
+    wait_landed();
+    set_enable(1'b1);
+    guide_push();
+    layer_push_short(2048);
+    wait_out_tiles(4);
     wait_drained();
   endtask
 
@@ -1277,10 +1313,22 @@ module bru_tb;
     wait_landed();
   endtask
 
-  // A ring reset at the minimum length, at each word of a write packet for this block.
+  // A ring reset at the minimum length, at each word of a passing packet and of a write packet for this block.
+  // The passing packet carries words that look like headers for this block.
   task automatic reset_sweep_ring();
     logic [15:0] reply;
-    int id;
+    for (int s = 0; s < 20; s++) begin
+      ring_drain();
+      foreign_packet(18, 1, 1'b1);
+      while (!ring.started(ring.packets_made - 1)) begin
+        @(posedge ring_clk);
+      end
+      wait_ring(s);
+      ring_reset(4.0 * ring_period_ns);
+      ring_drain();
+      wait_ring(14);
+      status_read(reply);
+    end
     for (int s = 0; s < 20; s++) begin
       weight_write($urandom_range(108), 1, 1'b0, 0);
       foreign_packet(40, 1, 1'b1);
@@ -1387,16 +1435,24 @@ module bru_tb;
     // ring reset in each word of an own packet
     reset_sweep_ring();
 
-    // stale words after a ring reset with ring words every cycle
+    // stale words after a ring reset with ring words every cycle, then a tile on what should hold; the weights
+    // have been rewritten across every reset of the sweeps, so a torn word shows here too
+    random_params();
+    load_params();
     stale_sweep_ring();
+    set_enable(1'b1);
+    guide_push();
+    layer_push_short(600);
+    wait_out_tiles(out_tiles_run + 1);
+    wait_drained();
 
-    // both resets together, then an access in the first cycle after
+    // both resets together, then an access in the first cycle after; weights are kept and parameters cleared
     guide_push();
     layer_push_short(400);
     both_resets(core_reset_min_ns(), 4.0 * ring_period_ns + $urandom_range(10000) / 1000.0);
     foreign_packet(6, 1);
+    random_params();
     load_params();
-    load_weights();
     ring_drain();
     wait_landed();
     wait_ring(14);
