@@ -1181,6 +1181,19 @@ module bru_tb;
     guide_push();
     layer_push_short(2048);
     wait_out_tiles(4);
+
+    // the complement, so every bit of the table has held both values, written one entry at a time from the top
+    set_enable(1'b0);
+    wait_drained();
+    for (int o = 35; o >= 0; o--) begin
+      setup.shadow_params[o] = ~setup.shadow_params[o];
+      param_write(o, 1);
+    end
+    wait_landed();
+    set_enable(1'b1);
+    guide_push();
+    layer_push_short(2048);
+    wait_out_tiles(5);
     wait_drained();
   endtask
 
@@ -1338,6 +1351,27 @@ module bru_tb;
       wait_ring(s);
       ring_reset(4.0 * ring_period_ns);
       ring_drain();
+      wait_ring(14);
+      status_read(reply);
+    end
+
+    // a status read whose header arrives in the first ring cycle after the reset; it may be answered or passed
+    // on unchanged, and a control write right behind it must land
+    for (int s = 0; s < 4; s++) begin
+      logic [15:0] data [$];
+      int id;
+      ring_drain();
+      ring_reset(4.0 * ring_period_ns + s * clk_period_ns);
+      data.push_back(PLACEHOLDER);
+      id = ring_packet({4'hB, 4'h4, 8'd1}, 16'h0000, data, 1'b1);
+      control_write((s % 2 == 0) ? 16'h0001 : 16'h0000);
+      while (!ring.reply_seen[id % PACKETS]) begin
+        @(posedge ring_clk);
+      end
+      if (ring.reply[id % PACKETS] != PLACEHOLDER) begin
+        check_status(ring.reply[id % PACKETS], ring.reply_time[id % PACKETS]);
+      end
+      wait_landed();
       wait_ring(14);
       status_read(reply);
     end
