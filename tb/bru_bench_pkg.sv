@@ -119,6 +119,17 @@ package bru_bench_pkg;
     real         reply_time [PACKETS];
     bit          reply_seen [PACKETS];
 
+    function new();
+      packets_made = 0;
+      packets_driven = 0;
+      words_driven = 0;
+      for (int i = 0; i < PACKETS; i++) begin
+        packet_start[i] = -1.0;
+        packet_end[i] = -1.0;
+        reply_seen[i] = 1'b0;
+      end
+    endfunction
+
     function ring_word_t idle_word();
       ring_word_t w;
       w.data = 16'($urandom);
@@ -234,6 +245,11 @@ package bru_bench_pkg;
     function new(ring_traffic ring, status_history history);
       this.ring = ring;
       this.history = history;
+      ctrl_value = '0;
+      margin_ns = 0.0;
+      foreach (shadow_params[i]) begin
+        shadow_params[i] = '0;
+      end
     endfunction
 
     function void weight_write(int address, int words, bit drop, int idle, int extra);

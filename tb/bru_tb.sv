@@ -465,7 +465,6 @@ module bru_tb;
   int          out_tiles;                  // output tiles since the last core reset
   int          out_tiles_run;              // output tiles in the whole run
   int          out_beats;
-  int          out_count;
   longint      out_tile_end [$];
   longint      guide_tile_end [$];
   longint      layer_tile_start [$];
@@ -1542,10 +1541,44 @@ module bru_tb;
     out_tready = 1'b0;
     ring_in_valid = 1'b0;
     ring_in_data = '0;
+    guide_loaded = 1'b0;
+    guide_index = 0;
+    guide_taken = 1'b0;
+    guide_stall_pct = 0;
+    guide_flush = 1'b0;
+    layer_loaded = 1'b0;
+    layer_index = 0;
+    layer_taken = 1'b0;
+    layer_stall_pct = 0;
+    layer_flush = 1'b0;
+    out_stall_pct = 0;
+    out_hold = 1'b0;
+    guide_count = 0;
+    guide_tiles = 0;
+    layer_count = 0;
+    layer_tiles = 0;
+    out_tiles = 0;
+    out_tiles_run = 0;
+    out_beats = 0;
+    edges_since_fall = 0;
+    edges_since_rise = 0;
+    in_core_reset = 1'b1;
+    halted = 1'b0;
+    halt_cycle = 0;
+    halt_settled = 1'b0;
+    prev_out_waiting = 1'b0;
+    unchecked_tiles = 0;
+    ring_check_on = 1'b0;
+    ring_expected_known = 1'b0;
+    for (int i = 0; i < TILES_MAX; i++) begin
+      map_ready[i] = 1'b0;
+      tile_checked[i] = 1'b0;
+    end
     history = new();
     ring = new();
     setup = new(ring, history);
     setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
+    tile_size = 16;
     foreach (params[i]) begin
       params[i] = '0;
     end
