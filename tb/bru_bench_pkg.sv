@@ -381,7 +381,8 @@ package bru_bench_pkg;
       return 1'b0;
     endfunction
 
-    // Scales and shifts keep each layer's outputs spread over the INT8 range for random inputs.
+    // Scales and shifts keep each layer's outputs spread over the INT8 range for random inputs. The shift
+    // ranges over ten values so that every scale bit is used where outputs do not saturate.
     function param_t random_param(int layer);
       param_t p;
       int sigma;
@@ -393,13 +394,13 @@ package bru_bench_pkg;
         2: sigma = 45000;
         default: sigma = 9000;
       endcase
-      shift = 14 + $urandom_range(4);
+      shift = 14 + $urandom_range(9);
       scale = (longint'(1) << shift) * 48 / sigma;
       scale = scale * (64 + $urandom_range(96)) / 128;
       if (scale > 65535) scale = 65535;
       p.scale = 16'(scale);
       p.shift = 5'(shift);
-      p.bias = 24'($signed($urandom_range(2 * sigma / 3)) - sigma / 3);
+      p.bias = 24'($signed($urandom_range(2 * sigma)) - sigma);
       p.relu = $urandom_range(1);
       return p;
     endfunction

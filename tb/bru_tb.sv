@@ -521,7 +521,23 @@ module bru_tb;
     guide_done_time[n] = $realtime;
     guide_tiles++;
     guide_tile_end.push_back(cycle);
-    if (verbose) $display("cycle %0d: guide tile %0d complete, %0d beats", cycle, guide_tiles - 1, guide_count);
+    if (verbose) begin
+      int zero;
+      int saturated;
+      int negative;
+      zero = 0;
+      saturated = 0;
+      negative = 0;
+      for (int i = 0; i < 256; i++) begin
+        for (int k = 0; k < 4; k++) begin
+          zero += (map[i][8 * k +: 8] == 8'h00);
+          saturated += (map[i][8 * k +: 8] == 8'h7F || map[i][8 * k +: 8] == 8'h80);
+          negative += map[i][8 * k + 7];
+        end
+      end
+      $display("cycle %0d: guide tile %0d complete, %0d beats; map of 1024 values: %0d zero, %0d saturated, %0d negative",
+               cycle, guide_tiles - 1, guide_count, zero, saturated, negative);
+    end
     guide_count = 0;
   endfunction
 
