@@ -813,6 +813,29 @@ module bru_tb;
     param_write(0, 36);
   endtask
 
+  // One entry a packet in a random order, so a write that leaks into another entry shows.
+  function automatic void param_order(output int order [36]);
+    int pick;
+    int swap;
+    for (int i = 0; i < 36; i++) begin
+      order[i] = i;
+    end
+    for (int i = 35; i > 0; i--) begin
+      pick = $urandom_range(i);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+  endfunction
+
+  task automatic load_params_shuffled();
+    int order [36];
+    param_order(order);
+    for (int i = 0; i < 36; i++) begin
+      param_write(order[i], 1);
+    end
+  endtask
+
   // START OF EVERY RUN
   task automatic bring_up();
     rst_n = 1'b0;
@@ -913,15 +936,17 @@ module bru_tb;
 
   task automatic run_ring();
     logic [15:0] reply;
+    int order [36];
     wait_landed();
 
     // every weight word and parameter entry again, in back-to-back shortest packets with commands between
     random_weights();
     random_params();
+    param_order(order);
     for (int a = 0; a < 128; a++) begin
       weight_write(a, 1);
       if (a < 36) begin
-        param_write(a, 1);
+        param_write(order[a], 1);
       end
       if (a % 16 == 5) begin
         foreign_packet(1 + $urandom_range(3));
@@ -1064,7 +1089,7 @@ module bru_tb;
     random_weights();
     load_weights();
     random_params();
-    load_params();
+    load_params_shuffled();
     wait_landed();
     set_enable(1'b1);
     guide_push();
