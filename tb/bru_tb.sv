@@ -448,6 +448,8 @@ module bru_tb;
     bit          check;
     int          tile;
     int          beat;
+    bit          held;                     // first beat taken before its map, computed when it leaves
+    logic [127:0] layer;
   } expected_t;
 
   expected_t   expected [$];
@@ -462,6 +464,8 @@ module bru_tb;
 
   int          layer_count;
   int          layer_tiles;
+  bit          layer_ended_early;          // the last layer tile ended on an early tlast
+  bit          layer_first_held;           // this tile's first beat came before the tile could start
   int          out_tiles;                  // output tiles since the last core reset
   int          out_tiles_run;              // output tiles in the whole run
   int          out_beats;
@@ -484,6 +488,7 @@ module bru_tb;
     guide_count = 0;
     guide_tiles = 0;
     layer_count = 0;
+    layer_ended_early = 0;
     layer_tiles = 0;
     for (int i = 0; i < TILES_MAX; i++) begin
       map_ready[i] = 1'b0;
@@ -588,8 +593,12 @@ module bru_tb;
       return;
     end
     n = layer_tiles % TILES_MAX;
-    if (layer_count == 0) begin
-      if (enable_surely_low()) begin
+    // After an early tlast the block may take the next tile's first beat and hold it until the tile may start,
+    // so the start rules are then checked on the second beat.
+    layer_first_held = layer_count == 0 ? layer_ended_early && (layer_tiles >= guide_tiles || !map_ready[n])
+                                        : layer_first_held;
+    if (layer_count == (layer_first_held ? 1 : 0)) begin
+      if (enable_surely_low() && !layer_first_held) begin
         fail("layer tile started while CTRL.ENABLE is low");
       end
       if (layer_tiles >= guide_tiles || !map_ready[n]) begin
@@ -604,10 +613,14 @@ module bru_tb;
       if (verbose) $display("cycle %0d: layer tile %0d starts", cycle, layer_tiles);
     end
     pixel = layer_count;
-    map_position(pixel / 128, y0, y1, fy);
-    map_position(pixel % 128, x0, x1, fx);
-    e.data = blend_pixel(tile_maps[n][16 * y0 + x0], tile_maps[n][16 * y0 + x1], tile_maps[n][16 * y1 + x0],
-                         tile_maps[n][16 * y1 + x1], fy, fx, layer_tdata);
+    e.held = layer_first_held && layer_count == 0;
+    e.layer = layer_tdata;
+    if (!e.held) begin
+      map_position(pixel / 128, y0, y1, fy);
+      map_position(pixel % 128, x0, x1, fx);
+      e.data = blend_pixel(tile_maps[n][16 * y0 + x0], tile_maps[n][16 * y0 + x1], tile_maps[n][16 * y1 + x0],
+                           tile_maps[n][16 * y1 + x1], fy, fx, layer_tdata);
+    end
     e.check = tile_checked[n];
     e.tile = layer_tiles;
     e.beat = layer_count;
@@ -617,6 +630,7 @@ module bru_tb;
       if (layer_tlast && layer_count < 16384) begin
         void'(history_push(F_LAYER_EARLY, $realtime, $realtime + core_latency_ns(), 1));
       end
+      layer_ended_early = layer_tlast && layer_count < 16384;
       layer_tiles++;
       layer_count = 0;
     end
@@ -628,6 +642,8 @@ module bru_tb;
 
   function automatic void monitor_out();
     expected_t e;
+    int n;
+    int y0, y1, fy, x0, x1, fx;
     if (out_tvalid && out_tdata[31:30] != 2'b00 && !in_core_reset) begin
       fail($sformatf("out_tdata %h has bits 31:30 set", out_tdata));
     end
@@ -658,6 +674,17 @@ module bru_tb;
       return;
     end
     e = expected.pop_front();
+    if (e.held) begin
+      n = e.tile % TILES_MAX;
+      if (!map_ready[n]) begin
+        fail($sformatf("tile %0d left the block before its map was complete", e.tile));
+      end
+      map_position(0, y0, y1, fy);
+      map_position(0, x0, x1, fx);
+      e.data = blend_pixel(tile_maps[n][16 * y0 + x0], tile_maps[n][16 * y0 + x1], tile_maps[n][16 * y1 + x0],
+                           tile_maps[n][16 * y1 + x1], fy, fx, e.layer);
+      e.check = tile_checked[n];
+    end
     if (e.check && out_tdata !== e.data) begin
       fail($sformatf("tile %0d pixel (%0d, %0d): out %h, model %h", e.tile, e.beat / 128, e.beat % 128,
                      out_tdata, e.data));
@@ -1597,6 +1624,7 @@ module bru_tb;
     guide_count = 0;
     guide_tiles = 0;
     layer_count = 0;
+    layer_ended_early = 0;
     layer_tiles = 0;
     out_tiles = 0;
     out_tiles_run = 0;
