@@ -1,7 +1,7 @@
 # FLOORPLAN
 set core_utilization 0.53
 set core_aspect 0.75                 ;# height over width
-set core_outline {}                  ;# core width and height in um, fixed at RTL freeze
+set core_outline {174.690 131.220}   ;# core width and height in um, fixed at RTL freeze
 set core_margin 1.08
 set site asap7sc7p5t
 set pin_channel 10.0                 ;# rows facing a macro's pin edge
