@@ -48,3 +48,83 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - not run
      - 6,015.5
      - ``04_first_placement.rst``
+   * - macro grid
+     - ``cb59f0d``
+     - placement
+     - n/a
+     - n/a
+     - not run
+     - 31
+     - not run
+     - n/a
+     - ``05_macro_grid.rst``
+   * - MAC channel
+     - ``183e726``
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - 10
+     - not run
+     - n/a
+     - ``06_mac_channel.rst``
+   * - hold room at the macros
+     - ``5533412``
+     - placement
+     - 0.0
+     - 0
+     - not run
+     - 17
+     - not run
+     - n/a
+     - ``07_hold_room.rst``
+   * - back end r1
+     - ``5ec1589``
+     - GDS
+     - +35.5 (sign-off)
+     - 0
+     - +4.6 (sign-off)
+     - 0
+     - 0
+     - 6,182
+     - ``10_hold_buffer_slew.rst``
+   * - back end r2
+     - ``5ec1589``
+     - GDS
+     - +26.6 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 6,379
+     - ``11_first_routed_signoff.rst``
+   * - back end r4
+     - ``a6458c5``
+     - GDS
+     - -8.4
+     - -1,223.7
+     - +6.0
+     - 0
+     - 0
+     - 6,346
+     - ``08_clock_trunk_spans.rst``
+   * - back end r5
+     - ``6bf48ec``
+     - GDS
+     - +39.4 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 0
+     - 0
+     - 6,341
+     - ``12_routed_signoff_r5.rst``
+   * - full sign-off 1
+     - ``ed077ed``
+     - sign-off
+     - +39.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 6,257.5
+     - ``13_full_signoff_1.rst``
