@@ -8,7 +8,7 @@ JOBS       ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test signoff signoff-run early bench mutants coverage place-check clean
+.PHONY: all test signoff early bench mutants coverage place-check clean
 
 all: signoff
 
@@ -18,6 +18,14 @@ include tools/equiv.mk
 include flow/flow.mk
 include flow/backend.mk
 include checks/checks.mk
+
+# SIGN-OFF
+# The whole sign-off command on the final layout, then the project's own checks, which it does not make.
+signoff: gds views
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(MAKE) --no-print-directory checks xcheck || status=1; \
+	exit $$status
 
 # FUNCTION
 bench:
