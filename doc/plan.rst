@@ -107,6 +107,10 @@ macro clock pins included.
 
 ``ring_clk`` has few sinks near the south pins and gets an ordinary tree.
 
+The kit's M6 and M7 width tables have no rule at twice the minimum width, so the trunk's rule uses 0.16 um wires at
+0.072 um spacing, which is wider than twice the minimum. The routed tree has 250.4 ps of insertion delay and 35.0 ps
+of skew at SS over all 7,626 sinks, macro clock pins included (run ``full sign-off 1``).
+
 Scan
 ----
 
@@ -126,19 +130,34 @@ Power grid
 ----------
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 straps at the SoC grid's pitch, with the
-supply pins on M9. Macros join it by M5 straps over their M4 rails. The static drop limit is 2% of the supply on each
+supply pins on M9. The requirements give no pitch for the SoC grid, so the M8 and M9 straps are 1.6 um wide at a
+20 um pitch, and the top level must confirm it. Macros join it by M5 straps over their M4 rails. The static drop limit is 2% of the supply on each
 rail. The requirements' SRAM power (3.0 mW for each 64x256, 2.0 mW for each 256x64, 1.2 mW for the 128x64 and each
 256x32) is added to the macros' own Liberty power, so the analysis counts it twice and is conservative.
+
+Size
+----
+
+The plan estimated about 43,000 cells after synthesis and 48,000 placed. The trial synthesis gave 36,023 cells, and
+the frozen RTL gives 35,469 cells with 7,837 registers (11,405.4 um2 with the macros). One MAC column costs 1,940
+cells (280 um2) and one requantizer lane about 1,870 cells (262 um2), because of its 25x16 product. The placed and
+routed design has 40,219 cells with the tree, scan, hold and repair buffers (run ``full sign-off 1`` in the run
+table). The planned size is corrected to these counts. The design is neither padded nor cut.
 
 Floorplan
 ---------
 
 The outline is a rectangle near 4:3, sized from the trial netlist with scan flops at 53% utilization, counting
-standard cells and macros over the core. Placement follows the data flow.
+standard cells and macros over the core. For the frozen netlist that is 5,846.0 um2 of standard cells at their
+scan-twin size and 6,282.3 um2 of macros, so the core is 174.690 x 131.220 um (22,922.8 um2, aspect 1.331) inside a
+die of 176.85 x 133.38 um. The outline was fixed at RTL freeze (commit ``d669947``). Placement follows the data
+flow.
 
 * North edge, macros flush with it, from west to east: ``u_feat0`` and ``u_feat1`` facing each other across a
-  channel; ``u_wmem1`` and ``u_wmem0`` facing each other across the MAC channel; ``u_skip`` and ``u_level2`` at the
-  east end, or down the east edge below the north row where the row does not fit.
+  channel; ``u_wmem1`` and ``u_wmem0`` facing each other across the MAC channel. The full row with ``u_skip`` and
+  ``u_level2`` needs 176.66 um against the core's 174.69 um, so these two stand down the east edge below the north
+  row, pins west, with the output pins below them. The spare width goes to the feature channel (22.4 um) and the
+  MAC channel (50.4 um).
 * Every pin edge of a macro faces a channel of standard-cell rows, never the die edge or another macro.
 * The MAC column slices sit in the MAC channel at the weight macros' read-data pins. Column ``c`` takes bits
   ``64c`` to ``64c+63`` of both macros at the same height. Adder trees, requantizer lanes and write-back lie south of
