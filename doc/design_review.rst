@@ -103,7 +103,7 @@ or flow run that covers it. Bench runs are named by their plusargs (``test=ring`
      - ``macro_mw`` set to the requirements' figures, and the result called conservative.
      - ``signoff`` power and drop checks
    * - R17
-     - Sources in lockstep get one tile in about 55,000 cycles.
+     - Sources in lockstep get one tile in about 55,000 cycles by the plan's estimate (37,720 measured).
      - medium
      - The specification states the guide stream's lead. The workload run drives the two sources independently.
      - ``test=workload``, ``test=lead``

@@ -28,6 +28,8 @@ Placement at the top
   east edge, lower part. The ring and scan pins are on the south edge. The north edge has no pins.
 * ``clk`` and ``rst_n`` are at the southwest corner, at the ISP's clock tap. The block's own tree starts there.
 * Signals use M1 to M7 only. M8 and M9 inside the outline carry the SoC grid, and the block's supply pins are on M9.
+  The block's M8 and M9 straps are 1.6 um wide at a 20 um pitch, which the requirements leave open, so the top level
+  must confirm that pitch.
 
 Clocks and resets
 -----------------
@@ -53,4 +55,6 @@ Source behaviour
 
 The guide stream must run ahead of the layer stream. For the period of 32,768 cycles a tile, guide tile ``n+1`` must be
 complete within 10,000 cycles of the first beat of layer tile ``n``. Sources that send each tile's guide and layer data
-in lockstep get about 55,000 cycles a tile. The ring block identifier of this block is ``0xB``.
+in lockstep get one tile in 37,720 cycles (the bench's ``test=lockstep`` run), which misses the period of 32,768. With
+independent sources the bench measures 21,057 cycles a tile (``test=workload``). The ring block identifier of this
+block is ``0xB``.

@@ -91,7 +91,7 @@ same start (a reset or a restart after a halt), and because each short tile stil
 * ``layer_tready`` stays low at the start of layer tile ``n`` until the blend map of tile ``n`` is complete.
 * The guide stream must therefore run ahead of the layer stream. For the period of 32,768 cycles a tile, guide tile
   ``n+1`` must be complete within 10,000 cycles of the first beat of layer tile ``n``. A source pair that sends each
-  tile's guide and layer data in lockstep gets one tile in about 55,000 cycles.
+  tile's guide and layer data in lockstep gets one tile in about 37,700 cycles, which misses the period.
 
 Throughput
    The network takes about 22,000 cycles a tile. The blender takes up to one layer beat a cycle. With independent
