@@ -317,6 +317,9 @@ Crossing FIFO
    Words already in the FIFO, or arriving in the first 2 to 3 ``ring_clk`` cycles of a core reset, are lost without
    the flag.
 
+   The core side pops one word a ``clk`` cycle, so at the specified clocks the FIFO never fills. If ``clk`` runs so
+   slowly that it does fill, a write word that finds it full is dropped in the same way and sets ``RING_DROPPED``.
+
 Halt
    A missing ``tlast`` on either input stream halts the block. ``CTRL.ENABLE`` is cleared and ``HALTED`` is set. Every
    tile held in the block is discarded (``u_feat0``, the network, both map buffers, the blender and the output FIFO),
