@@ -8,7 +8,7 @@ JOBS       ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test signoff early bench mutants coverage place-check clean
+.PHONY: all test signoff early bench function mutants coverage place-check clean
 
 all: signoff
 
@@ -31,6 +31,10 @@ signoff: gds views
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff-bench
 
+# The bench, its coverage and its mutants, as CI runs them.
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/signoff-function
+
 mutants:
 	$(SIGNOFF) run $(CONFIG) --only mutants -j $(JOBS) --out $(BUILD)/signoff-mutants
 
@@ -51,7 +55,7 @@ early: $(FLOW_DIR)/2_place.def
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-TEST_STEPS ?= bench place-check equiv early check-floorplan xcheck
+TEST_STEPS ?= function place-check equiv early check-floorplan xcheck
 
 test:
 	@passed=0; failed=0; \
