@@ -8,7 +8,7 @@ JOBS       ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test signoff early bench function mutants coverage place-check clean
+.PHONY: all test signoff early bench function mutants coverage place-check picture clean
 
 all: signoff
 
@@ -64,3 +64,11 @@ test:
 	  else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# PICTURE
+# The README's layout picture, drawn from the final DEF at 0.25 um a pixel.
+picture: $(FLOW_DIR)/6_final.def flow/image.tcl
+	@mkdir -p doc/images
+	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_FILE=$(abspath doc/images/layout.png) IMAGE_RESOLUTION=0.25 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl \
+	  > $(FLOW_DIR)/logs/picture.log 2>&1

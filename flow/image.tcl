@@ -14,4 +14,5 @@ set hidden {}
 foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
   lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.1 {*}$hidden $::env(IMAGE_FILE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution {*}$hidden $::env(IMAGE_FILE)
