@@ -13,11 +13,11 @@ export TMPDIR := /tmp
 all: signoff
 
 include tools/tools.mk
--include tools/sim.mk
-include tools/equiv.mk
+include tools/sim.mk
 include flow/flow.mk
 include flow/backend.mk
 include checks/checks.mk
+include tools/equiv.mk
 
 # SIGN-OFF
 # The whole sign-off command on the final layout, then the project's own checks, which it does not make.

@@ -1,0 +1,62 @@
+Hayward-BRU verification
+========================
+
+The testbench checks the block at its ports against a reference model. Both were written from the interface
+specification, apart from the RTL. The model (``tb/bru_model_pkg.sv``) computes the network and the blender bit for bit
+from the specification's formulas, and checks itself on hand-worked cases at the start of every run. The bench
+(``tb/bru_tb.sv``) drives the three streams and the ring, compares every output beat with the model, checks ring
+forwarding in every ring cycle, holds the output stream to the AXI4-Stream rules, and checks every status reply
+against the window of values that the specification allows.
+
+Bench runs
+----------
+
+The runs are listed in ``design.json``. Each ends with ``BENCH PASS`` or ``BENCH FAIL``, and all of them together take
+about 8 seconds in Verilator.
+
+====================  ==================================================================================  ==========
+run                   what it checks                                                                      clk cycles
+====================  ==================================================================================  ==========
+``test=workload``     five full tiles from independent sources that never stall, output always ready.     134k
+                      Prints ``tile_cycles``, and gives the activity for the power analysis
+``test=stalls``       random stalls on all three streams, output FIFO backpressure, a layer stream a      120k
+                      tile ahead of a late guide tile (two seeds)
+``test=ring``         every weight word and parameter entry in back-to-back shortest packets with         97k
+                      commands between them, leftover words, entries past 36, empty packets, packets for
+                      other blocks, a status read right after each flag changes (R3, R7)
+``test=resets``       each reset alone in mid-traffic at its minimum length, the core reset stepped one   213k
+                      clock at a time across a ring-to-core transfer, the ring reset at every word of a
+                      passing and an own packet, an access in the first cycle after each reset, the
+                      stale-word case of R20, both resets together (R4, R5, R11, R20; two seeds)
+``test=framing``      early, late and missing ``tlast`` on both streams, the halt and the restart, a      225k
+                      core reset in mid-tile and a restart with pairing checked (R6, R19)
+``test=lead``         layer stream offered before the guide stream after reset and in steady state,      124k
+                      guide source two tiles ahead, ``L4`` waiting on a full map buffer (R1, R2)
+``test=lockstep``     a lockstep source pair; prints ``lockstep_tile_cycles`` (R17)                       125k
+``test=weights``      weight writes with ``ENABLE`` low (exact results) and high (only the overlapping    167k
+                      tile unchecked), no tile start while ``ENABLE`` is low (R12)
+``test=extremes``     all -128 and +127 weights and inputs, shift 0 and 31, bias extremes, exact halves,  190k
+                      INT8 and blend saturation, negative gains and map weights, edge clamping
+====================  ==================================================================================  ==========
+
+Where the specification leaves the order free (a weight write against a running tile), the bench checks only what
+it fixes. The sign-off command also runs the bench on the synthesized and the final netlists from three random start
+states and from all ones, measures coverage of the RTL's lines and branches, and draws mutants.
+
+Other simulations
+-----------------
+
+* ``make xcheck`` runs a short four-state simulation in which no handshake output, ``out_tlast`` or
+  ``ring_out_valid`` may be unknown once the resets have acted. It was seen to fail on a copy of the design that
+  leaves ``out_tlast`` without a reset.
+* ``make check-scan`` shifts a pattern through each of the eight scan chains of the final netlist in Verilator, with
+  cell models made from the kit's Liberty, and compares what comes out.
+* ``make sim`` runs every bench run in the project's simulator as well as in Verilator.
+
+What is not simulated
+---------------------
+
+* Timing is not simulated. Gate-level runs have no cell delays, so glitches are not seen.
+* Scan capture is not simulated, and no ATPG pattern set exists.
+* The crossings between ``clk`` and ``ring_clk`` are checked for structure by the sign-off command and in behaviour
+  by the bench at the specified clock ratio. Metastability is not modelled.
