@@ -252,7 +252,8 @@ package bru_bench_pkg;
       end
     endfunction
 
-    function void weight_write(int address, int words, bit drop, int idle, int extra);
+    // Only the first kept words land when kept is not negative.
+    function void weight_write(int address, int words, bit drop, int idle, int extra, int kept = -1);
       logic [15:0] data [$];
       int id;
       int record;
@@ -274,13 +275,13 @@ package bru_bench_pkg;
         p.kind = KIND_WEIGHT;
         p.index = address + m;
         p.value = shadow_weights[address + m];
-        p.drop = drop;
+        p.drop = drop || (kept >= 0 && m >= kept);
         p.record = (m == words - 1) ? record : -1;
         pending.push_back(p);
       end
     endfunction
 
-    function void param_write(int entry, int entries, bit drop, int idle, int extra);
+    function void param_write(int entry, int entries, bit drop, int idle, int extra, int kept = -1);
       logic [15:0] data [$];
       int id;
       int record;
@@ -303,7 +304,7 @@ package bru_bench_pkg;
         p.index = entry + m;
         p.value = '0;
         p.value[45:0] = shadow_params[entry + m];
-        p.drop = drop;
+        p.drop = drop || (kept >= 0 && m >= kept);
         p.record = (m == entries - 1) ? record : -1;
         pending.push_back(p);
       end
@@ -369,6 +370,16 @@ package bru_bench_pkg;
         shadow_params[i] = '0;
       end
       ctrl_value = '0;
+    endfunction
+
+    // After writes that were partly dropped, the shadow arrays take what the block holds.
+    function void resync();
+      foreach (shadow_weights[i]) begin
+        shadow_weights[i] = weights[i];
+      end
+      foreach (shadow_params[i]) begin
+        shadow_params[i] = params[i];
+      end
     endfunction
 
     // True when a write may have landed between the two times.

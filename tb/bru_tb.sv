@@ -14,6 +14,8 @@ module bru_tb;
   // CLOCKS
   real    clk_period_ns;
   real    ring_period_ns;
+  int     clk_high_ps;
+  int     clk_low_ps;
   logic   clk;
   logic   ring_clk;
   longint cycle;
@@ -155,12 +157,14 @@ module bru_tb;
   end
 
   // CONFIGURATION WRITES
-  function automatic void weight_write(int address, int words, bit drop = 1'b0, int idle = 1, int extra = 0);
-    setup.weight_write(address, words, drop, idle, extra);
+  function automatic void weight_write(int address, int words, bit drop = 1'b0, int idle = 1, int extra = 0,
+                                      int kept = -1);
+    setup.weight_write(address, words, drop, idle, extra, kept);
   endfunction
 
-  function automatic void param_write(int entry, int entries, bit drop = 1'b0, int idle = 1, int extra = 0);
-    setup.param_write(entry, entries, drop, idle, extra);
+  function automatic void param_write(int entry, int entries, bit drop = 1'b0, int idle = 1, int extra = 0,
+                                     int kept = -1);
+    setup.param_write(entry, entries, drop, idle, extra, kept);
   endfunction
 
   function automatic void control_write(logic [15:0] value, bit drop = 1'b0, int idle = 1);
@@ -774,6 +778,17 @@ module bru_tb;
     wait_landed();
   endtask
 
+  // CLOCK PERIOD
+  // The new period applies from the next clk edge, with the margins that depend on it.
+  task automatic set_clk_period(real period_ns);
+    @(posedge clk);
+    clk_period_ns = period_ns;
+    clk_high_ps = int'(period_ns * 1000.0) / 2;
+    clk_low_ps = int'(period_ns * 1000.0) - clk_high_ps;
+    setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
+    $display("cycle %0d: clk period %.3f ns", cycle, clk_period_ns);
+  endtask
+
   // WAITS
   longint timeout_cycles;
 
@@ -1049,6 +1064,68 @@ module bru_tb;
     layer_push_short(500);
     wait_out_tiles(3);
     wait_drained();
+    ring_overrun();
+  endtask
+
+  // With clk at 40 ns the core cannot pop a word within the eight ring cycles that fill the crossing FIFO, so the
+  // ninth FIFO word of a packet, its data word 7, is the first that finds it full. The packet is dropped from there
+  // on: no word of a long weight packet lands, and of a parameter packet only entries 0 and 1.
+  task automatic ring_overrun();
+    logic [15:0] reply;
+    real period;
+    real sent;
+    int address;
+    int entry;
+    int tile;
+    period = clk_period_ns;
+    set_enable(1'b0);
+    ring_drain();
+    wait_landed();
+    set_clk_period(40.0);
+    wait_ring(8);
+
+    sent = $realtime;
+    address = $urandom_range(94);
+    for (int a = address; a < address + 15; a++) begin
+      for (int k = 0; k < 8; k++) begin
+        setup.shadow_weights[a][32 * k +: 32] = $urandom;
+      end
+    end
+    weight_write(address, 15, 1'b0, 200, 0, 0);
+    entry = $urandom_range(24);
+    for (int o = entry; o < entry + 12; o++) begin
+      setup.shadow_params[o] = setup.random_param((o < 8) ? 0 : (o < 24) ? 1 : (o < 32) ? 2 : 3);
+    end
+    param_write(entry, 12, 1'b0, 200, 0, 2);
+    ring_drain();
+    void'(history_push(F_RING_DROPPED, sent, $realtime, 1));
+    wait_landed();
+    setup.resync();
+
+    set_clk_period(period);
+    wait_ring(14);
+    status_read(reply);
+    if (!reply[F_RING_DROPPED]) begin
+      fail($sformatf("STATUS %h: words lost to a full crossing FIFO were not flagged", reply));
+    end
+
+    // a tile on what the block should hold, then CLEAR
+    tile = layer_tiles;
+    set_enable(1'b1);
+    guide_push();
+    layer_push();
+    wait_out_tiles(out_tiles_run + 1);
+    wait_drained();
+    if (!tile_checked[tile % TILES_MAX]) begin
+      fail("the tile after the overrun was not compared");
+    end
+    control_write(16'h0002);
+    wait_landed();
+    wait_ring(14);
+    status_read(reply);
+    if (reply[F_RING_DROPPED]) begin
+      fail($sformatf("STATUS %h: RING_DROPPED still set after CLEAR", reply));
+    end
   endtask
 
   task automatic run_lead();
@@ -1081,6 +1158,7 @@ module bru_tb;
     guide_push();
     wait_out_tiles(5);
     wait_drained();
+
     expect_busy(1'b0);
   endtask
 
@@ -1568,8 +1646,6 @@ module bru_tb;
 
   // MAIN
   initial begin
-    int high_ps;
-    int low_ps;
     int ring_half_ps;
     int ring_low_ps;
     int ring_phase_ps;
@@ -1585,8 +1661,8 @@ module bru_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk %.3f ns, ring_clk %.3f ns", test, seed, clk_period_ns, ring_period_ns);
 
-    high_ps = int'(clk_period_ns * 1000.0) / 2;
-    low_ps = int'(clk_period_ns * 1000.0) - high_ps;
+    clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
+    clk_low_ps = int'(clk_period_ns * 1000.0) - clk_high_ps;
     ring_half_ps = int'(ring_period_ns * 1000.0) / 2;
     ring_low_ps = int'(ring_period_ns * 1000.0) - ring_half_ps;
     ring_phase_ps = $urandom_range(ring_half_ps);
@@ -1664,8 +1740,8 @@ module bru_tb;
 
     fork
       forever begin
-        #(low_ps / 1000.0) clk = 1'b1;
-        #(high_ps / 1000.0) clk = 1'b0;
+        #(clk_low_ps / 1000.0) clk = 1'b1;
+        #(clk_high_ps / 1000.0) clk = 1'b0;
       end
       begin
         #(ring_phase_ps / 1000.0);
