@@ -1159,6 +1159,23 @@ module bru_tb;
     wait_out_tiles(5);
     wait_drained();
 
+    // one-beat layer tiles behind an early tlast: the first is the held beat and waits for its map, and the
+    // second is offered while its guide tile is still to come
+    guide_push();
+    layer_push_short(200);
+    layer_push(1, 0);
+    layer_push(1, 0);
+    layer_push_short(300);
+    wait_out_tiles(6);
+    wait_cycles(3000);
+    guide_push();
+    wait_out_tiles(7);
+    wait_cycles(3000);
+    guide_push();
+    wait_out_tiles(8);
+    guide_push();
+    wait_out_tiles(9);
+    wait_drained();
     expect_busy(1'b0);
   endtask
 
