@@ -77,7 +77,9 @@ The block counts the beats of each input stream and realigns on ``tlast``.
   the block no longer agree on where the next tile starts.
 * A stream starts a new tile only while ``CTRL.ENABLE`` is high. A tile that has started always runs to its end.
 * ``guide_tready`` and ``layer_tready`` are registers. After an early ``tlast`` the block may accept one more beat
-  before the next tile may start. That beat is the first beat of the next tile and is held until the tile starts.
+  before the next tile may start, and only on the ``clk`` edge right after the beat with ``tlast``. That beat is the
+  first beat of the next tile and is held until the tile starts. Otherwise the ready stays low until the tile may
+  start.
 
 Pairing and the guide lead
 --------------------------

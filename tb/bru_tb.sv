@@ -470,6 +470,7 @@ module bru_tb;
   int          layer_tiles;
   bit          layer_ended_early;          // the last layer tile ended on an early tlast
   bit          layer_first_held;           // this tile's first beat came before the tile could start
+  longint      layer_early_cycle;          // cycle of the beat that carried the early tlast
   int          out_tiles;                  // output tiles since the last core reset
   int          out_tiles_run;              // output tiles in the whole run
   int          out_beats;
@@ -601,6 +602,10 @@ module bru_tb;
     // so the start rules are then checked on the second beat.
     layer_first_held = layer_count == 0 ? layer_ended_early && (layer_tiles >= guide_tiles || !map_ready[n])
                                         : layer_first_held;
+    if (layer_count == 0 && layer_first_held && cycle != layer_early_cycle + 1) begin
+      fail($sformatf("layer tile %0d: first beat taken before its map, %0d cycles after the early tlast", layer_tiles,
+                     cycle - layer_early_cycle));
+    end
     if (layer_count == (layer_first_held ? 1 : 0)) begin
       if (enable_surely_low() && !layer_first_held) begin
         fail("layer tile started while CTRL.ENABLE is low");
@@ -635,6 +640,7 @@ module bru_tb;
         void'(history_push(F_LAYER_EARLY, $realtime, $realtime + core_latency_ns(), 1));
       end
       layer_ended_early = layer_tlast && layer_count < 16384;
+      layer_early_cycle = cycle;
       layer_tiles++;
       layer_count = 0;
     end
