@@ -128,3 +128,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,257.5
      - ``13_full_signoff_1.rst``
+   * - full sign-off 2
+     - ``e365096``
+     - sign-off, SIGNOFF PASS
+     - +39.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 6,257.5
+     - ``14_full_signoff_2.rst``
