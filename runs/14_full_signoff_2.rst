@@ -50,14 +50,15 @@ hold slack, SS / FF            +21.5 / +7.2 ps     +21.5 / +7.2 ps
 setup slack, SS, shift         +333.9 ps           +333.9 ps
 IR drop                        1.17%               1.17%
 power, workload at TT          59.1 mW             59.0 mW
-mutants caught                 not run             30 of 30, 19 of 20
+mutants caught                 not run             30 of 30, 20 of 20
 =============================  ==================  ==================
 
 Not judged
 ----------
 
 Antenna rules (the kit has none), and the SRAMs' internals: their timing and power views are typical only, so the
-slack on their pins, the power and the IR drop are estimates. One mutant survives (``bru_map_fetch.sv`` line 98,
-``issue`` stuck at 1): a one-step induction proof in a scratch copy showed that it changes no output, because
-``map_full`` of the tile's parity is always set while the fetch is in its second half. That proof is not part of the
-repository.
+slack on their pins, the power and the IR drop are estimates. In this run no mutant survived, and three were proved
+to change no output. One of them (``bru_map_fetch.sv`` line 98, ``issue`` stuck at 1) stayed undecided in an earlier
+mutants run of its own and survived there. A one-step induction proof in a scratch copy showed that it changes no
+output, because ``map_full`` of the tile's parity is always set while the fetch is in its second half. That proof is
+not part of the repository.
