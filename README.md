@@ -7,11 +7,64 @@ pixel. The block is hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C, wit
 
 ![Placed and routed layout](doc/images/layout.png)
 
-STATUS_LINE
+The picture is drawn from the final DEF by `make picture`: weight macros along the north edge with the MAC channel
+between them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge.
+
+The block is signed off: the whole sign-off run on the frozen RTL (commit `e365096`, run `full sign-off 2`) ends in
+`SIGNOFF PASS`, and the project's own checks pass on the same layout. `signoff/` holds no open item. The outline is
+frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die) with 35,469 synthesized cells.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures are from the whole sign-off run `full sign-off 2` (see `runs/index.rst`) and the project's own checks on
+the same layout, at commit `e365096`. Timing is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics,
+5% derates and the specification's uncertainty, unless the row says otherwise. Figures that rest on the SRAMs'
+typical-only timing and power views are estimates.
+
+| target (the specification's) | limit | measured | checked by |
+|---|---|---|---|
+| core clock, setup at SS | 909 ps, slack >= 0 | +39.4 ps | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | +21.5 ps at SS, +7.2 ps at FF | sign-off `slack` |
+| scan shift mode, both clocks at 100 MHz | slack >= 0 | setup +333.9 ps, hold +7.2 ps | sign-off `slack` |
+| port budgets (455, 364, 410 ps; ring 2.0 ns) | as the limits file | met | sign-off `sdc`, `slack`, `clocks` |
+| core clock insertion delay at SS | <= 350 ps | 250.4 ps | `make check-clock` |
+| core clock skew at SS | <= 80 ps | 35.0 ps | `make check-clock` |
+| SLVT share of cells | <= 28% | 8.0% | `make check-slvt` |
+| starting utilization | 53% | 53.3% at the floorplan | `make check-floorplan` |
+| outline near 4:3 | 4:3 | 174.69 x 131.22 um core (1.331) | `make check-floorplan` |
+| static IR drop per rail | <= 2% | 1.17% | sign-off `ir` |
+| eight scan chains within 5% | <= 5% | 979 to 980 flops (0.1%), all shifted clean | `make check-floorplan`, `make check-scan` |
+| bit slices within 1 um of site, in bit order | <= 1 um | 0.000 um, 0 order faults (1,088 registers) | `make check-slices` |
+| throughput, cycles a tile | <= 32,768 | 21,057 (37,720 with lockstep sources) | bench `test=workload` |
+| signals on M1 to M7 | M7 | M7 | sign-off `routing`, `make check-floorplan` |
+| placed cells | about 48,000 (plan) | 40,219 (35,469 after synthesis) | sign-off `placement`, `size` |
+| DRC and LVS | clean | clean (0 markers beyond the stock ones) | sign-off `drc`, `lvs` |
+| power on the workload, TT | none | 59.0 mW | sign-off `power` |
+
+
+## RTL freeze
+
+The RTL is frozen at commit `d669947`. Synthesis gives 35,469 cells with 7,837 registers and 11,405.4 um2 of area,
+of which 6,282.3 um2 are the eight macros. At the starting utilization of 53% this fixes the core at
+174.690 x 131.220 um (22,922.8 um2) and the die at 176.85 x 133.38 um (23,588.3 um2). Later RTL changes need a reason
+from a report, a review finding or a failing test. None has been made.
+
+## Limits of these results
+
+- The SRAMs have typical-only timing views and no power model of their own, so the slack on their pins, the power
+  and the IR drop are estimates. The requirements' SRAM power is added on top of the macros' Liberty power, so the
+  drop figure is conservative.
+- The IR drop is fed over the block's M9 supply pins. The SoC grid's pitch is not given in the requirements, and the
+  block's M8 and M9 straps assume 20 um, which the top level must confirm.
+- The kit has no antenna rules, so antennas are not judged.
+- The clock trunk's rule is 0.16 um wide, since the kit's M6 and M7 width tables have no rule at twice the minimum.
+- Sources that send guide and layer data in lockstep get one tile in 37,720 cycles, over the 32,768 period. The guide
+  stream must run ahead, as the integration notes say.
+- The equivalence proof in CI holds `scan_en` at 0 and does not compare the scan outputs, glitches or the crossings
+  between the two clocks. The sign-off command checks crossings for structure, and the scan shift simulation covers
+  the chains.
+- Placed cells are 40,219 against the plan's estimate of about 48,000. The plan's figure was an estimate before the
+  trial synthesis, and the design is neither padded nor cut to reach it.
 
 ## Using the repository
 
@@ -19,7 +72,7 @@ The test command, which CI runs, is
 
     make test
 
-It runs the bench on the RTL through the sign-off command, the flow through placement with its checks on
+It runs the bench on the RTL through the sign-off command with its coverage and mutants, the flow through placement with its checks on
 constraints, macros and supplies, the equivalence proof of the placed netlist against the RTL, the sign-off command's
 early run on the placed design, the floorplan and scan check, and the four-state reset check. Its last line counts the
 steps that passed and failed.
@@ -45,7 +98,7 @@ OpenROAD draws the pictures and KLayout merges the GDS.
 | `constraints/` | constraints for functional mode, scan shift and the layout flow |
 | `flow/` | the layout stages, from floorplan to the final database, the ECO stage and the hand-off views |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configuration, the specification's limits and the open items |
-| `doc/` | the plan, the interface specification, the design review and the integration notes |
+| `signoff/` | the sign-off configuration and the specification's limits |
+| `doc/` | the plan, the interface specification, the design review, the verification and integration notes |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
