@@ -24,7 +24,7 @@ Cause
 
 The interface lets the block take the first beat of the next layer tile after an early ``tlast`` and hold it
 until the tile may start, because ``layer_tready`` is a register. The bench checked the start rules on the first
-beat. The lead run uses short tiles, so the held beat showed there. The RTL behaves as specified.
+beat. The ``test=lead`` run uses short tiles, so the held beat showed there. The RTL behaves as specified.
 
 Fix
 ---
