@@ -1,5 +1,3 @@
-# Hayward-BRU block build. Tool command lines live in tools/; stage scripts in flow/.
-
 TOP        := hayward_bru
 CONFIG     := signoff/$(TOP).toml
 BUILD      := build
