@@ -12,7 +12,9 @@ Bench runs
 ----------
 
 The runs are listed in ``design.json``. Each ends with ``BENCH PASS`` or ``BENCH FAIL``, and all of them together take
-about 8 seconds in Verilator.
+about 8 seconds of simulation in Verilator (run ``full sign-off 2``). In that run coverage reached 99.3% of the RTL's
+lines and 98.5% of its branches, and the runs caught 30 of 30 mutants drawn over all modules and 20 of 20 in control
+logic.
 
 ====================  ==================================================================================  ==========
 run                   what it checks                                                                      clk cycles
@@ -23,7 +25,8 @@ run                   what it checks                                            
                       tile ahead of a late guide tile (two seeds)
 ``test=ring``         every weight word and parameter entry in back-to-back shortest packets with         97k
                       commands between them, leftover words, entries past 36, empty packets, packets for
-                      other blocks, a status read right after each flag changes (R3, R7)
+                      other blocks, a status read right after each flag changes (R3, R7), and an
+                      overrun of the crossing FIFO with ``clk`` slowed to 40 ns
 ``test=resets``       each reset alone in mid-traffic at its minimum length, the core reset stepped one   213k
                       clock at a time across a ring-to-core transfer, the ring reset at every word of a
                       passing and an own packet, an access in the first cycle after each reset, the
@@ -31,7 +34,8 @@ run                   what it checks                                            
 ``test=framing``      early, late and missing ``tlast`` on both streams, the halt and the restart, a      225k
                       core reset in mid-tile and a restart with pairing checked (R6, R19)
 ``test=lead``         layer stream offered before the guide stream after reset and in steady state,      124k
-                      guide source two tiles ahead, ``L4`` waiting on a full map buffer (R1, R2)
+                      guide source two tiles ahead, ``L4`` waiting on a full map buffer, one-beat
+                      layer tiles behind an early ``tlast`` (R1, R2)
 ``test=lockstep``     a lockstep source pair; prints ``lockstep_tile_cycles`` (R17)                       125k
 ``test=weights``      weight writes with ``ENABLE`` low (exact results) and high (only the overlapping    167k
                       tile unchecked), no tile start while ``ENABLE`` is low (R12)
