@@ -11,33 +11,33 @@ Ports
 
 Every port is synchronous to ``clk`` unless the table says otherwise.
 
-=================  =====  =====  ===============================================================
-port               dir    bits   function
-=================  =====  =====  ===============================================================
-``clk``            in     1      core clock, 1.1 GHz (909 ps)
-``rst_n``          in     1      core reset, active low, asynchronous to both clocks
-``guide_tdata``    in     32     guide pixel, bytes 0 to 3: luma, depth, blur difference 1 and 2
-``guide_tvalid``   in     1      guide beat valid
-``guide_tready``   out    1      guide beat accepted when high together with ``guide_tvalid``
-``guide_tlast``    in     1      last beat of a guide tile
-``layer_tdata``    in     128    full-resolution pixel, twelve 10-bit samples, bits 127:120 ignored
-``layer_tvalid``   in     1      layer beat valid
-``layer_tready``   out    1      layer beat accepted
-``layer_tlast``    in     1      last beat of a layer tile
-``out_tdata``      out    32     output pixel, red 9:0, green 19:10, blue 29:20, bits 31:30 zero
-``out_tvalid``     out    1      output beat valid
-``out_tready``     in     1      output beat taken
-``out_tlast``      out    1      last beat of an output tile
-``ring_clk``       in     1      register ring clock, 200 MHz, asynchronous to ``clk``
-``ring_rst_n``     in     1      ring reset, active low, asynchronous to both clocks
-``ring_in_data``   in     16     ring word in, on ``ring_clk``
-``ring_in_valid``  in     1      ring word valid, on ``ring_clk``
-``ring_out_data``  out    16     ring word out, on ``ring_clk``
-``ring_out_valid`` out    1      ring word valid out, on ``ring_clk``
-``scan_en``        in     1      scan shift enable, low in functional mode
-``scan_in``        in     8      scan chain inputs
-``scan_out``       out    8      scan chain outputs
-=================  =====  =====  ===============================================================
+==================  =====  =====  ===============================================================
+port                dir    bits   function
+==================  =====  =====  ===============================================================
+``clk``             in     1      core clock, 1.1 GHz (909 ps)
+``rst_n``           in     1      core reset, active low, asynchronous to both clocks
+``guide_tdata``     in     32     guide pixel, bytes 0 to 3: luma, depth, blur difference 1 and 2
+``guide_tvalid``    in     1      guide beat valid
+``guide_tready``    out    1      guide beat accepted when high together with ``guide_tvalid``
+``guide_tlast``     in     1      last beat of a guide tile
+``layer_tdata``     in     128    full-resolution pixel, twelve 10-bit samples, bits 127:120 ignored
+``layer_tvalid``    in     1      layer beat valid
+``layer_tready``    out    1      layer beat accepted
+``layer_tlast``     in     1      last beat of a layer tile
+``out_tdata``       out    32     output pixel, red 9:0, green 19:10, blue 29:20, bits 31:30 zero
+``out_tvalid``      out    1      output beat valid
+``out_tready``      in     1      output beat taken
+``out_tlast``       out    1      last beat of an output tile
+``ring_clk``        in     1      register ring clock, 200 MHz, asynchronous to ``clk``
+``ring_rst_n``      in     1      ring reset, active low, asynchronous to both clocks
+``ring_in_data``    in     16     ring word in, on ``ring_clk``
+``ring_in_valid``   in     1      ring word valid, on ``ring_clk``
+``ring_out_data``   out    16     ring word out, on ``ring_clk``
+``ring_out_valid``  out    1      ring word valid out, on ``ring_clk``
+``scan_en``         in     1      scan shift enable, low in functional mode
+``scan_in``         in     8      scan chain inputs
+``scan_out``        out    8      scan chain outputs
+==================  =====  =====  ===============================================================
 
 The three streams follow AXI4-Stream. A beat is transferred on a rising ``clk`` edge where ``tvalid`` and
 ``tready`` are both high. The block never lowers ``out_tvalid`` or changes ``out_tdata`` and ``out_tlast`` before the

@@ -16,32 +16,39 @@ about 8 seconds of simulation in Verilator (run ``full sign-off 2``). In that ru
 lines and 98.5% of its branches, and the runs caught 30 of 30 mutants drawn over all modules and 20 of 20 in control
 logic.
 
-====================  ==================================================================================  ==========
-run                   what it checks                                                                      clk cycles
-====================  ==================================================================================  ==========
-``test=workload``     five full tiles from independent sources that never stall, output always ready.     134k
-                      Prints ``tile_cycles``, and gives the activity for the power analysis
-``test=stalls``       random stalls on all three streams, output FIFO backpressure, a layer stream a      120k
-                      tile ahead of a late guide tile (two seeds)
-``test=ring``         every weight word and parameter entry in back-to-back shortest packets with         97k
-                      commands between them, leftover words, entries past 36, empty packets, packets for
-                      other blocks, a status read right after each flag changes (R3, R7), and an
-                      overrun of the crossing FIFO with ``clk`` slowed to 40 ns
-``test=resets``       each reset alone in mid-traffic at its minimum length, the core reset stepped one   213k
-                      clock at a time across a ring-to-core transfer, the ring reset at every word of a
-                      passing and an own packet, an access in the first cycle after each reset, the
-                      stale-word case of R20, both resets together (R4, R5, R11, R20; two seeds)
-``test=framing``      early, late and missing ``tlast`` on both streams, the halt and the restart, a      225k
-                      core reset in mid-tile and a restart with pairing checked (R6, R19)
-``test=lead``         layer stream offered before the guide stream after reset and in steady state,      124k
-                      guide source two tiles ahead, ``L4`` waiting on a full map buffer, one-beat
-                      layer tiles behind an early ``tlast`` (R1, R2)
-``test=lockstep``     a lockstep source pair; prints ``lockstep_tile_cycles`` (R17)                       125k
-``test=weights``      weight writes with ``ENABLE`` low (exact results) and high (only the overlapping    167k
-                      tile unchecked), no tile start while ``ENABLE`` is low (R12)
-``test=extremes``     all -128 and +127 weights and inputs, shift 0 and 31, bias extremes, exact halves,  190k
-                      INT8 and blend saturation, negative gains and map weights, edge clamping
-====================  ==================================================================================  ==========
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - clk cycles
+   * - ``test=workload``
+     - five full tiles from independent sources that never stall, output always ready. Prints ``tile_cycles``, and gives the activity for the power analysis
+     - 134k
+   * - ``test=stalls``
+     - random stalls on all three streams, output FIFO backpressure, a layer stream a tile ahead of a late guide tile (two seeds)
+     - 120k
+   * - ``test=ring``
+     - every weight word and parameter entry in back-to-back shortest packets with commands between them, leftover words, entries past 36, empty packets, packets for other blocks, a status read right after each flag changes (R3, R7), and an overrun of the crossing FIFO with ``clk`` slowed to 40 ns
+     - 97k
+   * - ``test=resets``
+     - each reset alone in mid-traffic at its minimum length, the core reset stepped one clock at a time across a ring-to-core transfer, the ring reset at every word of a passing and an own packet, an access in the first cycle after each reset, the stale-word case of R20, both resets together (R4, R5, R11, R20; two seeds)
+     - 213k
+   * - ``test=framing``
+     - early, late and missing ``tlast`` on both streams, the halt and the restart, a core reset in mid-tile and a restart with pairing checked (R6, R19)
+     - 225k
+   * - ``test=lead``
+     - layer stream offered before the guide stream after reset and in steady state,      1 guide source two tiles ahead, ``L4`` waiting on a full map buffer, one-beat layer tiles behind an early ``tlast`` (R1, R2)
+     - 24k
+   * - ``test=lockstep``
+     - a lockstep source pair; prints ``lockstep_tile_cycles`` (R17)
+     - 125k
+   * - ``test=weights``
+     - weight writes with ``ENABLE`` low (exact results) and high (only the overlapping tile unchecked), no tile start while ``ENABLE`` is low (R12)
+     - 167k
+   * - ``test=extremes``
+     - all -128 and +127 weights and inputs, shift 0 and 31, bias extremes, exact halves, INT8 and blend saturation, negative gains and map weights, edge clamping
+     - 190k
 
 Where the specification leaves the order free (a weight write against a running tile), the bench checks only what
 it fixes. The sign-off command also runs the bench on the synthesized and the final netlists from three random start

@@ -12,16 +12,37 @@ synthesized alone with the same libraries and settings, at 909 ps with 100 ps po
 Results
 -------
 
-=====================================  ==========  =============  ==========================
-netlist                                cells       registers      area (um2)
-=====================================  ==========  =============  ==========================
-whole block, first RTL                 36,023      7,788          11,389.9 (5,107.6 without macros)
-whole block, next RTL                  35,697      7,790          11,370.6
-whole block, RTL of the placed run     35,469      7,837          11,405.4
-``bru_mac_column`` alone               1,940       335            280.4
-``bru_requant`` alone, four lanes      7,472       1,166          1,049.9
-one column with its requantizer lane   about 3,808 about 627      about 543
-=====================================  ==========  =============  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - area (um2)
+   * - whole block, first RTL
+     - 36,023
+     - 7,788
+     - 11,389.9 (5,107.6 without macros)
+   * - whole block, next RTL
+     - 35,697
+     - 7,790
+     - 11,370.6
+   * - whole block, RTL of the placed run
+     - 35,469
+     - 7,837
+     - 11,405.4
+   * - ``bru_mac_column`` alone
+     - 1,940
+     - 335
+     - 280.4
+   * - ``bru_requant`` alone, four lanes
+     - 7,472
+     - 1,166
+     - 1,049.9
+   * - one column with its requantizer lane
+     - about 3,808
+     - about 627
+     - about 543
 
 The estimate of the synthesis tool meets 909 ps with 2 ps to spare on both netlists. Its own timing of the
 netlist with ideal clocks and wires by fan-out alone reads -187 ps, on the path from the reset synchroniser to

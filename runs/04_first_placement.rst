@@ -1,5 +1,5 @@
 First placement: slices crowded the routing, then timing at SS
-=============================================================
+==============================================================
 
 What was run
 ------------
