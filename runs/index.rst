@@ -138,3 +138,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,257.5
      - ``14_full_signoff_2.rst``
+   * - clean checkout
+     - ``c37b847``
+     - sign-off, SIGNOFF PASS
+     - +39.4
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 6,257.5
+     - ``15_clean_checkout_signoff.rst``

@@ -11,7 +11,9 @@ The picture is drawn from the final DEF by `make picture`: weight macros along t
 between them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge.
 
 The block is signed off: the whole sign-off run on the frozen RTL (commit `e365096`, run `full sign-off 2`) ends in
-`SIGNOFF PASS`, and the project's own checks pass on the same layout. `signoff/` holds no open item. The outline is
+`SIGNOFF PASS`, and the project's own checks pass on the same layout. `make signoff` from a clean checkout of
+commit `c37b847` rebuilt the same layout and gave `SIGNOFF PASS` again, with the figures recorded in
+`runs/signoff.csv`. `signoff/` holds no open item. The outline is
 frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die) with 35,469 synthesized cells.
 
 ## Targets and results
