@@ -81,3 +81,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tile_cycles"       # FIGURE tile_cycles from the workload run
 max = 32768
+
+# OUTLINE
+# Fixed at RTL freeze from the starting utilization of 53%: die 176.85 x 133.38 um around a 174.690 x 131.220 um core.
+[[goal]]
+figure = "die_area_um2"
+min = 23580
+max = 23600
