@@ -1,8 +1,10 @@
 source /opt/signoff/sdc.tcl
 
 # CLOCKS
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+# In shift both clocks come from one tester waveform at 100 MHz, rising at 0 and falling at 5 ns, so they are timed as
+# one synchronous pair (the interface specification, scan section).
+create_clock -name clk -period 10000 -waveform {0 5000} [get_ports clk]
+create_clock -name ring_clk -period 10000 -waveform {0 5000} [get_ports ring_clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -setup 150 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks {clk ring_clk}]
@@ -24,6 +26,16 @@ set_timing_derate -late 1.10 -cell_delay $macros
 # MODE
 # Scan shift: every scan flop takes its scan input and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+
+# ELECTRICAL LIMITS
+# The block's own limits, derived at SS in the plan's section on electrical limits: data transitions within a fifth of
+# the period, clock transitions where the sinks' setup has grown by under 9 ps over a 40 ps edge, the load at which the
+# port drive (BUFx4) reaches the data limit, and the most sinks that fit under that load.
+set_max_transition 180 [current_design]
+set_max_transition -data_path 180 [all_clocks]
+set_max_transition -clock_path 70 [all_clocks]
+set_max_capacitance 48 [current_design]
+set_max_fanout 64 [current_design]
 
 # DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -50,12 +62,19 @@ set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out_data[*] ring_ou
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # CLOCK CROSSINGS
-# clk and ring_clk come from separate tester pins with no stated phase. The chains cross from ring_clk to clk
-# through lockup latches, which keep hold, so a crossing only has to settle within one core period here too.
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+# Paths between clk and ring_clk are timed as synchronous, setup and hold, with no exception on the scan chain
+# crossings: each passes a lockup latch that opens while its launching clock is low, and ends on a scan flop's SI pin.
+# The exceptions below name only D pins of scan flops that take functional data from the other clock: synchroniser
+# first stages, the crossing FIFO's readers and the status copy. With scan_en at 1 a scan flop loads SI, so these D
+# pins capture nothing in this mode (checks/scan_shift_tb.sv drives random functional inputs during the shift to show
+# it). Their setup stays timed at the shift period; their hold across the two trees is not checked here, and the
+# functional mode bounds them.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfifo.u_write_gray_sync.stage1*/D u_config.u_req_sync.stage1*/D
+  u_config.wt_data*/D u_config.wt_valid*/D u_config.write_addr*/D u_config.word_count*/D u_config.sticky*/D
+  u_config.enable*/D u_config.par_we*/D}]
+# The same for the D pins in the ring_clk domain that take functional data from clk.
+set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfifo.u_read_gray_sync.stage1*/D u_ring.u_ack_sync.stage1*/D
+  u_ring.status_copy*/D}]
 
 # ASYNCHRONOUS RESETS
 # rst_n and ring_rst_n are asynchronous to both clocks and reach only their two-flop synchronisers, so they get

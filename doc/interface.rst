@@ -333,3 +333,10 @@ Scan
 
 ``scan_en`` high shifts the eight scan chains from ``scan_in`` to ``scan_out`` on both clocks at 100 MHz. The clock
 gates pass the clock while ``scan_en`` is high. In functional mode ``scan_en`` is low and ``scan_in`` is ignored.
+
+In shift, ``clk`` and ``ring_clk`` come from one tester waveform: both rise at 0 ns and fall at 5 ns of each 10 ns
+period, with no offset between the two pins beyond the tester's own skew. Two chains pass from ``clk`` flops to
+``ring_clk`` flops and back, each time through a lockup latch that is open while its launching clock is low, so the
+capturing flop sees a bit held for half a period. The shift timing is signed off with the two clocks related this way;
+driving them at another phase (a quarter period apart, for example) is outside it. ``scan_in`` is driven and
+``scan_out`` sampled within 2.0 ns of the rising edge, as in the scan shift budget of the plan.
