@@ -67,10 +67,9 @@ check-scan: $(CHECK_DIR)/scan_shift $(FLOW_DIR)/6_final.odb
 	  grep '^scan' $(CHECK_DIR)/scan_shift.log; exit $$status
 
 # CLOCK-PATH SLEW
-# Only where a mode's SDC limits the slew on clock paths: every clock-tree pin at every corner of that mode.
-SLEW_MODES = $(foreach mode,func shift,$(if $(shell grep -l 'set_max_transition.*-clock_path' \
-  constraints/hayward_bru_$(mode).sdc 2>/dev/null),$(mode)))
-SLEW_CHECKS = $(foreach mode,$(SLEW_MODES),$(foreach corner,ss tt ff,check-clock-slew-$(mode)-$(corner)))
+# Every pin of the clock network against the mode SDC's clock-path limit, at every corner of both modes. A mode SDC
+# without that limit fails the check.
+SLEW_CHECKS = $(foreach mode,func shift,$(foreach corner,ss tt ff,check-clock-slew-$(mode)-$(corner)))
 
 .PHONY: check-clock-slew $(SLEW_CHECKS)
 checks: check-clock-slew

@@ -28,9 +28,10 @@ set_timing_derate -late 1.10 -cell_delay $macros
 set_case_analysis 1 [get_ports scan_en]
 
 # ELECTRICAL LIMITS
-# The block's own limits, derived at SS in the plan's section on electrical limits: data transitions within a fifth of
-# the period, clock transitions where the sinks' setup has grown by under 9 ps over a 40 ps edge, the load at which the
-# port drive (BUFx4) reaches the data limit, and the most sinks that fit under that load.
+# The block's own limits, derived at SS in the plan's section Electrical limits: data transitions within a fifth of
+# the period, clock transitions where the flops' clock-to-output has grown by 8 ps over a 40 ps edge and the typical
+# corner stays under 60 ps, the load at which the port drive (BUFx4) reaches the data limit, and the most sinks that
+# fit under that load.
 set_max_transition 180 [current_design]
 set_max_transition -data_path 180 [all_clocks]
 set_max_transition -clock_path 70 [all_clocks]

@@ -95,6 +95,31 @@ scan in shift     2.0 ns           10 - 2.0 = 8 ns
 Every crossing between ``clk`` and ``ring_clk`` and every asynchronous input is bounded by one ``clk`` period
 (0.909 ns) with ``set_max_delay -ignore_clock_latency``.
 
+Electrical limits
+-----------------
+
+The block sets its own slew, load and fanout limits in the constraints of both modes, tighter than the kit's Liberty
+limit (320 ps at SS), and the layout repairs to them. They are derived at SS, the corner that binds them:
+
+=====================  ==========  ======================================================================================
+limit                  value       derivation
+=====================  ==========  ======================================================================================
+data-path transition   180 ps      a fifth of the 909 ps period. In the scan flop's setup table at SS a data edge of
+                                   180 ps costs about 26 ps of setup against a 40 ps edge (at a 40 ps clock edge),
+                                   under 3% of the period; the SRAMs' timing tables end at 227 ps.
+clock-path transition  70 ps       the flop's clock-to-output at SS grows by 8 ps from a 40 ps clock edge to a 70 ps
+                                   one (1% of the period); and this tree's slews are 1.25 times slower at SS than at TT,
+                                   so 70 ps at SS keeps the typical clock pins near 56 ps, under the 60 ps that sign-off
+                                   allows there.
+capacitance            48 fF       the load at which a BUFx4, the drive that the specification gives every port, reaches
+                                   the 180 ps data limit at SS (input edge 80 ps).
+fanout                 64          48 fF over 0.75 fF a sink (an input pin of about 0.55 fF and the shortest wire to it).
+=====================  ==========  ======================================================================================
+
+The clock tree is built to the clock-path limit (the tree builder aims at it), and the project's clock-path slew
+check reads every pin of the clock network against it at SS, TT and FF in both modes. Placement, tree and routing
+repair keep 15%, 15% and 10% of the slew limit in hand for the change from estimated to extracted parasitics.
+
 Clocking
 --------
 
@@ -165,5 +190,5 @@ flow.
 * Guide pins on the west edge below ``u_feat0``, layer pins below them, with the blender's layer slices aligned to
   them and the blend stages running east. Output pins on the east edge, lower part, with the output FIFO beside them.
 * ``u_map0`` and ``u_map1`` at the south edge near the centre, facing each other across a channel that holds the map
-  read registers and the hold buffers of their inputs. Ring and scan pins on the south edge, west of the map macros.
+  read registers and the hold buffers of their inputs. Ring pins on the south edge west of the map macros, scan pins east of them.
 * Signals on M1 to M7. M8 and M9 carry the SoC grid.

@@ -207,10 +207,10 @@ estimate_parasitics -placement
 # their pins only.
 set_clock_uncertainty -hold 28 [get_pins $macro_pins]
 
-repair_design
+repair_design -slew_margin 15 -cap_margin 10
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
-repair_design
+repair_timing -hold -hold_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 check_placement -verbose
 

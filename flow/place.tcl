@@ -9,7 +9,9 @@ set_dont_use $dont_use
 # DETAILED PLACEMENT AND REPAIR
 detailed_placement
 estimate_parasitics -placement
-repair_design
+# Placement estimates read low against the routed wires, so the repair keeps 15% of the SDC's slew limit and 10% of
+# its capacitance limit in hand.
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 
 # CHECKS

@@ -29,10 +29,14 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(FLOW_DIR)
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
-repair_design
+# Global-route parasitics still differ from the extracted ones, so 10% of the slew limit and 5% of the capacitance
+# limit stay in hand.
+repair_design -slew_margin 10 -cap_margin 5
+# 10 ps of setup and hold stay in hand: hold inside a hardened block reads a few ps worse in flat timing at the top
+# than alone, and the extracted parasitics move setup by a few ps either way.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+repair_design -slew_margin 10 -cap_margin 5
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/congestion_repaired.rpt
 estimate_parasitics -global_routing

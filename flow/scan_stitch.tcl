@@ -117,13 +117,15 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set previous $flop
   }
 
-  # The scan output is tied low until now, behind its port buffer: the buffer input takes the chain instead.
-  set load [$block findBTerm "scan_out\[$chain\]"]
-  set tied [$load getNet]
-  while {![string match TIELO* [[[[driver $tied] getInst] getMaster] getName]]} {
-    set load [[[driver $tied] getInst] findITerm A]
-    set tied [$load getNet]
+  # The scan output is tied low until now, through a buffer of its own at the port: that buffer's input takes the
+  # chain instead. The tie net may have been buffered for its fanout and may feed other loads, which keep it.
+  set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+  set port_driver [driver $port_net]
+  if {$port_driver eq "" || [llength [$port_net getITerms]] != 1 ||
+      ![regexp {^(BUF|INV)} [[[$port_driver getInst] getMaster] getName]]} {
+    error "scan_out\[$chain\] is not driven by a buffer of its own"
   }
+  set load [[$port_driver getInst] findITerm A]
   $load disconnect
   $load connect $net
   lappend lengths [llength $order]

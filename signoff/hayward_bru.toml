@@ -7,6 +7,12 @@ synth = "build/synth/hayward_bru.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# ELECTRICAL LIMITS
+# The block's own data-path slew and fanout limits, which the SDCs of both modes set (the plan's electrical limits).
+[timing]
+max_slew_ns = 0.18
+max_fanout = 64
+
 # MODES
 [[mode]]
 name = "func"
@@ -83,3 +89,4 @@ reason = "the output beat's bits 31:30 are zero by the interface's field layout"
 what = "unread_input"
 names = ["layer_tdata[120]", "layer_tdata[121]", "layer_tdata[122]", "layer_tdata[123]", "layer_tdata[124]", "layer_tdata[125]", "layer_tdata[126]", "layer_tdata[127]"]
 reason = "the layer beat's bits 127:120 are ignored by the interface's field layout"
+
