@@ -4,14 +4,15 @@ set dbu [$block getDbUnitsPerMicron]
 
 # SITE TABLE
 set table [open $::env(SLICE_TABLE)]
+gets $table comment
 gets $table header
-if {$header ne "slice\tregister\tx_um\ty_um\torientation"} {
+if {![string match "#*" $comment] || $header ne "slice,register,x_um,y_um,orientation"} {
   puts "unexpected header in $::env(SLICE_TABLE): $header"
   exit 1
 }
 set sites {}
 while {[gets $table line] >= 0} {
-  lappend sites [split $line \t]
+  lappend sites [split $line ,]
 }
 close $table
 if {[llength $sites] == 0} {

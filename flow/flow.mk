@@ -34,7 +34,7 @@ $(eval $(call stage,2_place,$(FLOW_DIR)/2_2_stitch.odb flow/place.tcl,flow/place
 place: $(FLOW_DIR)/2_place.odb
 
 $(FLOW_DIR)/2_place.def: $(FLOW_DIR)/2_place.odb
-$(FLOW_DIR)/slice_sites.tsv: $(FLOW_DIR)/1_4_slices.odb
+$(FLOW_DIR)/hayward_bru_slices.csv: $(FLOW_DIR)/1_4_slices.odb
 
 # PICTURE
 $(FLOW_DIR)/2_place.png: $(FLOW_DIR)/2_place.odb flow/image.tcl

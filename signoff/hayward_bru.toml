@@ -90,3 +90,24 @@ what = "unread_input"
 names = ["layer_tdata[120]", "layer_tdata[121]", "layer_tdata[122]", "layer_tdata[123]", "layer_tdata[124]", "layer_tdata[125]", "layer_tdata[126]", "layer_tdata[127]"]
 reason = "the layer beat's bits 127:120 are ignored by the interface's field layout"
 
+# RELEASED VIEWS
+# Each committed view equals the one that `make views` builds from the final layout.
+[[rebuilt]]
+committed = "views/hayward_bru.lef"
+built = "build/views/release/hayward_bru.lef"
+
+[[rebuilt]]
+committed = "views/hayward_bru_*.lib"
+built = "build/views/release/hayward_bru_*.lib"
+
+[[rebuilt]]
+committed = "views/hayward_bru_*.sdc"
+built = "build/views/release/hayward_bru_*.sdc"
+
+[[rebuilt]]
+committed = "views/hayward_bru_slices.csv"
+built = "build/views/release/hayward_bru_slices.csv"
+
+[[rebuilt]]
+committed = "doc/handoff_tables.rst"
+built = "build/views/handoff_tables.rst"
