@@ -69,6 +69,28 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set split [expr {min(max($split, 1), [llength $core] - 1)}]
   set order [concat [lrange $core 0 $split-1] $ring [lrange $core $split end]]
 
+  # A synchroniser's first stage must feed nothing but its second stage and the next flop of its own clock, so it
+  # may not stand just before a change of clock, where a lockup latch follows: it trades places with the nearest
+  # flop of the same clock before it that is no first stage.
+  for {set i 0} {$i < [llength $order] - 1} {incr i} {
+    set here [lindex $order $i]
+    if {[lindex $here 1] eq [lindex $order $i+1 1] || ![regexp {\.stage1(\\?\[|\$|$)} [[lindex $here 0] getName]]} {
+      continue
+    }
+    set j [expr {$i - 1}]
+    while {$j >= 0 && [lindex $order $j 1] eq [lindex $here 1] &&
+           [regexp {\.stage1(\\?\[|\$|$)} [[lindex $order $j 0] getName]]} {
+      incr j -1
+    }
+    if {$j < 0 || [lindex $order $j 1] ne [lindex $here 1]} {
+      error "no flop to trade places with [[lindex $here 0] getName] before a change of clock"
+    }
+    set other [lindex $order $j]
+    set order [lreplace $order $j $j $here]
+    set order [lreplace $order $i $i $other]
+    puts "[[lindex $here 0] getName] moved off a change of clock in chain $chain"
+  }
+
   # A chain must not end on a synchroniser's first stage, whose output the crossing check follows.
   set end [expr {[llength $order] - 1}]
   while {$end > 0 && [regexp {\.stage1(\\?\[|\$|$)} [[lindex $order $end 0] getName]]} {
