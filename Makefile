@@ -6,7 +6,7 @@ JOBS       ?= 8
 
 export TMPDIR := /tmp
 
-.PHONY: all test signoff early bench function mutants coverage place-check picture clean
+.PHONY: all test signoff release early bench function mutants coverage place-check picture clean
 
 all: signoff
 
@@ -19,11 +19,19 @@ include tools/equiv.mk
 
 # SIGN-OFF
 # The whole sign-off command on the final layout, then the project's own checks, which it does not make.
+# SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record.
+SIGNOFF_ARGS ?=
+
 signoff: gds views
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
 	exit $$status
+
+# RELEASE
+# The whole sign-off with the release bars, under which no item may be open, then the project's own checks.
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
 
 # FUNCTION
 bench:
@@ -64,9 +72,12 @@ test:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 # PICTURE
-# The README's layout picture, drawn from the final DEF at 0.25 um a pixel.
-picture: $(FLOW_DIR)/6_final.def flow/image.tcl
+# The placement coloured by unit and the clock tree, drawn from a table of the final DEF's cells, nets and clock wires.
+picture: $(FLOW_DIR)/6_final.def flow/picture_dump.tcl flow/picture_render.py
 	@mkdir -p doc/images
-	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_FILE=$(abspath doc/images/layout.png) IMAGE_RESOLUTION=0.25 \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit -threads $(THREADS) flow/image.tcl \
-	  > $(FLOW_DIR)/logs/picture.log 2>&1
+	IMAGE_DEF=$(FLOW_DIR)/6_final.def IMAGE_DUMP=$(FLOW_DIR)/picture.tsv \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture_dump.tcl > $(FLOW_DIR)/logs/picture_dump.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/picture_dump.log; exit 1; }
+	IMAGE_DUMP=$(FLOW_DIR)/picture.tsv IMAGE_UNITS=doc/images/placement_units.png IMAGE_CLOCK=doc/images/clock_tree.png \
+	  $(KLAYOUT) -zz -r flow/picture_render.py > $(FLOW_DIR)/logs/picture_render.log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/logs/picture_render.log; exit 1; }

@@ -132,6 +132,13 @@ macro clock pins included.
 
 ``ring_clk`` has few sinks near the south pins and gets an ordinary tree.
 
+.. figure:: images/clock_tree.png
+   :width: 100%
+
+   Routed clock wires and clock cells of the final layout, drawn by ``make picture``: the ``clk`` trunk from the
+   southwest corner to the clock gates at its end, the gated and ungated trees, the SRAMs' clock buffers and the
+   ``ring_clk`` tree between the map macros.
+
 The kit's M6 and M7 width tables have no rule at twice the minimum width, so the trunk's rule uses 0.16 um wires at
 0.072 um spacing, which is wider than twice the minimum. The routed tree has 250.4 ps of insertion delay and 35.0 ps
 of skew at SS over all 7,626 sinks, macro clock pins included (run ``full sign-off 1``).
@@ -185,10 +192,26 @@ flow.
   MAC channel (50.4 um).
 * Every pin edge of a macro faces a channel of standard-cell rows, never the die edge or another macro.
 * The MAC column slices sit in the MAC channel at the weight macros' read-data pins. Column ``c`` takes bits
-  ``64c`` to ``64c+63`` of both macros at the same height. Adder trees, requantizer lanes and write-back lie south of
-  the channel, with the sequencer and feature mux between the two flanks.
+  ``64c`` to ``64c+63`` of both macros at the same height. In the final placement the adder trees of columns 2
+  and 3 lie north of the slices, in the channel up to the north edge, and those of columns 0 and 1 south of them;
+  the requantizer lanes, the parameter table and the write-back lie south of the channel, with the sequencer and
+  feature mux between the two flanks.
 * Guide pins on the west edge below ``u_feat0``, layer pins below them, with the blender's layer slices aligned to
-  them and the blend stages running east. Output pins on the east edge, lower part, with the output FIFO beside them.
+  them and the blend stages running east. Output pins on the east edge, lower part. The
+  placer puts the output FIFO west of the centre, south of the interpolation lanes, where its inputs come from, so
+  its output registers drive the east pins across about 110 um; the output budget still holds (clock-to-output
+  against its limit in the integration notes' interface timing table).
 * ``u_map0`` and ``u_map1`` at the south edge near the centre, facing each other across a channel that holds the map
   read registers and the hold buffers of their inputs. Ring pins on the south edge west of the map macros, scan pins east of them.
 * Signals on M1 to M7. M8 and M9 carry the SoC grid.
+
+.. figure:: images/placement_units.png
+   :width: 100%
+
+   Placement of the final layout coloured by unit, with the macros and pin groups labelled, drawn by ``make picture``.
+   Registers take their unit from their RTL path; a combinational or repair cell takes the unit of the nearest
+   register that it feeds, so the colours of logic between units are an inference from connectivity.
+
+The picture shows the MAC column slices in the MAC channel with their adder trees south of them, the requantizer
+lanes on both flanks of the parameter table, and the blender's layer slices at the west pins with the interpolation
+and blend lanes running east and south.

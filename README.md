@@ -5,10 +5,12 @@ convolutional network runs on a 16x16 guide tile at one-eighth resolution and wr
 the blender interpolates that map to full resolution and mixes the sharp image and three blur layers into each output
 pixel. The block is hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C, with eight SRAM macros.
 
-![Placed and routed layout](doc/images/layout.png)
+![Placement by unit](doc/images/placement_units.png)
 
-The picture is drawn from the final DEF by `make picture`: weight macros along the north edge with the MAC channel
-between them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge.
+The picture is drawn from the final layout by `make picture`, which also draws the clock tree
+(`doc/images/clock_tree.png`): weight macros along the north edge with the MAC column slices in the channel between
+them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge, the blender's layer slices at the
+west pins.
 
 The block is signed off: the whole sign-off run on the frozen RTL (commit `e365096`, run `full sign-off 2`) ends in
 `SIGNOFF PASS`, and the project's own checks pass on the same layout. `make signoff` from a clean checkout of
