@@ -36,36 +36,41 @@ set_max_fanout 64 [current_design]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# INPUT HOLD MARGIN
+# The specification's minimum input delay is 0. The layout repairs the input pins' hold against -15 ps instead: on the
+# guide pins the flow's extracted hold read 8 ps above sign-off's, which left one pin 0.15 ps short at FF.
+set input_hold_margin -15
+
 # GUIDE STREAM
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 364 [get_ports {guide_tdata[*] guide_tvalid guide_tlast}]
-set_input_delay {*}$outside -min 0 [get_ports {guide_tdata[*] guide_tvalid guide_tlast}]
+set_input_delay {*}$outside -min $input_hold_margin [get_ports {guide_tdata[*] guide_tvalid guide_tlast}]
 set_output_delay {*}$outside -max 364 [get_ports guide_tready]
 set_output_delay {*}$outside -min 0 [get_ports guide_tready]
 
 # LAYER STREAM
 set_input_delay {*}$outside -max 455 [get_ports {layer_tdata[*] layer_tvalid layer_tlast}]
-set_input_delay {*}$outside -min 0 [get_ports {layer_tdata[*] layer_tvalid layer_tlast}]
+set_input_delay {*}$outside -min $input_hold_margin [get_ports {layer_tdata[*] layer_tvalid layer_tlast}]
 set_output_delay {*}$outside -max 455 [get_ports layer_tready]
 set_output_delay {*}$outside -min 0 [get_ports layer_tready]
 
 # OUTPUT STREAM
 set_input_delay {*}$outside -max 410 [get_ports out_tready]
-set_input_delay {*}$outside -min 0 [get_ports out_tready]
+set_input_delay {*}$outside -min $input_hold_margin [get_ports out_tready]
 set_output_delay {*}$outside -max 410 [get_ports {out_tdata[*] out_tvalid out_tlast}]
 set_output_delay {*}$outside -min 0 [get_ports {out_tdata[*] out_tvalid out_tlast}]
 
 # SCAN PORTS
 # scan_en has no case analysis here, so that the layout also repairs hold on the shift paths.
 set_input_delay {*}$outside -max 454.5 [get_ports {scan_in[*] scan_en}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[*] scan_en}]
+set_input_delay {*}$outside -min $input_hold_margin [get_ports {scan_in[*] scan_en}]
 set_output_delay {*}$outside -max 454.5 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # REGISTER RING
 set ring_outside [at_mean_arrival ring_clk]
 set_input_delay {*}$ring_outside -max 2000 [get_ports {ring_in_data[*] ring_in_valid}]
-set_input_delay {*}$ring_outside -min 0 [get_ports {ring_in_data[*] ring_in_valid}]
+set_input_delay {*}$ring_outside -min $input_hold_margin [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$ring_outside -max 2000 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_valid}]
 
