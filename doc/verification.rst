@@ -61,7 +61,23 @@ Other simulations
   ``ring_out_valid`` may be unknown once the resets have acted. It was seen to fail on a copy of the design that
   leaves ``out_tlast`` without a reset.
 * ``make check-scan`` shifts a pattern through each of the eight scan chains of the final netlist in Verilator, with
-  cell models made from the kit's Liberty, and compares what comes out.
+  cell models made from the kit's Liberty, and compares what comes out. Both clocks come from one waveform, as in
+  shift, and every functional input, both resets among them, takes a new random value each cycle: no flop may load
+  its D pin while ``scan_en`` is high. That is the claim behind the shift mode's hold exceptions at the D pins that
+  take data across the clocks. The check was seen to fail when ``scan_en`` drops for one cycle (``+scan_en_drop=600``:
+  all eight chains mismatch).
+
+Project checks seen to fail
+---------------------------
+
+Each of the project's own checks was run once on a bad input and failed:
+
+* the clock-path slew check (``make check-clock-slew``), with the clock-path limit cut from 70 to 50 ps: 1,838 clock
+  pins over it, exit 1;
+* the hand-off table script (``flow/view_tables.py``), on a timing model in ns, a model without the ring input
+  pins, an insertion file with a malformed header and a constraint form it does not read: each exits 2;
+* the timing excerpt script (``runs/timing_excerpt.py``), on a run folder without timing reports: exit 1;
+* the four-state check and the scan shift check, as above.
 * ``make sim`` runs every bench run in the project's simulator as well as in Verilator.
 
 What is not simulated
