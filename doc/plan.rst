@@ -140,8 +140,9 @@ macro clock pins included.
    ``ring_clk`` tree between the map macros.
 
 The kit's M6 and M7 width tables have no rule at twice the minimum width, so the trunk's rule uses 0.16 um wires at
-0.072 um spacing, which is wider than twice the minimum. The routed tree has 250.4 ps of insertion delay and 35.0 ps
-of skew at SS over all 7,626 sinks, macro clock pins included (run ``full sign-off 1``).
+0.072 um spacing, which is wider than twice the minimum. The routed tree has 254.4 ps of insertion delay and 32.6 ps
+of skew at SS over all 7,626 sinks, macro clock pins included, and its worst clock-pin slew is 52.5 ps at SS (run
+``full sign-off 3``).
 
 Scan
 ----
@@ -173,8 +174,9 @@ Size
 The plan estimated about 43,000 cells after synthesis and 48,000 placed. The trial synthesis gave 36,023 cells, and
 the frozen RTL gives 35,469 cells with 7,837 registers (11,405.4 um2 with the macros). One MAC column costs 1,940
 cells (280 um2) and one requantizer lane about 1,870 cells (262 um2), because of its 25x16 product. The placed and
-routed design has 40,219 cells with the tree, scan, hold and repair buffers (run ``full sign-off 1`` in the run
-table). The planned size is corrected to these counts. The design is neither padded nor cut.
+routed design has 44,102 cells with the tree, scan, hold and repair buffers (run ``full sign-off 3`` in the run
+table); with the block's electrical limits in its constraints synthesis gives 36,015 cells. The planned size is
+corrected to these counts. The design is neither padded nor cut.
 
 Floorplan
 ---------

@@ -12,9 +12,9 @@ Bench runs
 ----------
 
 The runs are listed in ``design.json``. Each ends with ``BENCH PASS`` or ``BENCH FAIL``, and all of them together take
-about 8 seconds of simulation in Verilator (run ``full sign-off 2``). In that run coverage reached 99.3% of the RTL's
+about 6 seconds of simulation in Verilator (run ``full sign-off 3``). In that run coverage reached 99.3% of the RTL's
 lines and 98.5% of its branches, and the runs caught 30 of 30 mutants drawn over all modules and 20 of 20 in control
-logic.
+logic (22 further draws were set aside by the sign-off command's rule and redrawn).
 
 .. list-table::
    :header-rows: 1

@@ -148,3 +148,33 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,257.5
      - ``15_clean_checkout_signoff.rst``
+   * - limits and views
+     - ``f3b21c0``
+     - sign-off, SIGNOFF FAIL (crossings, record)
+     - +31.9
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 6,448.9
+     - ``16_closing_signoff.rst``
+   * - stitch fix, timing only
+     - ``dc4108c``
+     - sign-off timing, FAIL (hold at FF)
+     - +27.7
+     - 0
+     - -0.2
+     - 0
+     - 0
+     - n/a
+     - ``16_closing_signoff.rst``
+   * - full sign-off 3
+     - ``cd6002b``
+     - sign-off, SIGNOFF PASS
+     - +31.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,470.1
+     - ``16_closing_signoff.rst``

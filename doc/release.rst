@@ -1,0 +1,54 @@
+Hayward-BRU release 1.0
+=======================
+
+Release 1.0 is the commit tagged ``v1.0``. It holds the design, its hand-off views and the sign-off that judges
+them. Its figures come from the whole sign-off run ``full sign-off 3`` at commit ``cd6002b``; the commits after it up to
+the tag change only documents and run records, so the layout, the views and the figures are the same. The run table
+(``runs/index.rst``) lists the release run on the tagged commit and the rebuild from a clean checkout.
+
+What 1.0 holds
+--------------
+
+Design
+   The RTL in ``rtl/``, frozen at commit ``d669947``; the constraints of both modes in ``constraints/``; the layout
+   flow in ``flow/`` from synthesis to the merged GDS, in the frozen outline of 176.85 x 133.38 um. ``make gds``
+   rebuilds the layout from the committed files; the flow repeats exactly at a fixed thread count (``THREADS``, 8).
+
+Released views (``views/``)
+   The abstract (``hayward_bru.lef``), the timing models at SS, TT and FF (``hayward_bru_{ss,tt,ff}.lib``), the
+   constraints of the functional and the scan shift mode (``hayward_bru_func.sdc``, ``hayward_bru_shift.sdc``) and the
+   slice site table (``hayward_bru_slices.csv``). ``make views`` writes them into ``build/views/release/`` and
+   ``make release-views`` copies them into ``views/``; the sign-off run's ``rebuilt`` check proves each committed view
+   equal to the one just built. The GDS, the final netlist and the parasitics are build outputs of ``make views`` in
+   ``build/views/``. The integration notes describe every view and carry the tables read from them: pins by edge,
+   supply pins and keep-outs, every interface arc against its port budget, the clock pins and their insertion delay.
+
+Sign-off
+   ``make release`` rebuilds everything and runs the whole sign-off command with its release bars, under which no item
+   may be open, then the project's own checks (clock insertion, skew and clock-path slew, SLVT share, floorplan,
+   slices, scan chains and the four-state check). ``make signoff`` is the same without the release bars.
+   ``signoff/pending`` is empty: every check passes or does not apply (antenna, frozen, levels, faults).
+
+What is closed
+--------------
+
+Setup +31.8 ps and hold +24.2 ps at SS, hold +8.6 ps at FF in the functional mode; the scan shift mode with both
+clocks timed as one synchronous pair (lockup latches included); the port budgets; the block's electrical limits; clock
+insertion 254.4 ps and skew 32.6 ps at SS; IR drop 1.17%; DRC and LVS as far as the kit's decks reach; the bench with
+its coverage and mutants, the netlists' equivalence and gate-level runs; 21,057 cycles a tile; the outline goal.
+
+Known limits
+------------
+
+* The SRAMs have typical-only timing views and no power model: the slack at their pins, the power and the IR drop
+  are estimates. Their timing takes a 10% derate and the flow 20 ps of extra hold uncertainty at their pins; their
+  power is the requirements' figure on top of their Liberty power, which counts it twice.
+* The SoC grid's pitch is not in the requirements. The block's M8 and M9 straps and its M9 supply pins assume 1.6 um
+  straps at a 20 um pitch, which the top level must confirm.
+* Sources that send guide and layer data in lockstep get one tile in 37,720 cycles, over the 32,768-cycle period. The
+  guide stream must run ahead (the integration notes, section Source behaviour).
+* The kit has no antenna rules, so antennas are not judged.
+* Scan capture and ATPG are not covered: the chains are shifted in simulation only, and no pattern set exists.
+* The clock trunk uses 0.16 um wires, since the kit's M6 and M7 width tables have no rule at twice the minimum.
+* The RTL check of the sign-off run proves 23,897 of 24,479 compare points and covers the rest with random cycles.
+* The output FIFO sits about 110 um from the output pins; the output budget holds with it.
