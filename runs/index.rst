@@ -178,3 +178,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,470.1
      - ``16_closing_signoff.rst``
+   * - release 1.0
+     - ``92671ba``
+     - clean checkout, sign-off with release bars, SIGNOFF PASS
+     - +31.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,470.1
+     - ``17_release_1_0.rst``

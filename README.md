@@ -60,8 +60,9 @@ Release 1.0 is the commit tagged `v1.0`. What it holds, how each view is built a
 - Open: nothing in the sign-off. The known limits are the SRAMs' typical-only timing and power views, the assumed
   SoC grid pitch, lockstep sources over the period, no antenna rules in the kit, and scan capture and ATPG not
   covered (see below and `doc/release.rst`).
-- The release run (`signoff run --release` on the tagged commit) and the rebuild from a clean checkout are recorded
-  in `runs/`.
+- `make release` from a clean checkout of the tagged commit `92671ba`, with an empty build folder, rebuilt the
+  layout and gave `SIGNOFF PASS` under the release bars (run `release 1.0`, `runs/17_release_1_0.rst`), with the
+  figures of this README and every project check passing.
 
 ## RTL freeze
 
