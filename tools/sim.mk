@@ -2,7 +2,9 @@
 # The runs and files come from design.json, so the simulator sees the same bench as sign-off.
 SIM_DIR ?= build/sim
 SIM_MODELS = $(sort $(wildcard tb/macros/*.sv)) tb/cells/ICGx1_ASAP7_75t_R.sv
-SIM_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SIM_DESIGN ?= design.json
+XCHECK_BENCH ?= tb/bru_xcheck_tb.sv
+SIM_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIM_DESIGN)'))['files']))")
 SIM_BENCH = tb/bru_model_pkg.sv tb/bru_bench_pkg.sv tb/bru_tb.sv
 SIM_PERIOD = +period_ns=0.909
 SIM_FLAGS = --timescale 1ns/1ps --threads 4
@@ -13,9 +15,9 @@ $(SIM_DIR)/bench.f: design.json $(SIM_MODELS) $(SIM_BENCH)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(SIM_BENCH) > $@
 
-$(SIM_DIR)/xcheck.f: design.json $(SIM_MODELS) tb/bru_xcheck_tb.sv
+$(SIM_DIR)/xcheck.f: $(SIM_DESIGN) $(SIM_MODELS) $(XCHECK_BENCH)
 	@mkdir -p $(@D)
-	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) tb/bru_xcheck_tb.sv > $@
+	@printf '%s\n' $(SIM_MODELS) $(SIM_RTL) $(XCHECK_BENCH) > $@
 
 # Every run of the bench, each with its own seed; a run passes when its last line is BENCH PASS.
 sim: $(SIM_DIR)/bench.f
