@@ -24,7 +24,7 @@ port                dir    bits   function
 ``layer_tvalid``    in     1      layer beat valid
 ``layer_tready``    out    1      layer beat accepted
 ``layer_tlast``     in     1      last beat of a layer tile
-``out_tdata``       out    32     output pixel, red 9:0, green 19:10, blue 29:20, bits 31:30 zero
+``out_tdata``       out    32     output pixel, red 9:0, green 19:10, blue 29:20, bit 30 start of tile (ECO 1), bit 31 zero
 ``out_tvalid``      out    1      output beat valid
 ``out_tready``      in     1      output beat taken
 ``out_tlast``       out    1      last beat of an output tile
@@ -41,7 +41,8 @@ port                dir    bits   function
 
 The three streams follow AXI4-Stream. A beat is transferred on a rising ``clk`` edge where ``tvalid`` and
 ``tready`` are both high. The block never lowers ``out_tvalid`` or changes ``out_tdata`` and ``out_tlast`` before the
-beat is taken, except at a core reset. It may hold ``guide_tready`` and ``layer_tready`` low for any number of cycles.
+beat is taken, except at a core reset or a halt, which both withdraw the waiting beat. It may hold ``guide_tready`` and
+``layer_tready`` low for any number of cycles.
 
 Number formats
 --------------
@@ -75,11 +76,23 @@ The block counts the beats of each input stream and realigns on ``tlast``.
 * Missing ``tlast``. A tile that reaches its full count without ``tlast`` ends there. The status flag
   ``GUIDE_MISSING`` or ``LAYER_MISSING`` is set and the block halts at once (see Halt below), because the source and
   the block no longer agree on where the next tile starts.
-* A stream starts a new tile only while ``CTRL.ENABLE`` is high. A tile that has started always runs to its end.
+* A stream starts a new tile only while ``CTRL.ENABLE`` is high. A tile that has started runs to its end, unless a
+  halt or a core reset discards it.
 * ``guide_tready`` and ``layer_tready`` are registers. After an early ``tlast`` the block may accept one more beat
   before the next tile may start, and only on the ``clk`` edge right after the beat with ``tlast``. That beat is the
-  first beat of the next tile and is held until the tile starts. Otherwise the ready stays low until the tile may
-  start.
+  first beat of the next tile and is held until the tile starts. The ready stays low while it is held, also when the
+  held beat carries ``tlast`` itself (a one-beat tile). Otherwise the ready stays low until the tile may start.
+
+Start-of-tile flag (ECO 1)
+   ``out_tdata[30]`` marks the first beat of each output tile, so that the sink can find the first pixel of a tile
+   without counting beats from ``out_tlast``. Release 1.0 drives the bit low on every beat. From ECO 1 on, bit 30 of
+   a presented beat is high exactly when no beat has been taken since the last core reset, the last halt, or the last
+   taken beat with ``out_tlast``. A one-beat output tile therefore carries both ``out_tdata[30]`` and ``out_tlast``.
+
+   The flag belongs to the beat. It does not change while ``out_tvalid`` is high and ``out_tready`` low, however long
+   the beat waits, and it is low whenever ``out_tvalid`` is low. A beat that a halt or a core reset withdraws before
+   it is taken does not count as taken. After a halt or a core reset the sink can see a beat with bit 30 that follows
+   no ``out_tlast``: the tile before it was cut short and is incomplete. ``out_tdata[31]`` stays zero.
 
 Pairing and the guide lead
 --------------------------
@@ -264,7 +277,7 @@ bit    name                function
 5      ``LAYER_MISSING``   sticky, a layer tile reached its count without ``tlast``
 6      ``RING_DROPPED``    sticky, ring write words for this block arrived while the core was in reset and were lost
 7      ``HALTED``          sticky, the block halted on a missing ``tlast``
-15:8   ``TILES``           output tiles completed since the core reset, modulo 256
+15:8   ``TILES``           output tiles whose ``out_tlast`` beat was taken since the core reset, modulo 256
 =====  ==================  ===========================================================================================
 
 ``BUSY`` is the OR of the ``u_feat0`` full flag, a tile in ``L1`` to ``L4``, both map full flags and a started layer
@@ -301,8 +314,9 @@ must run during a reset.
 
 Core reset (``rst_n``)
    From the third ``clk`` edge after ``rst_n`` falls no stream accepts or presents a beat: ``guide_tready``,
-   ``layer_tready`` and ``out_tvalid`` are low. The network, the streams, the map and feature full flags, ``CTRL``
-   and the parameter table are cleared. The weight memory keeps its contents. Words for this block that the ring
+   ``layer_tready`` and ``out_tvalid`` are low. The network, the streams, the map and feature full flags, the blender,
+   the output FIFO with any beat waiting at the output, a layer beat held after an early ``tlast``, ``CTRL`` and the
+   parameter table are cleared. The weight memory keeps its contents. Words for this block that the ring
    delivers while the core is in reset are dropped and set ``RING_DROPPED``. After the reset ``ENABLE`` is low, so no
    stream starts a tile until software sets it. The sources must then restart at the same tile. ``rst_n`` must stay
    low for at least 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer.
@@ -325,8 +339,13 @@ Crossing FIFO
 Halt
    A missing ``tlast`` on either input stream halts the block. ``CTRL.ENABLE`` is cleared and ``HALTED`` is set. Every
    tile held in the block is discarded (``u_feat0``, the network, both map buffers, the blender and the output FIFO),
-   both input streams hold ``tready`` low, and ``out_tvalid`` is low. Weights and parameters are kept. Software restarts
-   both sources at the same tile and then sets ``ENABLE``.
+   both input streams hold ``tready`` low, and ``out_tvalid`` is low. A layer beat held after an early ``tlast`` is
+   discarded too. Weights and parameters are kept. Software restarts both sources at the same tile, the oldest tile
+   whose ``out_tlast`` beat the sink has not taken, each from its first beat, and then sets ``ENABLE``.
+
+   The halt acts on the ``clk`` edge that sets ``HALTED``. In the cycle after that edge ``out_tvalid`` can still be
+   high, and a beat taken then is a normal beat, with bit 30 by its place in the tile. From the next edge on
+   ``out_tvalid`` is low. A beat with ``out_tlast`` taken in that one cycle is not counted in ``TILES``.
 
 Scan
 ----
