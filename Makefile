@@ -15,17 +15,22 @@ include tools/sim.mk
 include flow/flow.mk
 include flow/backend.mk
 include checks/checks.mk
+include eco/eco1.mk
 include tools/equiv.mk
 
 # SIGN-OFF
-# The whole sign-off command on the final layout, then the project's own checks, which it does not make.
-# SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record.
+# The whole sign-off command on release 1.0's final layout and on the ECO's, then the project's own checks on both,
+# which the command does not make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record,
+# and ECO1_SIGNOFF_ARGS those of the ECO's run alone.
 SIGNOFF_ARGS ?=
+ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: gds views
+signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
+	$(MAKE) --no-print-directory eco1-checks eco1-xcheck || status=1; \
 	exit $$status
 
 # RELEASE
@@ -61,7 +66,7 @@ early: $(FLOW_DIR)/2_place.def
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-TEST_STEPS ?= function place-check equiv early check-floorplan xcheck
+TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck
 
 test:
 	@passed=0; failed=0; \

@@ -4,6 +4,8 @@
 CHECK_DIR ?= build/checks
 YOSYS ?= yosys
 VERILATOR ?= verilator
+FINAL_DB ?= $(FLOW_DIR)/6_final.odb
+CHECK_PLACED_DB ?= $(FLOW_DIR)/2_place.odb
 CHECK_LOG = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^read ' -e '^generated-by' -e '^$$'
 
 .PHONY: checks check-floorplan check-clock check-slvt check-slices check-scan
@@ -12,30 +14,30 @@ checks: check-floorplan check-clock check-slvt check-slices check-scan
 
 # FLOORPLAN AND SCAN TARGETS
 # Also in CI, on the placed design.
-check-floorplan: $(FLOW_DIR)/1_3_scan.odb $(FLOW_DIR)/2_place.odb
+check-floorplan: $(FLOW_DIR)/1_3_scan.odb $(CHECK_PLACED_DB)
 	@mkdir -p $(CHECK_DIR)
 	@FLOW_SETTINGS=$(FLOW_SETTINGS) FLOORPLAN_DB=$(FLOW_DIR)/1_3_scan.odb \
 	  $(PNR) -log $(CHECK_DIR)/floorplan_start.log checks/floorplan.tcl > /dev/null; status=$$?; \
 	  $(CHECK_LOG) $(CHECK_DIR)/floorplan_start.log; \
-	  FLOW_SETTINGS=$(FLOW_SETTINGS) PLACED_DB=$(FLOW_DIR)/2_place.odb \
+	  FLOW_SETTINGS=$(FLOW_SETTINGS) PLACED_DB=$(CHECK_PLACED_DB) \
 	  $(PNR) -log $(CHECK_DIR)/floorplan.log checks/floorplan.tcl > /dev/null || status=1; \
 	  $(CHECK_LOG) $(CHECK_DIR)/floorplan.log; exit $$status
 
 # CLOCK INSERTION AND SKEW AT SS
-check-clock: $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/hayward_bru.spef
+check-clock: $(FINAL_DB) $(VIEW_DIR)/hayward_bru.spef
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef \
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef \
 	  $(PNR) -log $(CHECK_DIR)/clock.log checks/clock_tree.tcl > /dev/null; status=$$?; \
 	  $(CHECK_LOG) $(CHECK_DIR)/clock.log; exit $$status
 
 # SLVT SHARE
-check-slvt: $(FLOW_DIR)/6_final.odb
+check-slvt: $(FINAL_DB)
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DB=$< $(PNR) -log $(CHECK_DIR)/slvt.log checks/slvt.tcl > /dev/null; status=$$?; \
 	  $(CHECK_LOG) $(CHECK_DIR)/slvt.log; exit $$status
 
 # SLICE SITES AFTER ROUTING
-check-slices: $(FLOW_DIR)/6_final.odb $(SLICE_TABLE)
+check-slices: $(FINAL_DB) $(SLICE_TABLE)
 	@mkdir -p $(CHECK_DIR)
 	@CHECK_DB=$< SLICE_TABLE=$(SLICE_TABLE) $(PNR) -log $(CHECK_DIR)/slices.log checks/slices.tcl > /dev/null; \
 	  status=$$?; $(CHECK_LOG) $(CHECK_DIR)/slices.log; exit $$status
@@ -59,8 +61,8 @@ $(CHECK_DIR)/scan_shift: checks/scan_shift_tb.sv $(VIEW_DIR)/hayward_bru.v $(CHE
 	  --Mdir $(CHECK_DIR)/scan_obj -o ../scan_shift $^ tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/*.sv \
 	  > $(CHECK_DIR)/scan_verilate.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_verilate.log; exit 1; }
 
-check-scan: $(CHECK_DIR)/scan_shift $(FLOW_DIR)/6_final.odb
-	@CHECK_DB=$(FLOW_DIR)/6_final.odb CHAIN_FILE=$(CHECK_DIR)/scan_chains.args \
+check-scan: $(CHECK_DIR)/scan_shift $(FINAL_DB)
+	@CHECK_DB=$(FINAL_DB) CHAIN_FILE=$(CHECK_DIR)/scan_chains.args \
 	  $(PNR) -log $(CHECK_DIR)/scan_chains.log checks/scan_lengths.tcl > /dev/null || \
 	  { $(CHECK_LOG) $(CHECK_DIR)/scan_chains.log; exit 1; }
 	@$(CHECK_DIR)/scan_shift $$(cat $(CHECK_DIR)/scan_chains.args) > $(CHECK_DIR)/scan_shift.log 2>&1; status=$$?; \
@@ -75,10 +77,10 @@ SLEW_CHECKS = $(foreach mode,func shift,$(foreach corner,ss tt ff,check-clock-sl
 checks: check-clock-slew
 check-clock-slew: $(SLEW_CHECKS)
 
-$(SLEW_CHECKS): check-clock-slew-%: $(FLOW_DIR)/6_final.odb $(VIEW_DIR)/hayward_bru.spef
+$(SLEW_CHECKS): check-clock-slew-%: $(FINAL_DB) $(VIEW_DIR)/hayward_bru.spef
 	@mkdir -p $(CHECK_DIR)
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
-	  CHECK_DB=$(FLOW_DIR)/6_final.odb CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef \
+	  CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef \
 	  CHECK_SDC=constraints/hayward_bru_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	  $(PNR) -log $(CHECK_DIR)/clock_slew_$*.log checks/clock_slew.tcl > /dev/null; status=$$?; \
 	  $(CHECK_LOG) $(CHECK_DIR)/clock_slew_$*.log; exit $$status

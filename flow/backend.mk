@@ -3,6 +3,9 @@ KLAYOUT ?= klayout
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_SDC_FUNC ?= constraints/hayward_bru_func.sdc
 VIEW_DIR ?= build/views
+VIEW_DB ?= $(FLOW_DIR)/6_final.odb
+VIEW_GDS ?= $(FLOW_DIR)/6_final.gds
+HANDOFF_TABLES ?= doc/handoff_tables.rst
 SLICE_TABLE ?= $(FLOW_DIR)/hayward_bru_slices.csv
 ECO_PARASITICS ?= build/signoff/hayward_bru/parasitics
 
@@ -48,7 +51,7 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.gds.sum
 # proves each equal to the one just built.
 FLOW_SDC_SHIFT ?= constraints/hayward_bru_shift.sdc
 RELEASE_DIR ?= views
-VIEW_ENV = $(FLOW_ENV) VIEW_DIR=$(VIEW_DIR) FLOW_SDC_FUNC=$(FLOW_SDC_FUNC) FLOW_SDC_SHIFT=$(FLOW_SDC_SHIFT)
+VIEW_ENV = $(FLOW_ENV) VIEW_DB=$(VIEW_DB) VIEW_DIR=$(VIEW_DIR) FLOW_SDC_FUNC=$(FLOW_SDC_FUNC) FLOW_SDC_SHIFT=$(FLOW_SDC_SHIFT)
 RELEASED = hayward_bru.lef $(foreach corner,ss tt ff,hayward_bru_$(corner).lib) hayward_bru_func.sdc \
   hayward_bru_shift.sdc hayward_bru_slices.csv
 VIEWS = $(addprefix $(VIEW_DIR)/,hayward_bru.v hayward_bru.spef hayward_bru.gds clock_ss.tsv clock_tt.tsv clock_ff.tsv \
@@ -61,13 +64,13 @@ views: $(VIEWS)
 release-views: $(addprefix $(VIEW_DIR)/release/,$(RELEASED)) $(VIEW_DIR)/handoff_tables.rst
 	@mkdir -p $(RELEASE_DIR)
 	cp $(addprefix $(VIEW_DIR)/release/,$(RELEASED)) $(RELEASE_DIR)/
-	cp $(VIEW_DIR)/handoff_tables.rst doc/handoff_tables.rst
+	cp $(VIEW_DIR)/handoff_tables.rst $(HANDOFF_TABLES)
 
 $(VIEW_DIR)/model.sdc: $(FLOW_SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(eval $(call content_sum,$(VIEW_DIR)/views.sum,$(FLOW_DIR)/6_final.odb $(VIEW_DIR)/model.sdc $(FLOW_SDC_FUNC) \
+$(eval $(call content_sum,$(VIEW_DIR)/views.sum,$(VIEW_DB) $(VIEW_DIR)/model.sdc $(FLOW_SDC_FUNC) \
   $(FLOW_SDC_SHIFT) flow/handoff.tcl flow/corners.tcl))
 
 $(VIEW_DIR)/hayward_bru_%.lib $(VIEW_DIR)/clock_%.tsv &: $(VIEW_DIR)/views.sum
@@ -80,7 +83,7 @@ $(VIEW_DIR)/hayward_bru.lef $(VIEW_DIR)/hayward_bru.v $(VIEW_DIR)/hayward_bru_fu
 $(VIEW_DIR)/hayward_bru_shift.sdc: $(VIEW_DIR)/views.sum
 	VIEW=shift $(VIEW_ENV) $(PNR) -log $(VIEW_DIR)/shift.log flow/handoff.tcl > /dev/null || { tail -20 $(VIEW_DIR)/shift.log; exit 1; }
 
-$(VIEW_DIR)/hayward_bru.gds: $(FLOW_DIR)/6_final.gds
+$(VIEW_DIR)/hayward_bru.gds: $(VIEW_GDS)
 	cp $< $@
 
 # Released copies: the writer's own header lines give way to one that names the make target.

@@ -2,7 +2,7 @@ set view $::env(VIEW)
 set view_dir $::env(VIEW_DIR)
 set corners [expr {$view in {ss tt ff} ? $view : "tt"}]
 source flow/corners.tcl
-read_db $::env(FLOW_DIR)/6_final.odb
+read_db $::env(VIEW_DB)
 set_extraction_rules_file $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 
