@@ -92,3 +92,15 @@ ECO1_CONFIG = signoff/$(TOP)_eco1.toml
 .PHONY: eco1-function
 eco1-function: $(ECO1_DESIGN)
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(ECO1_DIR)/signoff-function
+
+# PICTURES OF THE ECO
+# The new cells beside the output registers with the ECO's wires, and the flag's route to its port.
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FLOW)/eco1.def flow/picture_dump.tcl flow/eco1_picture.py
+	@mkdir -p doc/images
+	IMAGE_DEF=$(ECO1_FLOW)/eco1.def IMAGE_DUMP=$(ECO1_FLOW)/picture.tsv IMAGE_NETS='eco1_*' \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture_dump.tcl > $(ECO1_FLOW)/logs/picture_dump.log 2>&1 \
+	  || { tail -5 $(ECO1_FLOW)/logs/picture_dump.log; exit 1; }
+	IMAGE_DUMP=$(ECO1_FLOW)/picture.tsv IMAGE_CELLS=doc/images/eco1_cells.png IMAGE_ROUTE=doc/images/eco1_route.png \
+	  $(KLAYOUT) -zz -r flow/eco1_picture.py > $(ECO1_FLOW)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO1_FLOW)/logs/picture.log; exit 1; }

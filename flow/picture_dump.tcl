@@ -62,10 +62,27 @@ foreach net [$block getNets] {
 }
 
 # CLOCK WIRES
-# Routed segments of every net that the DEF marks as a clock net, vias left out.
+# Routed segments of every net that the DEF marks as a clock net, and of the nets that match a pattern of
+# IMAGE_NETS, vias left out.
+set wire_patterns {}
+if {[info exists ::env(IMAGE_NETS)]} {
+  set wire_patterns $::env(IMAGE_NETS)
+}
+proc drawn_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach pattern $::wire_patterns {
+    if {[string match $pattern [$net getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set segments 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+  if {![drawn_net $net]} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   set paths [odb::dbWirePathItr]
