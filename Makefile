@@ -52,6 +52,16 @@ mutants:
 coverage:
 	$(SIGNOFF) run $(CONFIG) --only coverage -j $(JOBS) --out $(BUILD)/signoff-coverage
 
+# MUTANT PROOF
+# The mutant that survives at bru_map_fetch.sv:98 (the fetch position's enable stuck high) changes no output, because
+# that enable is high whenever the position would step. The proof shows the invariant, and its wrong twin must fail.
+.PHONY: proof-map-fetch
+proof-map-fetch:
+	@mkdir -p $(BUILD)/proofs
+	cd tests/cases/map_fetch_invariant && sby -f --prefix $(abspath $(BUILD))/proofs/map_fetch map_fetch_invariant.sby \
+	  > $(abspath $(BUILD))/proofs/map_fetch.log 2>&1; status=$$?; \
+	  grep -E 'DONE' $(abspath $(BUILD))/proofs/map_fetch.log; exit $$status
+
 clean:
 	rm -rf $(BUILD)/*
 
@@ -66,7 +76,7 @@ early: $(FLOW_DIR)/2_place.def
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck
+TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch
 
 test:
 	@passed=0; failed=0; \
