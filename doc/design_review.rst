@@ -129,3 +129,82 @@ or flow run that covers it. Bench runs are named by their plusargs (``test=ring`
      - Each reset is synchronised into the other domain. While either side is in reset, both pointers and both
        pointer synchronisers are held at zero, and no push or pop takes place.
      - ``test=resets``
+
+ECO 1
+-----
+
+The start-of-tile flag of ECO 1 was reviewed in the same way, by a reader who had only the change and the interface
+specification, and who looked for faults at resets, halts, short tiles and output backpressure. E1 to E3 were
+serious. Each fix is in the interface specification, and each case has a self-checking scenario in the ECO's
+patched bench, which fails the run when the case's precondition does not arise. Writing those scenarios showed one
+more gap in the specification, E9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A layer beat held after an early ``tlast``, then a halt or a core reset. The specification did not say whether
+       the held beat survives, so a restarted source could resend it and shift every pixel of the next tile by one
+       against bit 30.
+     - high
+     - Halt and core reset both discard the held beat (as the RTL does). The source restarts each tile from its
+       first beat.
+     - ``test=tile_start`` (held beat, then a halt; held beat, then a core reset)
+   * - E2
+     - An early ``tlast`` whose held extra beat also carries ``tlast`` (a one-beat tile), with ``layer_tvalid`` high
+       throughout. Read literally, the extra-beat rule applied again and a second beat could overwrite the held one.
+     - high
+     - The ready stays low while a beat is held, also when that beat carries ``tlast`` (as the RTL does).
+     - ``test=tile_start`` (one-beat held tile), ``test=lead``
+   * - E3
+     - A halt while the ``out_tlast`` beat of tile ``n`` waits unaccepted. "The same tile" and "completed" were
+       undefined, so the sink could not tell whether the next beat with bit 30 opens tile ``n`` or ``n+1``.
+     - high
+     - The restart tile is the oldest whose ``out_tlast`` beat the sink has not taken, and ``TILES`` counts taken
+       ``out_tlast`` beats. A beat with ``out_tlast`` taken in the one cycle after the halt's edge is not counted in
+       ``TILES`` (release 1.0 behaviour, now stated).
+     - ``test=tile_start`` (halt under a waiting ``out_tlast``, ``TILES`` read back)
+   * - E4
+     - A core reset with a full output FIFO under ``out_tready`` low. The reset text did not list the blender or the
+       output FIFO, so stale beats could be presented after the restart, the first one flagged.
+     - medium
+     - The core reset's list names the blender, the output FIFO, the waiting beat and a held layer beat.
+     - ``test=tile_start`` (core resets with the output stalled), ``test=resets``
+   * - E5
+     - A halt with ``out_tready`` high. The specification gave no cycle for the withdrawal, so a design that set its
+       start state on the halt's edge could flag a mid-tile beat taken in the next cycle.
+     - medium
+     - The halt section gives the cycle in which a beat can still be taken and says that it keeps bit 30 by its
+       place in the tile. The flag register is set by the flush, one edge after the halt.
+     - ``test=tile_start`` (halt with the output always ready; fails if no beat is taken in that cycle)
+   * - E6
+     - ``rst_n`` falls at an arbitrary phase. "During a core reset" did not say from which edge bit 30 is low.
+     - low
+     - Bit 30 is low whenever ``out_tvalid`` is low. The reset section already gives the third ``clk`` edge.
+     - every run of the patched bench: bit 30 low whenever ``out_tvalid`` is low, checked in every cycle
+   * - E7
+     - Three overlapping rules described first beats, and "a tile that has started always runs to its end"
+       contradicted tiles cut short by a halt or reset.
+     - low
+     - One rule: bit 30 is high exactly when no beat has been taken since the last core reset, halt or taken
+       ``out_tlast`` beat. The run-to-end rule names its exceptions.
+     - every bench run of the patched bench
+   * - E8
+     - After a halt on a missing layer ``tlast`` the sink sees bit 30 with no ``out_tlast`` before it.
+     - note
+     - The specification says so, and that the tile before it is incomplete.
+     - ``test=tile_start`` (halt on a missing layer ``tlast``)
+   * - E9
+     - A halt with both input streams flowing. The specification said that both input readies are low once halted,
+       but in the cycle after the halt's edge a layer beat was still accepted (and then discarded).
+     - low
+     - The Halt section gives that cycle for all three streams and says that an input beat accepted then is
+       discarded and sent again after the restart. Release 1.0's behaviour, unchanged by the ECO.
+     - seen at the ports in a probe of ``test=tile_start`` (halt with the output always ready); no bench check
+       asserts it

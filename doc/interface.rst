@@ -73,9 +73,9 @@ The block counts the beats of each input stream and realigns on ``tlast``.
 * Early ``tlast``. The tile ends there and is used as it stands. Guide pixels past the last beat of a short guide
   tile read as zero. The output tile is short and carries ``out_tlast`` on its last pixel. The sticky status flag
   ``GUIDE_EARLY`` or ``LAYER_EARLY`` is set.
-* Missing ``tlast``. A tile that reaches its full count without ``tlast`` ends there. The status flag
-  ``GUIDE_MISSING`` or ``LAYER_MISSING`` is set and the block halts at once (see Halt below), because the source and
-  the block no longer agree on where the next tile starts.
+* Missing ``tlast``. A tile that reaches its full count without ``tlast`` ends there. On the second ``clk`` edge
+  after that beat the status flag ``GUIDE_MISSING`` or ``LAYER_MISSING`` is set and the block halts (see Halt below),
+  because the source and the block no longer agree on where the next tile starts.
 * A stream starts a new tile only while ``CTRL.ENABLE`` is high. A tile that has started runs to its end, unless a
   halt or a core reset discards it.
 * ``guide_tready`` and ``layer_tready`` are registers. After an early ``tlast`` the block may accept one more beat
@@ -85,9 +85,10 @@ The block counts the beats of each input stream and realigns on ``tlast``.
 
 Start-of-tile flag (ECO 1)
    ``out_tdata[30]`` marks the first beat of each output tile, so that the sink can find the first pixel of a tile
-   without counting beats from ``out_tlast``. Release 1.0 drives the bit low on every beat. From ECO 1 on, bit 30 of
-   a presented beat is high exactly when no beat has been taken since the output was last cleared by a core reset or
-   a halt, or since the last taken beat with ``out_tlast``. A one-beat output tile therefore carries both ``out_tdata[30]`` and ``out_tlast``.
+   without counting beats from ``out_tlast``. Release 1.0 drives the bit low on every beat. From ECO 1 on, bit 30 of a
+   presented beat is high exactly when no beat has been taken since the output was last cleared by a core reset or a
+   halt, or since the last taken beat with ``out_tlast``. A one-beat output tile therefore carries both
+   ``out_tdata[30]`` and ``out_tlast``.
 
    The flag belongs to the beat. It does not change while ``out_tvalid`` is high and ``out_tready`` low, however long
    the beat waits, and it is low whenever ``out_tvalid`` is low. A beat that a halt or a core reset withdraws before
@@ -315,10 +316,10 @@ must run during a reset.
 Core reset (``rst_n``)
    From the third ``clk`` edge after ``rst_n`` falls, which clears the output, no stream accepts or presents a beat:
    ``guide_tready``, ``layer_tready`` and ``out_tvalid`` are low. The network, the streams, the map and feature full
-   flags, the blender, the output FIFO with any beat waiting at the output, a layer beat held after an early
-   ``tlast``, ``CTRL`` and the parameter table are cleared. The weight memory keeps its contents. Words for this block that the ring
-   delivers while the core is in reset are dropped and set ``RING_DROPPED``. After the reset ``ENABLE`` is low, so no
-   stream starts a tile until software sets it. The sources must then restart at the same tile. ``rst_n`` must stay
+   flags, the blender, the output FIFO with any beat waiting at the output, a layer beat held after an early ``tlast``,
+   ``CTRL`` and the parameter table are cleared. The weight memory keeps its contents. Words for this block that the
+   ring delivers while the core is in reset are dropped and set ``RING_DROPPED``. After the reset ``ENABLE`` is low, so
+   no stream starts a tile until software sets it. The sources must then restart at the same tile. ``rst_n`` must stay
    low for at least 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer.
 
 Ring reset (``ring_rst_n``)
@@ -343,10 +344,12 @@ Halt
    discarded too. Weights and parameters are kept. Software restarts both sources at the same tile, the oldest tile
    whose ``out_tlast`` beat the sink has not taken, each from its first beat, and then sets ``ENABLE``.
 
-   The halt acts on the ``clk`` edge that sets ``HALTED``. In the cycle after that edge ``out_tvalid`` can still be
-   high, and a beat taken then is a normal beat, with bit 30 by its place in the tile. The next edge clears the
-   output, and from then on ``out_tvalid`` is low. A beat with ``out_tlast`` taken in that one cycle is not counted in
-   ``TILES``.
+   The halt acts on the second ``clk`` edge after the beat that reached the full count without ``tlast``, the edge
+   that sets ``HALTED``. In the cycle after that edge ``out_tvalid``, ``guide_tready`` and ``layer_tready`` can still
+   be high. An output beat taken then is a normal beat, with bit 30 by its place in the tile. An input beat accepted
+   then is discarded with the rest, so the restarted source sends it again. The next edge clears the block, and from
+   then on ``out_tvalid`` and both input readies are low. A beat with ``out_tlast`` taken in that one cycle is not
+   counted in ``TILES``.
 
 Scan
 ----
