@@ -1,5 +1,52 @@
-Hayward-BRU release 1.0
-=======================
+Hayward-BRU releases
+====================
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with ECO 1, the start-of-tile flag in ``out_tdata[30]``. It is the commit tagged ``v1.1``;
+the run record ``runs/19_release_1_1.rst`` names that commit, since tags may not travel with the repository.
+``make release`` from a clean checkout of it rebuilds release 1.0 from the frozen scripts, applies the ECO, and runs
+the whole sign-off command under the release bars on both configurations, then the project's own checks on both
+layouts.
+
+What changed for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``out_tdata[30]`` is high on the first beat of each output tile and low otherwise (the interface specification,
+  section Streams and tile framing). In release 1.0 it was tied low. ``out_tdata[31]`` stays low.
+* The timing models in ``views/eco1/`` have one arc more, ``clk`` to ``out_tdata[30]``, within the output stream's
+  budget. The output stream's other arcs moved by at most 0.9 ps. ``out_tready``'s setup and hold arcs grew by 6 to
+  14 ps, since the ECO adds two loads on its copy, and keep 108.4 ps (setup, SS) and 36.4 ps (hold, FF) of margin
+  against the budget (``doc/handoff_tables_eco1.rst``). Every arc is within its budget.
+* The abstract is release 1.0's, byte for byte, which the ECO's sign-off proves. Pins, supply pins, keep-outs, the
+  outline and the slice site table are unchanged, and so are the clock insertion delay and the clock pin loads to the
+  tables' last digit.
+* The functional and shift constraints in ``views/eco1/`` equal release 1.0's.
+
+What 1.1 holds
+~~~~~~~~~~~~~~
+
+ECO 1 adds, beside everything release 1.0 holds: the patches in ``eco/`` (RTL, model and bench), the ECO stage
+``flow/eco1.tcl`` on release 1.0's routed database, the ECO's sign-off configuration
+``signoff/hayward_bru_eco1.toml`` with its ``[frozen]`` table and goals, and the ECO's released views in
+``views/eco1/``. The ECO's database, DEF, GDS and netlist are build outputs of ``make eco1`` and ``make eco1-views``
+in ``build/eco1/``. The figures of both layouts are in the README and in ``runs/18_eco1.rst``: the ECO adds 8 cells,
+moves and removes none, reroutes 21 nets, and leaves setup at +31.8 ps (SS) and hold at +8.6 ps (FF).
+
+Known limits of 1.1
+~~~~~~~~~~~~~~~~~~~
+
+Those of release 1.0, below, and:
+
+* The sign-off command's DRC takes 51 of the die's 252 windows in each run, so a run does not show whether the
+  ECO's cells lay in one. The router's and the sign-off routing check cover the whole layout.
+* The patched bench finds the cycle after a halt's edge from the ports, which depends on both streams flowing up to
+  it, and checks an input beat accepted in that cycle only by a probe, not by an assertion
+  (``doc/design_review.rst``, E9).
+
+Release 1.0
+-----------
 
 Release 1.0 is the commit tagged ``v1.0``. It holds the design, its hand-off views and the sign-off that judges
 them. Its figures come from the whole sign-off run ``full sign-off 3`` at commit ``cd6002b``; the commits after it up to
@@ -8,7 +55,7 @@ from a clean checkout of the tagged commit ``92671ba`` gave ``SIGNOFF PASS`` und
 figures (run ``release 1.0`` in the run table).
 
 What 1.0 holds
---------------
+~~~~~~~~~~~~~~
 
 Design
    The RTL in ``rtl/``, frozen at commit ``d669947``; the constraints of both modes in ``constraints/``; the layout
@@ -31,7 +78,7 @@ Sign-off
    ``signoff/pending`` is empty: every check passes or does not apply (antenna, frozen, levels, faults).
 
 What is closed
---------------
+~~~~~~~~~~~~~~
 
 Setup +31.8 ps and hold +24.2 ps at SS, hold +8.6 ps at FF in the functional mode; the scan shift mode with both
 clocks timed as one synchronous pair (lockup latches included); the port budgets; the block's electrical limits; clock
@@ -39,7 +86,7 @@ insertion 254.4 ps and skew 32.6 ps at SS; IR drop 1.17%; DRC and LVS as far as 
 its coverage and mutants, the netlists' equivalence and gate-level runs; 21,057 cycles a tile; the outline goal.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * The SRAMs have typical-only timing views and no power model: the slack at their pins, the power and the IR drop
   are estimates. Their timing takes a 10% derate and the flow 20 ps of extra hold uncertainty at their pins; their

@@ -77,8 +77,53 @@ Each of the project's own checks was run once on a bad input and failed:
 * the hand-off table script (``flow/view_tables.py``), on a timing model in ns, a model without the ring input
   pins, an insertion file with a malformed header and a constraint form it does not read: each exits 2;
 * the timing excerpt script (``runs/timing_excerpt.py``), on a run folder without timing reports: exit 1;
-* the four-state check and the scan shift check, as above.
+* the four-state check and the scan shift check, as above;
+* the ECO stage's hold step (``flow/eco1.tcl``), run once with a 40 ps margin in place of 10: it put hold buffers on
+  the three endpoints that the ECO made or rewired, which then routed clean;
+* the mutant proof (``make proof-map-fetch``), whose wrong twin fails in every run.
 * ``make sim`` runs every bench run in the project's simulator as well as in Verilator.
+
+ECO 1
+-----
+
+The ECO's model and bench changes are a patch (``eco/eco1_bench.patch``) that ``make eco1-src`` applies, with the RTL
+patch, to a copy under ``build/eco1/src``; the committed bench still holds bits 31:30 at zero on release 1.0's RTL.
+The patched model keeps the start-of-tile flag from the specification's rule, and the patched bench checks
+``out_tdata[30]`` in every cycle: low while ``out_tvalid`` is low, equal to the model and to the beat's place in its
+tile on every presented beat, so it cannot change while a beat waits. ``out_tdata[31]`` must be low in every cycle.
+Every run of the patched bench makes these checks, and one run is added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it checks
+     - clk cycles
+   * - ``test=tile_start``
+     - one-beat tiles with the flag and ``out_tlast`` on one beat, a first beat held 2,500 cycles under ``out_tready``
+       low, halts while a first or a later beat waits, core resets with the output stalled, and the review cases of
+       ECO 1: a held layer beat before a halt and before a core reset (E1), a held one-beat tile with
+       ``layer_tvalid`` high throughout (E2), a halt under a waiting ``out_tlast`` beat with ``TILES`` read back (E3),
+       a halt with the output always ready (E5) and a halt on a missing layer ``tlast`` (E8). Each scenario fails the
+       run when its precondition does not arise.
+     - 494k
+
+In the run ``full sign-off ECO 1`` (bench of ``d110f37``, before the review scenarios) the ECO's configuration passed
+the bench, gate-level runs, coverage (99.3% of lines, 98.5% of branches) and mutants (29 of 30 over all modules, 20 of
+20 in control logic). With the review scenarios the twelve runs take 8.3 s of simulation together, coverage and
+mutants give the same figures, and the four-state run of the patched copy holds ``out_tdata[30]`` known once the
+resets have acted (``make eco1-xcheck``).
+
+Each of eighteen wrong copies of the patched RTL failed the patched bench. Among them: the flag not gated by
+``out_tvalid``, set only by reset or only by a halt, cleared instead of set, stepped by ``out_tvalid`` instead of a
+taken beat, not set by the halt's flush, forced high in the cycle after the halt's edge, not reopened by a one-beat
+tile, a held layer beat that survives a halt or a core reset, a ready that rises behind a held one-beat tile,
+``TILES`` counting a withdrawn ``out_tlast`` beat, and a flag register without reset (which also fails the four-state
+run). These copies lived under ``build/`` and are not committed.
+
+The mutant that survives some runs, ``bru_map_fetch.sv:98`` (the fetch position's enable stuck high), changes no
+output: the enable is ``map_full[parity]``, which is high whenever ``fetch_half`` is. ``make proof-map-fetch`` proves
+that invariant by k-induction and requires a wrong twin of it to fail.
 
 What is not simulated
 ---------------------

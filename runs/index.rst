@@ -188,3 +188,23 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,470.1
      - ``17_release_1_0.rst``
+   * - ECO 1 layout
+     - ``98b262f``
+     - ECO stage and sign-off without the bench groups, PASS but ``goals`` (no bench figure)
+     - +31.8
+     - 0
+     - +8.6
+     - not reported
+     - 0
+     - 6,471.2
+     - ``18_eco1.rst``
+   * - full sign-off ECO 1
+     - ``d110f37``
+     - clean checkout, ``make signoff`` of release 1.0 and ECO 1, both SIGNOFF PASS
+     - +31.8
+     - 0
+     - +8.6
+     - not reported
+     - 0
+     - 6,471.2
+     - ``18_eco1.rst``

@@ -14,3 +14,18 @@ hayward_bru,setup_slack_ns,0.031782
 hayward_bru,synth_cells,36007
 hayward_bru,timed_endpoints,33228
 hayward_bru,wire_length_um,261555
+hayward_bru_eco1,bench_lockstep_tile_cycles,37720
+hayward_bru_eco1,bench_tile_cycles,21057
+hayward_bru_eco1,cell_area_um2,6471.2
+hayward_bru_eco1,core_area_um2,22922.8
+hayward_bru_eco1,die_area_um2,23588.3
+hayward_bru_eco1,excepted_endpoints,927
+hayward_bru_eco1,exceptions,12
+hayward_bru_eco1,hold_slack_ns,0.008614
+hayward_bru_eco1,max_delays_ns,0.909
+hayward_bru_eco1,period_ns,0.909
+hayward_bru_eco1,power_mw,58.9371
+hayward_bru_eco1,setup_slack_ns,0.031782
+hayward_bru_eco1,synth_cells,35967
+hayward_bru_eco1,timed_endpoints,33234
+hayward_bru_eco1,wire_length_um,261730

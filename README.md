@@ -3,7 +3,8 @@
 Hayward-BRU is the neural bokeh refinement unit of the camera ISP. It refines one 128x128 tile at a time: a small
 convolutional network runs on a 16x16 guide tile at one-eighth resolution and writes a four-channel blend map, and
 the blender interpolates that map to full resolution and mixes the sharp image and three blur layers into each output
-pixel. The block is hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C, with eight SRAM macros.
+pixel. The block is hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C, with eight SRAM macros. Release 1.1
+adds ECO 1, a start-of-tile flag in `out_tdata[30]`, made on the routed database of release 1.0.
 
 ![Placement by unit](doc/images/placement_units.png)
 
@@ -12,65 +13,99 @@ The picture is drawn from the final layout by `make picture`, which also draws t
 them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge, the blender's layer slices at the
 west pins.
 
-The block is signed off in its frozen outline: the whole sign-off run `full sign-off 3` (commit `cd6002b`, see
-`runs/index.rst`) ends in `SIGNOFF PASS`, and the project's own checks pass on the same layout. `signoff/` holds no
-open item. The outline is frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die). The hand-off views are
-released in `views/` (see the release section and `doc/release.rst`).
+The block is signed off in its frozen outline in both configurations: release 1.0's layout and the ECO's
+layout each end in `SIGNOFF PASS` in the whole sign-off run `full sign-off ECO 1` (a clean checkout of commit
+`d110f37`, see `runs/index.rst`), and the project's own checks pass on both. `signoff/` holds no open item. The
+outline is frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die). The hand-off views are released in `views/`
+(release 1.0) and `views/eco1/` (ECO 1); see the release sections and `doc/release.rst`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run `full sign-off 3` and the project's own checks on the same layout, at commit
-`cd6002b`. Timing is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% derates and the
+Figures are from the whole sign-off run `full sign-off ECO 1` and the project's own checks on the same layouts. The
+release 1.0 column equals the run `full sign-off 3` (commit `cd6002b`) that first signed it off, which the `record`
+check confirms. Timing is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% derates and the
 specification's uncertainty, unless the row says otherwise. Figures that rest on the SRAMs' typical-only timing and
 power views are estimates.
 
-| target (the specification's) | limit | measured | checked by |
-|---|---|---|---|
-| core clock, setup at SS | 909 ps, slack >= 0 | +31.8 ps | sign-off `slack` |
-| hold at SS and FF | slack >= 0 | +24.2 ps at SS, +8.6 ps at FF | sign-off `slack` |
-| scan shift mode, both clocks at 100 MHz from one waveform | slack >= 0 | setup +822.6 ps, hold +8.6 ps; lockup latches hold +32.7 ps at FF | sign-off `slack` |
-| port budgets (455, 364, 410 ps; ring 2.0 ns) | as the limits file | met; every interface arc within its budget at SS and FF | sign-off `sdc`, `slack`, `clocks`; `make views` |
-| core clock insertion delay at SS | <= 350 ps | 254.4 ps | `make check-clock` |
-| core clock skew at SS | <= 80 ps | 32.6 ps | `make check-clock` |
-| clock-path slew, both modes, SS/TT/FF (the plan's limit) | <= 70 ps | 52.5 / 39.5 / 34.5 ps | `make check-clock-slew` |
-| data-path slew, capacitance, fanout (the plan's limits) | 180 ps, 48 fF, 64 | met; worst data slew 122.6 ps at SS | sign-off `electrical` |
-| SLVT share of cells | <= 28% | 9.5% | `make check-slvt` |
-| starting utilization | 53% | 53.3% at the floorplan | `make check-floorplan` |
-| outline near 4:3, frozen die | 4:3; die 23,580 to 23,600 um2 | 174.69 x 131.22 um core (1.331); die 23,588.3 um2 | `make check-floorplan`; sign-off `goals` |
-| static IR drop per rail | <= 2% | 1.17% | sign-off `ir` |
-| eight scan chains within 5% | <= 5% | 979 to 980 flops (0.1%), all shifted clean | `make check-floorplan`, `make check-scan` |
-| bit slices within 1 um of site, in bit order | <= 1 um | 0.000 um, 0 order faults (1,088 registers) | `make check-slices` |
-| throughput, cycles a tile | <= 32,768 | 21,057 (37,720 with lockstep sources) | bench `test=workload` |
-| signals on M1 to M7 | M7 | M7 | sign-off `routing`, `make check-floorplan` |
-| placed cells | about 48,000 (plan) | 44,102 (36,015 after synthesis) | sign-off `placement`, `size` |
-| DRC and LVS | clean | clean (0 markers beyond the stock ones) | sign-off `drc`, `lvs` |
-| released views equal to the built ones | equal, Liberty within 1% | 8 of 8 | sign-off `rebuilt` |
-| power on the workload, TT | none | 58.9 mW | sign-off `power` |
+| target (the specification's) | limit | release 1.0 | ECO 1 | checked by |
+|---|---|---|---|---|
+| core clock, setup at SS | 909 ps, slack >= 0 | +31.8 ps | +31.8 ps | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | +24.2 ps at SS, +8.6 ps at FF | +24.2 ps, +8.6 ps | sign-off `slack` |
+| scan shift mode, both clocks at 100 MHz from one waveform | slack >= 0 | setup +822.6 ps, hold +8.6 ps; lockup latches hold +32.7 ps at FF | setup +822.7 ps, hold +8.6 ps | sign-off `slack` |
+| port budgets (455, 364, 410 ps; ring 2.0 ns) | as the limits file | met; every interface arc within its budget at SS and FF | met, `out_tdata[30]` included | sign-off `sdc`, `slack`, `clocks`; `make views` |
+| core clock insertion delay at SS | <= 350 ps | 254.4 ps | 254.4 ps | `make check-clock` |
+| core clock skew at SS | <= 80 ps | 32.6 ps | 32.6 ps | `make check-clock` |
+| clock-path slew, both modes, SS/TT/FF (the plan's limit) | <= 70 ps | 52.5 / 39.5 / 34.5 ps | 52.5 / 39.5 / 34.5 ps | `make check-clock-slew` |
+| data-path slew, capacitance, fanout (the plan's limits) | 180 ps, 48 fF, 64 | met; worst data slew 122.6 ps at SS | met; 122.6 ps | sign-off `electrical` |
+| SLVT share of cells | <= 28% | 9.5% | 9.5% | `make check-slvt` |
+| starting utilization | 53% | 53.3% at the floorplan | 53.3% (same floorplan) | `make check-floorplan` |
+| outline near 4:3, frozen die | 4:3; die 23,580 to 23,600 um2 | 174.69 x 131.22 um core (1.331); die 23,588.3 um2 | the same outline | `make check-floorplan`; sign-off `goals`, `frozen` |
+| static IR drop per rail | <= 2% | 1.17% | 1.17% | sign-off `ir` |
+| eight scan chains within 5% | <= 5% | 979 to 980 flops (0.1%), all shifted clean | 979 to 980 (0.1%), all shifted clean | `make check-floorplan`, `make check-scan` |
+| bit slices within 1 um of site, in bit order | <= 1 um | 0.000 um, 0 order faults (1,088 registers) | 0.000 um, 0 order faults | `make check-slices` |
+| throughput, cycles a tile | <= 32,768 | 21,057 (37,720 with lockstep sources) | 21,057 (37,720) | bench `test=workload` |
+| signals on M1 to M7 | M7 | M7 | M7 | sign-off `routing`, `make check-floorplan` |
+| placed cells | about 48,000 (plan) | 44,102 | 44,110 | sign-off `placement` |
+| cells after synthesis | none | 36,015 in the synthesis log; 36,007 as the sign-off command's `synth_cells` | 35,975 in the log; 35,967 as `synth_cells` | synthesis; sign-off `size` |
+| DRC and LVS | clean | clean (0 markers beyond the stock ones) | clean | sign-off `drc`, `lvs` |
+| released views equal to the built ones | equal, Liberty within 1% | 8 of 8 | 9 of 9 (abstract equal to release 1.0's) | sign-off `rebuilt` |
+| ECO: cells moved, removed, added; nets rerouted | 0, 0, at most 8, at most 40 | | 0, 0, 8, 21 | sign-off `frozen`, `goals` |
+| power on the workload, TT | none | 58.9 mW | 58.9 mW | sign-off `power` |
 
-The worst paths of that run, and what limits them, are in `runs/16_closing_signoff.rst`.
+The worst paths of release 1.0, and what limits them, are in `runs/16_closing_signoff.rst`; the ECO's own paths and
+its before-and-after table are in `runs/18_eco1.rst`. The two synthesis counts differ by the eight SRAM macros, which
+the synthesis log counts and the sign-off command's `synth_cells` does not; each figure above names its count.
+
+## ECO 1: start-of-tile flag
+
+`out_tdata[30]`, tied low in release 1.0, is high on the first beat of every output tile (the interface
+specification, section Streams and tile framing). The change was made the way a released block is changed:
+
+- The committed RTL, bench and scripts of release 1.0 stay as they are, so `make` rebuilds release 1.0's final
+  database exactly. The RTL, model and bench changes are patches in `eco/`, which make applies to a copy under
+  `build/eco1/`; that copy is synthesized as the ECO's reference netlist.
+- `flow/eco1.tcl` runs on the routed database of release 1.0. It finds the output FIFO's registers, the tie behind
+  `out_tdata[30]` and the nearest clock leaf by query, adds one scan register and seven gates in free sites beside
+  the output registers with every release 1.0 cell locked, stitches the register into a scan chain, reroutes the
+  17 touched nets and refills.
+- `signoff/hayward_bru_eco1.toml` signs the ECO off with the same limits, a `[frozen]` table that keeps the ports,
+  pins, pin order, outline and placement of release 1.0, the ECO's own goals (no cell moved or removed, at most 8
+  added and 40 nets rerouted, as predicted before the run) and its released views in `views/eco1/`.
+- The change was reviewed by a reader who had only the change and the interface specification. The findings are in
+  `doc/design_review.rst` (E1 to E9), and each has a scenario in the patched bench.
+
+![ECO 1 cells](doc/images/eco1_cells.png)
+
+The ECO's cells (red) among release 1.0's (grey), beside the output FIFO's registers (yellow), with the wires of the
+ECO's nets by layer; `doc/images/eco1_route.png` shows the flag's route to its port. `make eco1-picture` draws both.
+
+
+## Release 1.1
+
+Release 1.1 is release 1.0 with ECO 1. It is the commit tagged `v1.1`, named in `doc/release.rst` and
+`runs/19_release_1_1.rst` (tags may not travel with the repository, so the commit is named there too).
+
+- Closed: every check of the sign-off command on both configurations (`SIGNOFF PASS` for `hayward_bru` and
+  `hayward_bru_eco1`) and every project check on both layouts. `signoff/pending` is empty.
+- Open: nothing in the sign-off. The known limits are those of release 1.0 below.
+- `make release` from a clean checkout of the tagged commit, with an empty build folder, rebuilds release 1.0 and the
+  ECO and runs the sign-off command under the release bars on both (run `release 1.1`).
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. What it holds, how each view is built and its known limits are in
-`doc/release.rst`, and the views themselves in `views/`.
-
-- Closed: every check of the sign-off command (`SIGNOFF PASS` in `full sign-off 3` at commit `cd6002b`, whose
-  figures this README gives; the commits after it up to the tag change documents and records only) and every project
-  check in the table above. `signoff/pending` is empty.
-- Open: nothing in the sign-off. The known limits are the SRAMs' typical-only timing and power views, the assumed
-  SoC grid pitch, lockstep sources over the period, no antenna rules in the kit, and scan capture and ATPG not
-  covered (see below and `doc/release.rst`).
-- `make release` from a clean checkout of the tagged commit `92671ba`, with an empty build folder, rebuilt the
-  layout and gave `SIGNOFF PASS` under the release bars (run `release 1.0`, `runs/17_release_1_0.rst`), with the
-  figures of this README and every project check passing.
+Release 1.0 is the commit tagged `v1.0` (`92671ba`). Its views are in `views/`, and release 1.1 leaves them as they
+are. `make release` from a clean checkout of `92671ba` gave `SIGNOFF PASS` under the release bars (run `release 1.0`,
+`runs/17_release_1_0.rst`).
 
 ## RTL freeze
 
 The RTL is frozen at commit `d669947`. Synthesis of the frozen RTL gave 35,469 cells with 7,837 registers and
 11,405.4 um2 of area, of which 6,282.3 um2 are the eight macros; since the constraints gained the block's electrical
-limits it gives 36,015 cells (11,413.7 um2). At the starting utilization of 53% this fixes the core at
+limits it gives 36,015 cells in the synthesis log (11,413.7 um2; the sign-off command's `synth_cells` is 36,007,
+without the eight macros). At the starting utilization of 53% this fixes the core at
 174.690 x 131.220 um (22,922.8 um2) and the die at 176.85 x 133.38 um (23,588.3 um2). Later RTL changes need a reason
-from a report, a review finding or a failing test. None has been made.
+from a report, a review finding or a failing test. None has been made: ECO 1 changes a patched copy of the RTL and
+leaves `rtl/` as frozen.
 
 ## Limits of these results
 
@@ -85,14 +120,21 @@ from a report, a review finding or a failing test. None has been made.
   stream must run ahead, as the integration notes say.
 - The equivalence proof in CI holds `scan_en` at 0 and does not compare the scan outputs, glitches or the crossings
   between the two clocks. The sign-off command checks crossings for structure, and the scan shift simulation covers
-  the chains. In the sign-off run 582 of 24,479 compare points of the RTL check rest on random cycles, not a proof.
+  the chains. The sign-off command's RTL check proves most compare points and rests the rest on random cycles, and
+  that share varies from run to run with the time each proof takes: 582 of 24,479 in `full sign-off 3`, 1,109 in the
+  clean-checkout `make signoff` of `244f954` and again 1,109 in `full sign-off ECO 1` for release 1.0, and 1,110 of
+  24,482 for the ECO in that run. The ECO's equivalence check against its resynthesized RTL is a full proof.
 - Scan shift timing assumes both clocks from one tester waveform (the interface specification, section Scan). The
   D pins of scan flops that take data across the clocks have no hold check in shift; the scan shift simulation, with
   random functional inputs during the shift, shows that they capture nothing there. Scan capture and ATPG are not
   covered.
 - The output FIFO sits about 110 um from the east output pins; the output budget holds, but the output paths carry
   that wire.
-- Placed cells are 44,102 against the plan's estimate of about 48,000. The plan's figure was an estimate before the
+- The sign-off command's DRC runs its deck on 51 of the die's 252 windows in each run, so a run does not show that
+  the ECO's few square microns were among them. Its routing check covers the whole layout.
+- One mutant (`bru_map_fetch.sv:98`) survives some runs because the sign-off command's proof of it can run out of
+  time. It changes no output; `make proof-map-fetch` proves why, in CI.
+- Placed cells are 44,102 (44,110 with ECO 1) against the plan's estimate of about 48,000. The plan's figure was an estimate before the
   trial synthesis, and the design is neither padded nor cut to reach it.
 
 ## Using the repository
@@ -101,15 +143,18 @@ The test command, which CI runs, is
 
     make test
 
-It runs the bench on the RTL through the sign-off command with its coverage and mutants, the flow through placement with its checks on
-constraints, macros and supplies, the equivalence proof of the placed netlist against the RTL, the sign-off command's
-early run on the placed design, the floorplan and scan check, and the four-state reset check. Its last line counts the
-steps that passed and failed.
+It runs the bench on the RTL through the sign-off command with its coverage and mutants, the flow through placement
+with its checks on constraints, macros and supplies, the equivalence proof of the placed netlist against the RTL, the
+sign-off command's early run on the placed design, the floorplan and scan check, the four-state reset check, the
+ECO's bench, coverage, mutants and four-state check on the patched copy, and the proof behind the one surviving
+mutant. Its last line counts the steps that passed and failed.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, runs the whole sign-off and the project's own checks;
-`make release` does the same with the sign-off command's release bars. `make views` builds the hand-off views into
-`build/views/`, `make release-views` copies the released ones into `views/`, and `make picture` draws the pictures
-in `doc/images/` from the final layout.
+`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0 and the ECO, and runs the whole
+sign-off on both configurations and the project's own checks on both layouts; `make release` does the same with the
+sign-off command's release bars. `make views` builds release 1.0's hand-off views into `build/views/` and
+`make eco1-views` the ECO's into `build/eco1/views/`; `make release-views` and `make eco1-release-views` copy the
+released ones into `views/` and `views/eco1/`. `make picture` and `make eco1-picture` draw the pictures in
+`doc/images/`.
 
 `build/` should be a link to a folder outside the checkout, for example
 `mkdir -p /var/cache/hayward_bru/build && ln -s /var/cache/hayward_bru/build build`.
@@ -128,10 +173,12 @@ OpenROAD and KLayout draw the pictures, and KLayout merges the GDS. The README's
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the testbench, the reference model, and simulation models of the macros and the clock gate cell |
 | `constraints/` | constraints for functional mode, scan shift and the layout flow |
-| `flow/` | the layout stages, from floorplan to the final database, the ECO stage and the hand-off views |
+| `flow/` | the layout stages, from floorplan to the final database, the ECO stages and the hand-off views |
+| `eco/` | the ECO's patches to the RTL, model and bench, and its make rules |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configuration and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1, and the specification's limits |
 | `doc/` | the plan, the interface specification, the design review, the verification and integration notes, the release notes |
-| `views/` | the released hand-off views (generated by `make views`, copied by `make release-views`) |
+| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), and those of ECO 1 in `views/eco1/` |
+| `tests/cases/` | the proof harness behind the surviving mutant |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
