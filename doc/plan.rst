@@ -217,3 +217,24 @@ flow.
 The picture shows the MAC column slices in the MAC channel with their adder trees south of them, the requantizer
 lanes on both flanks of the parameter table, and the blender's layer slices at the west pins with the interpolation
 and blend lanes running east and south.
+
+Changes after release
+---------------------
+
+A change to the released block is made as an ECO on its routed database, so that release 1.0 stays exactly as it was
+signed off and ``make`` still rebuilds it. The RTL, model and bench changes are patches in ``eco/`` that make applies
+to a copy, and the copy's synthesis is the reference of the ECO's equivalence check. The ECO stage adds cells only in
+free sites, locks every release 1.0 cell while it legalises them, takes its clock from an existing leaf of the tree,
+and reroutes only the nets that it touched. Each ECO has its own sign-off configuration with the same limits, a
+``[frozen]`` table against release 1.0's final layout and goals for the cells and nets it may change.
+
+ECO 1 (the start-of-tile flag in ``out_tdata[30]``) needs one register and seven gates beside the output FIFO's
+registers. Its flag crosses the same 110 um to the east pins as the other output bits, so a BUFx4f drives that wire:
+driven straight from the NOR3, the port buffer's input slewed 184.9 ps at SS, over the 180 ps data limit. Its worst
+new path is the register's D input from ``out_tready``, +223.2 ps at SS.
+
+.. figure:: images/eco1_route.png
+   :width: 60%
+
+   The ECO's cells and the route of the flag (red) to the pin of ``out_tdata[30]`` (blue), drawn by
+   ``make eco1-picture``.
