@@ -79,7 +79,6 @@ specification, section Streams and tile framing). The change was made the way a 
 The ECO's cells (red) among release 1.0's (grey), beside the output FIFO's registers (yellow), with the wires of the
 ECO's nets by layer; `doc/images/eco1_route.png` shows the flag's route to its port. `make eco1-picture` draws both.
 
-
 ## Release 1.1
 
 Release 1.1 is release 1.0 with ECO 1. It is the commit tagged `v1.1`, named in `doc/release.rst` and
