@@ -4,11 +4,11 @@ Hayward-BRU releases
 Release 1.1
 -----------
 
-Release 1.1 is release 1.0 with ECO 1, the start-of-tile flag in ``out_tdata[30]``. It is the commit tagged ``v1.1``;
-the run record ``runs/19_release_1_1.rst`` names that commit, since tags may not travel with the repository.
-``make release`` from a clean checkout of it rebuilds release 1.0 from the frozen scripts, applies the ECO, and runs
-the whole sign-off command under the release bars on both configurations, then the project's own checks on both
-layouts.
+Release 1.1 is release 1.0 with ECO 1, the start-of-tile flag in ``out_tdata[30]``. It is commit ``bd2aaea``,
+tagged ``v1.1``. ``make release`` from a clean checkout of it rebuilt release 1.0 from the frozen scripts, applied the
+ECO, and gave ``SIGNOFF PASS`` under the release bars on both configurations, with every project check passing on
+both layouts (run ``release 1.1``, ``runs/19_release_1_1.rst``). The commits after it change documents and run records
+only.
 
 What changed for the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -48,8 +48,8 @@ Those of release 1.0, below, and:
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0``. It holds the design, its hand-off views and the sign-off that judges
-them. Its figures come from the whole sign-off run ``full sign-off 3`` at commit ``cd6002b``; the commits after it up to
+Release 1.0 is the commit tagged ``v1.0`` (``92671ba``). It holds the design, its hand-off views and the sign-off
+that judges them. Its figures come from the whole sign-off run ``full sign-off 3`` at commit ``cd6002b``; the commits after it up to
 the tag change only documents and run records, so the layout, the views and the figures are the same. ``make release``
 from a clean checkout of the tagged commit ``92671ba`` gave ``SIGNOFF PASS`` under the release bars with the same
 figures (run ``release 1.0`` in the run table).

@@ -208,3 +208,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,471.2
      - ``18_eco1.rst``
+   * - release 1.1
+     - ``bd2aaea``
+     - clean checkout, ``make release`` of release 1.0 and ECO 1, both SIGNOFF PASS under the release bars
+     - +31.8
+     - 0
+     - +8.6
+     - not reported
+     - 0
+     - 6,471.2
+     - ``19_release_1_1.rst``

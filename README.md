@@ -81,14 +81,16 @@ ECO's nets by layer; `doc/images/eco1_route.png` shows the flag's route to its p
 
 ## Release 1.1
 
-Release 1.1 is release 1.0 with ECO 1. It is the commit tagged `v1.1`, named in `doc/release.rst` and
-`runs/19_release_1_1.rst` (tags may not travel with the repository, so the commit is named there too).
+Release 1.1 is release 1.0 with ECO 1: commit `bd2aaea`, tagged `v1.1` (the commit is named here because tags may not
+travel with the repository). What it changes for the top level is in `doc/release.rst`.
 
-- Closed: every check of the sign-off command on both configurations (`SIGNOFF PASS` for `hayward_bru` and
-  `hayward_bru_eco1`) and every project check on both layouts. `signoff/pending` is empty.
-- Open: nothing in the sign-off. The known limits are those of release 1.0 below.
-- `make release` from a clean checkout of the tagged commit, with an empty build folder, rebuilds release 1.0 and the
-  ECO and runs the sign-off command under the release bars on both (run `release 1.1`).
+- Closed: every check of the sign-off command on both configurations and every project check on both layouts.
+  `signoff/pending` is empty.
+- Open: nothing in the sign-off. The known limits are listed under Limits of these results below.
+- `make release` from a clean checkout of `bd2aaea`, with an empty build folder, rebuilt release 1.0 and the ECO and
+  gave `SIGNOFF PASS` under the release bars for both `hayward_bru` and `hayward_bru_eco1`, with both records
+  compared and every project check passing on both layouts (run `release 1.1`, `runs/19_release_1_1.rst`). The
+  commits after the tag change documents and run records only.
 
 ## Release 1.0
 
