@@ -48,11 +48,11 @@ Those of release 1.0, below, and:
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``v1.0`` (``92671ba``). It holds the design, its hand-off views and the sign-off
-that judges them. Its figures come from the whole sign-off run ``full sign-off 3`` at commit ``cd6002b``; the commits after it up to
-the tag change only documents and run records, so the layout, the views and the figures are the same. ``make release``
-from a clean checkout of the tagged commit ``92671ba`` gave ``SIGNOFF PASS`` under the release bars with the same
-figures (run ``release 1.0`` in the run table).
+Release 1.0 is the commit tagged ``v1.0`` (``92671ba``). It holds the design, its hand-off views and the sign-off that
+judges them. Its figures come from the whole sign-off run ``full sign-off 3`` at commit ``cd6002b``; the commits after
+it up to the tag change only documents and run records, so the layout, the views and the figures are the same. ``make
+release`` from a clean checkout of the tagged commit ``92671ba`` gave ``SIGNOFF PASS`` under the release bars with the
+same figures (run ``release 1.0`` in the run table).
 
 What 1.0 holds
 ~~~~~~~~~~~~~~
