@@ -8,7 +8,8 @@ EQUIV_DIR ?= build/equiv
 EQUIV_DB ?= $(FLOW_DIR)/2_2_stitch.odb
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET ?= 1200
-EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+EQUIV_DESIGN ?= design.json
+EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(EQUIV_DESIGN)"))["files"]))')
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)
@@ -28,7 +29,7 @@ equiv: $(EQUIV_DIR)/in/ref.v $(EQUIV_DIR)/in/net.v $(EQUIV_DIR)/synth/hayward_br
 
 # REFERENCE
 # The scan outputs are tied low in the RTL and carry the chains in the netlist, so both sides lose them.
-$(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL) design.json tools/equiv.mk
+$(EQUIV_DIR)/in/ref.v: $(EQUIV_RTL) $(EQUIV_DESIGN) tools/equiv.mk
 	@mkdir -p $(@D)
 	$(SYNTH_TOOL) ref --top hayward_bru $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
 	  --findings $(@D)/ref.findings -o $@ $(EQUIV_RTL) > $(@D)/ref.log 2>&1 || { tail -20 $(@D)/ref.log; exit 1; }

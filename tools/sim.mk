@@ -6,7 +6,7 @@ SIM_DESIGN ?= design.json
 XCHECK_BENCH ?= tb/bru_xcheck_tb.sv
 SIM_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('$(SIM_DESIGN)'))['files']))")
 SIM_BENCH = tb/bru_model_pkg.sv tb/bru_bench_pkg.sv tb/bru_tb.sv
-SIM_PERIOD = +period_ns=0.909
+SIM_PERIOD ?= +period_ns=0.909
 SIM_FLAGS = --timescale 1ns/1ps --threads 4
 
 .PHONY: sim xcheck
