@@ -16,6 +16,7 @@ include flow/flow.mk
 include flow/backend.mk
 include checks/checks.mk
 include eco/eco1.mk
+include flow/grade_1g2.mk
 include tools/equiv.mk
 
 # SIGN-OFF
@@ -71,8 +72,10 @@ place-check: $(FLOW_DIR)/2_place.odb
 	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/place_check.log flow/check_global.tcl > /dev/null; status=$$?; \
 	  grep -E '^(unmatched|unconstrained|macro|illegal|supply|unconnected|setup check)' $(FLOW_DIR)/logs/place_check.log; exit $$status
 
+EARLY_OUT ?= $(BUILD)/signoff-early
+
 early: $(FLOW_DIR)/2_place.def
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def --out $(BUILD)/signoff-early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def --out $(EARLY_OUT)
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.

@@ -6,6 +6,7 @@ YOSYS ?= yosys
 VERILATOR ?= verilator
 FINAL_DB ?= $(FLOW_DIR)/6_final.odb
 CHECK_PLACED_DB ?= $(FLOW_DIR)/2_place.odb
+CHECK_SDC_PREFIX ?= constraints/hayward_bru
 CHECK_LOG = grep -v -e '^\[INFO' -e '^\[WARNING' -e '^read ' -e '^generated-by' -e '^$$'
 
 .PHONY: checks check-floorplan check-clock check-slvt check-slices check-scan
@@ -26,7 +27,7 @@ check-floorplan: $(FLOW_DIR)/1_3_scan.odb $(CHECK_PLACED_DB)
 # CLOCK INSERTION AND SKEW AT SS
 check-clock: $(FINAL_DB) $(VIEW_DIR)/hayward_bru.spef
 	@mkdir -p $(CHECK_DIR)
-	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef \
+	@CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef CHECK_SDC=$(CHECK_SDC_PREFIX)_func.sdc \
 	  $(PNR) -log $(CHECK_DIR)/clock.log checks/clock_tree.tcl > /dev/null; status=$$?; \
 	  $(CHECK_LOG) $(CHECK_DIR)/clock.log; exit $$status
 
@@ -81,6 +82,6 @@ $(SLEW_CHECKS): check-clock-slew-%: $(FINAL_DB) $(VIEW_DIR)/hayward_bru.spef
 	@mkdir -p $(CHECK_DIR)
 	@mode=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
 	  CHECK_DB=$(FINAL_DB) CHECK_SPEF=$(VIEW_DIR)/hayward_bru.spef \
-	  CHECK_SDC=constraints/hayward_bru_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	  CHECK_SDC=$(CHECK_SDC_PREFIX)_$$mode.sdc CHECK_MODE=$$mode CHECK_CORNER=$$corner \
 	  $(PNR) -log $(CHECK_DIR)/clock_slew_$*.log checks/clock_slew.tcl > /dev/null; status=$$?; \
 	  $(CHECK_LOG) $(CHECK_DIR)/clock_slew_$*.log; exit $$status

@@ -2,7 +2,7 @@ set corners {ss}
 source flow/corners.tcl
 read_db $::env(CHECK_DB)
 set ::clock_tree_built 1
-read_sdc constraints/hayward_bru_func.sdc
+read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)
 
 # Insertion and skew are read at the nominal slow corner, without the derates that the SDC adds for variation.

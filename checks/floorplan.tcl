@@ -20,8 +20,13 @@ if {[info exists ::env(FLOORPLAN_DB)]} {
   puts [format "floorplan_utilization_pct %.1f" $utilization]
   puts [format "core_aspect %.3f" $aspect]
   set faults 0
-  if {abs($utilization - 53.0) > 1.0} {
-    puts "utilization is not the starting 53%"
+  # A layout in a fixed outline sets its own range in its settings, with the reason there.
+  if {![info exists utilization_range]} {
+    set utilization_range {52.0 54.0}
+  }
+  lassign $utilization_range low high
+  if {$utilization < $low || $utilization > $high} {
+    puts "utilization is outside $low to $high%"
     incr faults
   }
   if {abs($aspect / (4.0 / 3.0) - 1.0) > 0.03} {

@@ -148,43 +148,50 @@ foreach row [$block getRows] {
 }
 puts "taps added in bare rows: $bare_taps"
 
-# LAYER STREAM PINS
-# One pin a row in bit order, so that each slice register of the blender sits in the row of its pin.
-set row_height 0.27
-set guide_top [expr {$y1 - $height(u_feat0) - 2 * $macro_halo}]
-set guide_bottom [expr {$guide_top - 12.0}]
-set layer_pins {}
-for {set bit 0} {$bit < 128} {incr bit} {
-  lappend layer_pins "layer_tdata\[$bit\]"
-}
-lappend layer_pins layer_tvalid layer_tlast layer_tready
-set layer_row [expr {int(($guide_bottom - 2.0 - $y0) / $row_height) - [llength $layer_pins] * $pin_pitch_rows}]
-set layer_bottom [expr {$y0 + $layer_row * $row_height}]
-foreach pin $layer_pins {
-  place_pin -pin_name $pin -layer $pin_layer_west_east -location [list 0 [expr {$y0 + ($layer_row + 0.5) * $row_height}]] \
-    -force_to_die_boundary
-  incr layer_row $pin_pitch_rows
-}
-
-# CLOCK AND RESET AT THE SOUTHWEST CORNER
-place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$x0 + 1.0}] 0] -force_to_die_boundary
-place_pin -pin_name rst_n -layer $pin_layer_south -location [list [expr {$x0 + 2.0}] 0] -force_to_die_boundary
-
-# OTHER PINS BY EDGE
-set_io_pin_constraint -pin_names [get_ports {guide_tdata[*] guide_tvalid guide_tlast guide_tready}] \
-  -region left:$guide_bottom-$guide_top
-# Output pins stay below the lowest macro on the east edge.
-if {$east_stack} {
-  set out_top [expr {$y0 + 35.0}]
+# PINS
+# A layout that takes release 1.0's place in the SoC floorplan copies every signal pin's shape from that release's
+# abstract. Otherwise the pins are placed by edge below.
+if {[info exists pin_abstract]} {
+  source flow/abstract_pins.tcl
 } else {
-  set out_top [expr {[lindex $place(u_level2) 1] - 2 * $macro_halo}]
+  # LAYER STREAM PINS
+  # One pin a row in bit order, so that each slice register of the blender sits in the row of its pin.
+  set row_height 0.27
+  set guide_top [expr {$y1 - $height(u_feat0) - 2 * $macro_halo}]
+  set guide_bottom [expr {$guide_top - 12.0}]
+  set layer_pins {}
+  for {set bit 0} {$bit < 128} {incr bit} {
+    lappend layer_pins "layer_tdata\[$bit\]"
+  }
+  lappend layer_pins layer_tvalid layer_tlast layer_tready
+  set layer_row [expr {int(($guide_bottom - 2.0 - $y0) / $row_height) - [llength $layer_pins] * $pin_pitch_rows}]
+  set layer_bottom [expr {$y0 + $layer_row * $row_height}]
+  foreach pin $layer_pins {
+    place_pin -pin_name $pin -layer $pin_layer_west_east -location [list 0 [expr {$y0 + ($layer_row + 0.5) * $row_height}]] \
+      -force_to_die_boundary
+    incr layer_row $pin_pitch_rows
+  }
+
+  # CLOCK AND RESET AT THE SOUTHWEST CORNER
+  place_pin -pin_name clk -layer $pin_layer_south -location [list [expr {$x0 + 1.0}] 0] -force_to_die_boundary
+  place_pin -pin_name rst_n -layer $pin_layer_south -location [list [expr {$x0 + 2.0}] 0] -force_to_die_boundary
+
+  # OTHER PINS BY EDGE
+  set_io_pin_constraint -pin_names [get_ports {guide_tdata[*] guide_tvalid guide_tlast guide_tready}] \
+    -region left:$guide_bottom-$guide_top
+  # Output pins stay below the lowest macro on the east edge.
+  if {$east_stack} {
+    set out_top [expr {$y0 + 35.0}]
+  } else {
+    set out_top [expr {[lindex $place(u_level2) 1] - 2 * $macro_halo}]
+  }
+  set_io_pin_constraint -pin_names [get_ports {out_tdata[*] out_tvalid out_tlast out_tready}] \
+    -region right:[expr {$y0 + 2.0}]-$out_top
+  set map_west [lindex $place(u_map0) 0]
+  set map_east [expr {[lindex $place(u_map1) 0] + $width(u_map1)}]
+  set_io_pin_constraint -pin_names [get_ports {ring_*}] -region bottom:[expr {$x0 + 5.0}]-[expr {$map_west - 5.0}]
+  set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:[expr {$map_east + 5.0}]-[expr {$x1 - 5.0}]
+  place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south -exclude top:*
 }
-set_io_pin_constraint -pin_names [get_ports {out_tdata[*] out_tvalid out_tlast out_tready}] \
-  -region right:[expr {$y0 + 2.0}]-$out_top
-set map_west [lindex $place(u_map0) 0]
-set map_east [expr {[lindex $place(u_map1) 0] + $width(u_map1)}]
-set_io_pin_constraint -pin_names [get_ports {ring_*}] -region bottom:[expr {$x0 + 5.0}]-[expr {$map_west - 5.0}]
-set_io_pin_constraint -pin_names [get_ports {scan_*}] -region bottom:[expr {$map_east + 5.0}]-[expr {$x1 - 5.0}]
-place_pins -hor_layers $pin_layer_west_east -ver_layers $pin_layer_south -exclude top:*
 
 write_db $::env(FLOW_DIR)/1_1_floorplan.odb
