@@ -238,3 +238,94 @@ new path is the register's D input from ``out_tready``, +223.2 ps at SS.
 
    The ECO's cells and the route of the flag (red) to the pin of ``out_tdata[30]`` (blue), drawn by
    ``make eco1-picture``.
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade ``hayward_bru_1g2`` is release 1.1's function (release 1.0 with ECO 1) laid out anew for 833 ps (1.2 GHz)
+at SS, 0.63 V, 100 C. It keeps release 1.0's die, pins and abstract, so that the SoC floorplan takes it unchanged, and
+release 1.0's port budgets, because the SoC wires and the neighbours' drivers are no faster. Clocks, modes, corners,
+uncertainties, the ring clock (200 MHz) and scan shift (100 MHz) are unchanged. Release 1.0 and ECO 1 are built
+exactly as before: the grade has its own constraints (``constraints/hayward_bru_1g2_*.sdc``), settings
+(``flow/settings_1g2.tcl``), folder (``build/1g2``) and make rules (``flow/grade_1g2.mk``), and the shared scripts take
+it through variables whose defaults are release 1.0's.
+
+Starting gap
+   Release 1.0's routed layout timed under the grade's constraints with sign-off's extracted parasitics misses setup
+   at SS by 44.3 ps on 146 endpoints (TNS -2,571.7 ps). All of them are register-to-register paths in the datapath:
+   MAC products and pair adders (50), blend lanes (40), the requantizer's product (34) and the interpolation (22).
+   No port, SRAM, accumulator-loop or crossing path fails, and hold holds at SS (+24.3 ps) and FF (+8.6 ps). The
+   figures are in the run record ``grade starting gap``.
+
+Budget at 833 ps
+~~~~~~~~~~~~~~~~
+
+The budgets count from the mean clock arrival at the registers, as release 1.0's do (216.5 ps at SS there).
+Uncertainty and the 5% derates come off the remainder.
+
+=============================  =============  ==================================================================
+item                           figure         basis
+=============================  =============  ==================================================================
+register to register           806 ps         833 - 27 uncertainty, before derates
+worst paths at 909 ps          about 850 ps   MAC pair adder and blend lane, +31.8 ps in release 1.0 at 909 ps
+shortfall                      44.3 ps        the starting gap, about 5% of the path
+layer input                    351 ps         833 - 455 - 27 from the port to the input registers
+guide input                    442 ps         833 - 364 - 27
+output                         396 ps         833 - 410 - 27 from the mean clock arrival to the port; a register
+                                              whose clock arrives after the mean has that much less
+scan ports in func             416.5 ps       half the period, as the specification's default for other ports
+register ring                  2.85 ns        5.0 - 2.0 - 0.15, unchanged
+scan in shift                  8 ns           10 - 2.0, unchanged
+crossings and resets           0.833 ns       one ``clk`` period, ``set_max_delay -ignore_clock_latency`` in both
+                                              modes
+=============================  =============  ==================================================================
+
+Electrical limits at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====================  ==========  ======================================================================================
+limit                  value       derivation
+=====================  ==========  ======================================================================================
+data-path transition   167 ps      a fifth of the 833 ps period. In the scan flop's setup table at SS a 167 ps data edge
+                                   costs about 24 ps of setup against a 40 ps edge (at a 40 ps clock edge), under 3% of
+                                   the period.
+clock-path transition  70 ps       unchanged. Its basis does not scale with the period: the flops' clock-to-output at
+                                   SS grows by 8 ps from a 40 ps to a 70 ps clock edge (1.0% of 833 ps), and 70 ps at
+                                   SS keeps the typical corner under 60 ps.
+capacitance            48 fF       unchanged. A BUFx4 at SS with an 80 ps input edge reaches 147 ps at 48 fF and the
+                                   167 ps limit at 54.9 fF, so the limit still holds the port drive within the data
+                                   limit. Release 1.0's plan gave 48 fF as the load at which that buffer reaches
+                                   180 ps; its table gives 59.3 fF there, so release 1.0's limit was tighter than its
+                                   basis asked.
+fanout                 64          unchanged, 48 fF over 0.75 fF a sink.
+=====================  ==========  ======================================================================================
+
+Levers
+~~~~~~
+
+Each path class is closed at its cause, in this order, and each idea is judged at placement or global route.
+
+1. Synthesis at the grade's constraints. The netlist is mapped for 833 ps by the same script as release 1.0, so the
+   adders and products start faster than release 1.0's netlist, which was mapped for 909 ps.
+2. Threshold voltage. SLVT goes to the failing classes first (MAC products and pair adders, blend lanes, the
+   requantizer's product, the interpolation), within the cap of 28% of cells. Release 1.0 has 9.5%.
+3. Sizing, by the repair after the tree and after global route.
+4. Placement of the long paths and the slices: the MAC channel's density and the column slices, the blend lanes
+   beside the layer slices.
+5. The clock tree within its caps (350 ps insertion, 80 ps skew). Useful skew only where a class still fails and the
+   launching or capturing side has slack, and with its reason in the run record.
+6. A scripted ECO stage on the routed database for the last misses.
+
+An RTL change is made only where a report shows that a path class can't close by these levers.
+
+Predictions
+   SLVT share about 15% of cells, against the cap of 28%. Cell area 2 to 4% above release 1.0's, from the faster
+   mapping and the repair. Utilization at the floorplan 53.4% in release 1.0's outline, against 53.3%, from the larger
+   netlist. Dynamic power scales with the frequency (909 / 833 = 1.09), so about 64 mW on the workload at TT against
+   58.9 mW, plus SLVT leakage. Static IR drop scales with the current, about 1.3% against 1.17%, under the 2% limit.
+
+Utilization
+   The outline is release 1.0's, so the starting utilization is what the grade's netlist gives in it. The grade's
+   floorplan check holds it between 52% and 56%: the lower bound is release 1.0's, and the upper one leaves 2 points
+   for a netlist mapped faster. Release 1.0 grew from 53.3% to 56% of the core with its tree, scan and repair
+   buffers and routed without overflow.
