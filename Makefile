@@ -20,18 +20,21 @@ include flow/grade_1g2.mk
 include tools/equiv.mk
 
 # SIGN-OFF
-# The whole sign-off command on release 1.0's final layout and on the ECO's, then the project's own checks on both,
-# which the command does not make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record,
-# and ECO1_SIGNOFF_ARGS those of the ECO's run alone.
+# The whole sign-off command on release 1.0's final layout, on the ECO's and on the 1.2 GHz grade's, then the
+# project's own checks on all three, which the command does not make. SIGNOFF_ARGS adds options of the sign-off
+# command, such as --release or --record, and ECO1_SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS those of one level's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN)
+signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(GRADE_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-checks eco1-xcheck || status=1; \
+	$(MAKE) --no-print-directory 1g2-checks 1g2-xcheck || status=1; \
 	exit $$status
 
 # RELEASE
@@ -79,7 +82,8 @@ early: $(FLOW_DIR)/2_place.def
 
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
-TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch
+TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch \
+  1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv
 
 test:
 	@passed=0; failed=0; \

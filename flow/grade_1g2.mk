@@ -5,9 +5,11 @@
 GRADE_DIR ?= build/1g2
 GRADE_SRC = $(GRADE_DIR)/src
 GRADE_PATCHES = eco/eco1_rtl.patch eco/eco1_bench.patch
-GRADE_COPIED = design.json $(RTL_FILES) $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv))
+# The second make gets the copy's RTL as RTL_FILES, so the list of released sources is taken here on its own.
+GRADE_RELEASED_RTL := $(sort $(wildcard rtl/*.sv))
+GRADE_COPIED = design.json $(GRADE_RELEASED_RTL) $(sort $(wildcard tb/*.sv tb/macros/*.sv tb/cells/*.sv))
 GRADE_DESIGN = $(GRADE_DIR)/design.json
-GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(RTL_FILES))
+GRADE_RTL = $(addprefix $(GRADE_SRC)/,$(GRADE_RELEASED_RTL))
 GRADE_SDC_FUNC = constraints/hayward_bru_1g2_func.sdc
 GRADE_SDC_SHIFT = constraints/hayward_bru_1g2_shift.sdc
 GRADE_SDC_FLOW = constraints/hayward_bru_1g2_flow.sdc
@@ -85,6 +87,7 @@ GRADE_FINAL_VARS = VIEW_DB=$(GRADE_DIR)/flow/$(GRADE_FINAL).odb VIEW_GDS=$(GRADE
 	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture_dump.tcl > $(GRADE_DIR)/flow/logs/picture_dump.log 2>&1 \
 	  || { tail -5 $(GRADE_DIR)/flow/logs/picture_dump.log; exit 1; }
 	IMAGE_DUMP=$(GRADE_DIR)/flow/picture.tsv IMAGE_UNITS=doc/images/placement_units_1g2.png \
+	  IMAGE_LAYOUT="final layout of the 1.2 GHz grade" \
 	  IMAGE_CLOCK=doc/images/clock_tree_1g2.png \
 	  $(KLAYOUT) -zz -r flow/picture_render.py > $(GRADE_DIR)/flow/logs/picture_render.log 2>&1 \
 	  || { tail -5 $(GRADE_DIR)/flow/logs/picture_render.log; exit 1; }
