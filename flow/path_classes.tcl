@@ -1,9 +1,17 @@
 set corners [list $::env(CLASS_CORNER)]
 source flow/corners.tcl
 read_db $::env(CLASS_DB)
-set ::clock_tree_built 1
+# Ideal clocks before the tree stands (CLASS_CLOCKS=ideal), propagated after.
+set ::clock_tree_built [expr {[info exists ::env(CLASS_CLOCKS)] && $::env(CLASS_CLOCKS) eq "ideal" ? 0 : 1}]
 read_sdc $::env(CLASS_SDC)
-read_spef -corner $::env(CLASS_CORNER) $::env(CLASS_SPEF)
+# Extracted parasitics where a SPEF is given, else the placement's estimate, as the flow's stages use it.
+if {$::env(CLASS_SPEF) ne ""} {
+  read_spef -corner $::env(CLASS_CORNER) $::env(CLASS_SPEF)
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set corner $::env(CLASS_CORNER)
 set slack_limit [expr {[info exists ::env(CLASS_SLACK)] ? $::env(CLASS_SLACK) : 0.0}]
 
@@ -56,6 +64,25 @@ proc path_unit {end} {
   return [lindex [split $name .] 0]
 }
 
+# THRESHOLD VOLTAGE ON THE WORST PATHS
+# Cells of the data path from the launching register to the endpoint, by the flavour that ends the cell's name.
+set class_paths {}
+proc count_vt {path_end class} {
+  global vt_count
+  set start [file dirname [get_full_name [get_property $path_end startpoint]]]
+  set seen [dict create [file dirname [get_full_name [get_property $path_end endpoint]]] 1]
+  foreach pin [[$path_end path] pins] {
+    set inst [file dirname [get_full_name $pin]]
+    if {$inst eq "." || $inst eq $start} break
+    if {[dict exists $seen $inst]} continue
+    dict set seen $inst 1
+    set master [get_property [get_cells $inst] ref_name]
+    set flavour macro
+    regexp {_75t_([A-Z]+)$} $master -> flavour
+    dict incr vt_count($class) $flavour
+  }
+}
+
 # ENDPOINTS BY CLASS AND UNIT
 set out [open $::env(CLASS_OUT) w]
 puts $out "check\tslack_ps\tclass\tunit\tstart\tend"
@@ -79,6 +106,9 @@ foreach check {max min} {
     if {![dict exists $class_worst($check) $class]} {
       dict set class_worst($check) $class $slack
     }
+    if {$check eq "max" && [dict get [dict incr class_paths $class] $class] <= 20} {
+      count_vt $path_end $class
+    }
     if {$slack < 0} {
       incr count($check)
       set total($check) [expr {$total($check) + $slack}]
@@ -97,6 +127,20 @@ foreach check {max min} {
   puts [format "%s %s failing %d" $corner $name $count($check)]
   dict for {class slack} $class_worst($check) {
     puts [format "%s %s worst %s: %.1f ps" $corner $name $class $slack]
+  }
+  if {$check eq "max"} {
+    foreach class [lsort [array names vt_count]] {
+      set cells 0
+      dict for {flavour number} $vt_count($class) {
+        incr cells $number
+      }
+      set shares {}
+      foreach flavour {SL L R macro} {
+        set number [expr {[dict exists $vt_count($class) $flavour] ? [dict get $vt_count($class) $flavour] : 0}]
+        lappend shares [format "%s %.0f%%" $flavour [expr {100.0 * $number / $cells}]]
+      }
+      puts [format "%s vt on the 20 worst paths of %s: %d cells, %s" $corner $class $cells [join $shares ", "]]
+    }
   }
   if {[info exists by_class($check)]} {
     dict for {class number} $by_class($check) {
