@@ -76,6 +76,7 @@ dump_file = os.environ["IMAGE_DUMP"]
 units_file = os.environ["IMAGE_UNITS"]
 clock_file = os.environ["IMAGE_CLOCK"]
 image_width = int(os.environ.get("IMAGE_WIDTH", "1600"))
+layout_name = os.environ.get("IMAGE_LAYOUT", "final layout")
 
 die = None
 insts = {}
@@ -527,7 +528,7 @@ for unit in sorted(UNIT_TAGS, key=lambda unit: -sum(counts[unit].values())):
         placed.append((x, y))
         best = score if best is None else best
 
-top = title(picture, f"Placement by unit, final layout, die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um")
+top = title(picture, f"Placement by unit, {layout_name}, die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um")
 bottom = draw_frame(picture, pin_groups, lambda group: 0x000000 if group["family"] in ("clk", "ring_clk") else 0x404040)
 entries = [(key, label, colour) for key, label, colour, _ in UNITS] + OTHER_STYLES
 caption = ("Registers take their unit from their RTL instance path. A combinational or repair cell takes the unit of "
@@ -614,7 +615,7 @@ gates = [insts[name]["box"] for name, kind in kind_of.items() if kind == "icg"]
 if gates:
     picture.tag(f"{len(gates)} clock gates", max(box[2] for box in gates) + 9.0, max(box[3] for box in gates) + 2.5)
 
-top = title(picture, f"Clock tree, final layout, die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um: "
+top = title(picture, f"Clock tree, {layout_name}, die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um: "
                      "routed clock wires and clock cells")
 clock_groups = [group for group in pin_groups
                 if group["family"] in ("clk", "ring_clk", "scan", "ring", "rst_n", "ring_rst_n")]
