@@ -208,3 +208,129 @@ more gap in the specification, E9.
        discarded and sent again after the restart. Release 1.0's behaviour, unchanged by the ECO.
      - seen at the ports in a probe of ``test=tile_start`` (halt with the output always ready); no bench check
        asserts it
+
+Speed grade 1.2 GHz
+-------------------
+
+The grade's plan section was reviewed by one reader who had only the plan, the interface specification and the
+locked limits of both levels, and who recomputed its budgets and worked cases at 833 ps (V1 to V12). The first five
+rows are the faults found in the grade's first limits and budget table before the plan section was written, named
+by their case. Each fix is in the plan's grade section, its constraints or the interface specification; the run
+``full sign-off 2.0`` is ``make signoff`` from a clean checkout, which signs off all three levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - port budgets
+     - Port budgets scaled with the period (417, 334 and 376 ps) were 30 to 38 ps looser than release 1.0's, although
+       the SoC wires and the neighbours' drivers are no faster. At 833 ps release 1.0's budgets still leave +32 ps on
+       ``out_tready`` and +92 ps on the layer inputs.
+     - high
+     - The grade keeps 455, 364 and 410 ps and 2.0 ns on the ring; the plan's budget table is recomputed from them.
+     - sign-off ``sdc`` and ``slack`` on the grade, run ``full sign-off 2.0``
+   * - crossing bound
+     - The SDCs write the crossing and reset bound as 909 ps apart from ``create_clock``, so a grade SDC that changed
+       only the period would keep 909 ps, 76 ps looser than one period, and still pass.
+     - medium
+     - Every ``set_max_delay`` of the grade's SDCs is 833 ps, in both modes (``constraints/hayward_bru_1g2_*.sdc``).
+     - sign-off ``sdc`` and ``crossings``; the grade's record figure ``max_delays_ns``, run ``full sign-off 2.0``
+   * - cell ceiling
+     - The ``cells`` limit of 96,000 lets synthesis reach four times the measured count.
+     - low
+     - None: every level's ceiling is twice its planned 48,000 placed cells, the same for release 1.0, ECO 1 and the
+       grade. The README gives the grade's own counts.
+     - sign-off ``size``; README
+   * - data slew
+     - The data-slew limit of 180 ps is a fifth of 909 ps; a fifth of 833 ps is 167 ps.
+     - low
+     - The grade's SDCs and ``[timing]`` use 167 ps. The plan derives its setup cost (about 24 ps at SS).
+     - sign-off ``electrical`` on the grade; the project's slew check at every corner and mode
+   * - output budget
+     - The output row counted 250 ps of insertion ahead of the register, where the budgets count from the mean clock
+       arrival (216.5 ps at SS), so it gave 430 ps where a register late in the tree has about 392 ps.
+     - low
+     - The plan's rows count from the mean arrival and say how an early or late register differs.
+     - the grade's interface table in ``doc/handoff_tables_1g2.rst`` (24 arcs against their limits)
+   * - V1
+     - The plan gave 254.4 ps of insertion with 32.6 ps of skew and a mean arrival of 216.5 ps, which no set of
+       arrivals satisfies, so the output budget of the latest register could not be worked out.
+     - medium
+     - The plan says that the clock check counts the clock port's driver (18.0 ps) and the budgets do not: from the pin
+       the registers lie between 203.8 and 236.4 ps. The grade's own mean comes from its hand-off tables.
+     - ``doc/handoff_tables_1g2.rst``; the grade's clock check
+   * - V2
+     - The starting gap was timed on release 1.0's layout, where ``out_tdata[30]`` is tied low, so the ECO's flag
+       paths and their slew at 167 ps were not in it.
+     - medium
+     - The gap was also timed on ECO 1's layout (ports +30.8 ps there, the flag register's input from
+       ``out_tready``), and the worst data slew of both is 122.6 ps against 167 ps.
+     - run ``grade starting gap``
+   * - V3
+     - Hold at FF starts at +8.6 ps. Useful skew or a faster launch cell of 9 ps on a short path gives a miss, and the
+       section named no hold repair.
+     - medium
+     - The plan names the hold repair at SS and FF after the tree, after global route and in the ECO stage, with the
+       flow's 10 ps margin, and keeps useful skew off port registers.
+     - sign-off ``slack`` at FF, run ``full sign-off 2.0``
+   * - V4
+     - The plan's own areas give 52.9% for release 1.0, not 53.3%, and a ceiling of 56% at the floorplan would end
+       near 59% after repair, where nothing had been routed.
+     - medium
+     - The plan says that the check counts taps (53.3%) and cites the grade's measured 53.8%, which ended at 57% and
+       routed with no router violations.
+     - the grade's floorplan check in CI
+   * - V5
+     - A layer input register clocked 80 ps before the mean has about 271 ps, not 351 ps.
+     - low
+     - The plan states how each register's own arrival moves its budget; sign-off times each port register at its
+       arrival.
+     - sign-off ``slack``
+   * - V6
+     - The table left out the three ready outputs, gave the shift budget without the uncertainty and the scan-port row
+       as the outside budget rather than the remainder.
+     - low
+     - The rows are added and corrected (351, 442, 396, 389.5 ps, 7.97 and 7.85 ns).
+     - sign-off ``sdc`` and ``slack``
+   * - V7
+     - The crossing bound's reason, one period, would give 10 ns in shift mode, where 0.833 ns is used.
+     - low
+     - The plan says that in shift mode the bound covers only the reset inputs and keeps the functional period,
+       because a reset can come in either mode.
+     - sign-off ``sdc``, ``crossings``
+   * - V8
+     - The plan put a lockup latch only where a chain passes from ``ring_clk`` to ``clk``; the interface and the
+       stitch put one at every change of clock. "``scan_out`` sampled within 2.0 ns of the rising edge" could be read
+       as after that edge.
+     - low
+     - The plan names both directions. The interface says that ``scan_out`` is sampled 2.0 ns before the next rising
+       edge.
+     - the scan shift simulation through every chain
+   * - V9
+     - The section gave no pixel rate, and the interface still gave ``clk`` as 909 ps.
+     - low
+     - The plan gives 600 Mpixel/s at the 32,768-cycle bound and up to 934 Mpixel/s at 21,057 cycles a tile, and
+       lockstep sources at 521 Mpixel/s; the interface names the grade's period.
+     - ``test=workload`` (``tile_cycles``), ``test=lockstep``
+   * - V10
+     - The power prediction scaled with the frequency alone and left out the area growth that the section predicted.
+     - low
+     - The plan gives 64 to 67 mW at TT, with SLVT leakage on top.
+     - sign-off ``power`` on the grade, run ``full sign-off 2.0``
+   * - V11
+     - Release 1.0's row said that a BUFx4 reaches 180 ps at 48 fF, where its table gives 59.3 fF.
+     - low
+     - Release 1.0's row now gives the basis that holds (147 ps at 48 fF); the limit stays. Release 1.0's constraint
+       files keep their old comment, since they are not edited after release.
+     - none needed
+   * - V12
+     - The section did not say where the grade's RTL comes from, what its equivalence reference is, or which slice
+       site table it hands off.
+     - low
+     - The plan names the patched copy, its synthesis as the reference, and the grade's own views.
+     - ``make 1g2-equiv`` in CI; sign-off ``rebuilt``

@@ -14,7 +14,7 @@ Every port is synchronous to ``clk`` unless the table says otherwise.
 ==================  =====  =====  ===============================================================
 port                dir    bits   function
 ==================  =====  =====  ===============================================================
-``clk``             in     1      core clock, 1.1 GHz (909 ps)
+``clk``             in     1      core clock, 909 ps (1.1 GHz), 833 ps in the 1.2 GHz grade
 ``rst_n``           in     1      core reset, active low, asynchronous to both clocks
 ``guide_tdata``     in     32     guide pixel, bytes 0 to 3: luma, depth, blur difference 1 and 2
 ``guide_tvalid``    in     1      guide beat valid
@@ -361,5 +361,6 @@ In shift, ``clk`` and ``ring_clk`` come from one tester waveform: both rise at 0
 period, with no offset between the two pins beyond the tester's own skew. Two chains pass from ``clk`` flops to
 ``ring_clk`` flops and back, each time through a lockup latch that is open while its launching clock is low, so the
 capturing flop sees a bit held for half a period. The shift timing is signed off with the two clocks related this way;
-driving them at another phase (a quarter period apart, for example) is outside it. ``scan_in`` is driven and
-``scan_out`` sampled within 2.0 ns of the rising edge, as in the scan shift budget of the plan.
+driving them at another phase (a quarter period apart, for example) is outside it. ``scan_in`` is driven at most
+2.0 ns after a rising edge, and ``scan_out`` is sampled 2.0 ns before the next one, as in the scan shift budget of the
+plan.

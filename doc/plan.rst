@@ -111,8 +111,9 @@ clock-path transition  70 ps       the flop's clock-to-output at SS grows by 8 p
                                    one (1% of the period); and this tree's slews are 1.25 times slower at SS than at TT,
                                    so 70 ps at SS keeps the typical clock pins near 56 ps, under the 60 ps that sign-off
                                    allows there.
-capacitance            48 fF       the load at which a BUFx4, the drive that the specification gives every port, reaches
-                                   the 180 ps data limit at SS (input edge 80 ps).
+capacitance            48 fF       a load under which a BUFx4, the drive that the specification gives every port, stays
+                                   within the 180 ps data limit at SS: with an 80 ps input edge it reaches 147 ps at
+                                   48 fF and 180 ps only at 59.3 fF.
 fanout                 64          48 fF over 0.75 fF a sink (an input pin of about 0.55 fF and the shortest wire to it).
 =====================  ==========  ======================================================================================
 
@@ -148,7 +149,7 @@ Scan
 ----
 
 Every flop is swapped to a scan flop after the floorplan. Eight chains are stitched by placement after global
-placement, within 5% of each other in length, with a lockup latch where a chain crosses from ``ring_clk`` to ``clk``.
+placement, within 5% of each other in length, with a lockup latch wherever a chain changes clock, in either direction.
 No chain ends on a synchroniser's first stage. ``scan_en`` gets its own buffer tree, and the flow's constraints leave
 it free so that shift paths through the gated registers get hold repair. In shift mode both clocks run at 100 MHz.
 
@@ -244,24 +245,36 @@ Speed grade 1.2 GHz
 
 The grade ``hayward_bru_1g2`` is release 1.1's function (release 1.0 with ECO 1) laid out anew for 833 ps (1.2 GHz)
 at SS, 0.63 V, 100 C. It keeps release 1.0's die, pins and abstract, so that the SoC floorplan takes it unchanged, and
-release 1.0's port budgets, because the SoC wires and the neighbours' drivers are no faster. Clocks, modes, corners,
-uncertainties, the ring clock (200 MHz) and scan shift (100 MHz) are unchanged. Release 1.0 and ECO 1 are built
-exactly as before: the grade has its own constraints (``constraints/hayward_bru_1g2_*.sdc``), settings
-(``flow/settings_1g2.tcl``), folder (``build/1g2``) and make rules (``flow/grade_1g2.mk``), and the shared scripts take
-it through variables whose defaults are release 1.0's.
+release 1.0's port budgets, because the SoC wires and the neighbours' drivers are no faster. The clock names, modes,
+corners, uncertainties, the ring clock (200 MHz) and scan shift (100 MHz) are unchanged; only ``clk``'s functional
+period is. Release 1.0 and ECO 1 are built exactly as before: the grade has its own constraints
+(``constraints/hayward_bru_1g2_*.sdc``), settings (``flow/settings_1g2.tcl``), folder (``build/1g2``) and make rules
+(``flow/grade_1g2.mk``), and the shared scripts take it through variables whose defaults are release 1.0's.
+
+The grade's RTL is a copy of ``rtl/`` with ECO 1's patch applied, made by ``make`` in ``build/1g2/src``, and its
+synthesis at 833 ps is the reference of its equivalence check. An RTL change for the grade alone would be a further
+patch on that copy. The grade hands off its own views (timing models, constraints, slice site table and hand-off
+tables) in ``views/1g2`` and ``doc/handoff_tables_1g2.rst``; its abstract is release 1.0's.
 
 Starting gap
    Release 1.0's routed layout timed under the grade's constraints with sign-off's extracted parasitics misses setup
    at SS by 44.3 ps on 146 endpoints (TNS -2,571.7 ps). All of them are register-to-register paths in the datapath:
    MAC products and pair adders (50), blend lanes (40), the requantizer's product (34) and the interpolation (22).
    No port, SRAM, accumulator-loop or crossing path fails, and hold holds at SS (+24.3 ps) and FF (+8.6 ps). The
-   figures are in the run record ``grade starting gap``.
+   figures are in the run record ``grade starting gap``. ECO 1's layout gives the same figures but at the ports,
+   where its start-of-tile register's input from ``out_tready`` has +30.8 ps. The worst data-pin slew of either layout
+   is 122.6 ps at SS (run ``release 1.1``), under the grade's 167 ps limit.
 
 Budget at 833 ps
 ~~~~~~~~~~~~~~~~
 
-The budgets count from the mean clock arrival at the registers, as release 1.0's do (216.5 ps at SS there).
-Uncertainty and the 5% derates come off the remainder.
+The budgets count from the mean clock arrival at the registers, as release 1.0's do. In release 1.0 that mean is
+216.5 ps at SS from the clock pin, with the registers between 203.8 and 236.4 ps (the hand-off tables). The
+project's clock check reads 254.4 ps of insertion there because it also counts the clock port's BUFx4 driver
+(18.0 ps), which the budgets leave out. The figures below are what remains inside the block for a register clocked
+at the mean; uncertainty and the 5% derates come off them. A register clocked earlier than the mean has that much
+less on an input path and more on an output path, and a later one the reverse. Sign-off times every port register
+at its own arrival.
 
 =============================  =============  ==================================================================
 item                           figure         basis
@@ -270,15 +283,24 @@ register to register           806 ps         833 - 27 uncertainty, before derat
 worst paths at 909 ps          about 850 ps   MAC pair adder and blend lane, +31.8 ps in release 1.0 at 909 ps
 shortfall                      44.3 ps        the starting gap, about 5% of the path
 layer input                    351 ps         833 - 455 - 27 from the port to the input registers
+``layer_tready``               351 ps         833 - 455 - 27 from the mean clock arrival to the port
 guide input                    442 ps         833 - 364 - 27
-output                         396 ps         833 - 410 - 27 from the mean clock arrival to the port; a register
-                                              whose clock arrives after the mean has that much less
-scan ports in func             416.5 ps       half the period, as the specification's default for other ports
+``guide_tready``               442 ps         833 - 364 - 27
+output                         396 ps         833 - 410 - 27 from the mean clock arrival to the port
+``out_tready``                 396 ps         833 - 410 - 27 to the registers that it reaches
+scan ports in func             389.5 ps       833 - 416.5 - 27, the budget being half the period, the specification's
+                                              default for ports that it names no budget for
 register ring                  2.85 ns        5.0 - 2.0 - 0.15, unchanged
-scan in shift                  8 ns           10 - 2.0, unchanged
-crossings and resets           0.833 ns       one ``clk`` period, ``set_max_delay -ignore_clock_latency`` in both
-                                              modes
+scan in shift                  7.97 ns        10 - 2.0 - 0.027 on ``clk`` (7.85 ns on ``ring_clk``), unchanged
+crossings and resets           0.833 ns       one functional ``clk`` period, ``set_max_delay
+                                              -ignore_clock_latency``, see below
 =============================  =============  ==================================================================
+
+In functional mode the bound covers every path between ``clk`` and ``ring_clk`` and the two reset inputs. In shift
+mode the two clocks are one tester waveform and their paths are timed as a synchronous pair, lockup latches
+included, so there the bound covers only the reset inputs. A reset can be asserted in either mode and must reach its
+synchronisers within a functional period of ``clk``, so it keeps the functional bound in shift mode too, rather than
+the 10 ns shift period.
 
 Electrical limits at 833 ps
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -313,19 +335,35 @@ Each path class is closed at its cause, in this order, and each idea is judged a
 4. Placement of the long paths and the slices: the MAC channel's density and the column slices, the blend lanes
    beside the layer slices.
 5. The clock tree within its caps (350 ps insertion, 80 ps skew). Useful skew only where a class still fails and the
-   launching or capturing side has slack, and with its reason in the run record.
+   launching or capturing side has slack, never on port registers, whose budgets count from the mean arrival, and
+   with its reason in the run record.
 6. A scripted ECO stage on the routed database for the last misses.
+
+Hold is repaired at SS and FF with the flow's 10 ps margin after the tree, after global route and in the ECO stage,
+because every faster cell on a long path also shortens the short paths of the same registers. Release 1.0 starts
+with +8.6 ps at FF.
 
 An RTL change is made only where a report shows that a path class can't close by these levers.
 
 Predictions
    SLVT share about 15% of cells, against the cap of 28%. Cell area 2 to 4% above release 1.0's, from the faster
-   mapping and the repair. Utilization at the floorplan 53.4% in release 1.0's outline, against 53.3%, from the larger
-   netlist. Dynamic power scales with the frequency (909 / 833 = 1.09), so about 64 mW on the workload at TT against
-   58.9 mW, plus SLVT leakage. Static IR drop scales with the current, about 1.3% against 1.17%, under the 2% limit.
+   mapping and the repair. Utilization at the floorplan about 53.5 to 54% in release 1.0's outline, against 53.3%, from
+   the larger netlist. Dynamic power scales with the frequency (909 / 833 = 1.09) and the area, so 64 to 67 mW on the
+   workload at TT against 58.9 mW, and SLVT cells add leakage on top. Static IR drop scales with the current, about 1.3%
+   against 1.17%, under the 2% limit.
+
+Throughput
+   The cycle counts of the interface do not change, so a tile still takes about 21,000 cycles against the 32,768 that
+   the requirements allow. At 833 ps the 32,768-cycle bound is 600 Mpixel/s, and the network's 21,057 cycles a tile
+   give up to 934 Mpixel/s. Sources that send a tile's guide and layer data in lockstep take 37,720 cycles a tile,
+   which is 521 Mpixel/s at 833 ps: enough for 4K60 (498 Mpixel/s) but not with the 10% stall margin (547 Mpixel/s),
+   so the guide stream must still run ahead, as the integration notes say.
 
 Utilization
    The outline is release 1.0's, so the starting utilization is what the grade's netlist gives in it. The grade's
-   floorplan check holds it between 52% and 56%: the lower bound is release 1.0's, and the upper one leaves 2 points
-   for a netlist mapped faster. Release 1.0 grew from 53.3% to 56% of the core with its tree, scan and repair
-   buffers and routed without overflow.
+   floorplan check counts standard cells at their scan-twin size, taps and macros over the core, which gives 53.3%
+   for release 1.0 (52.9% without the taps). It holds the grade between 52% and 56%: the lower bound is release 1.0's,
+   and the upper one leaves 2 points for a netlist mapped faster. A grade netlist at the upper bound would end near
+   59% after its buffers, where nothing has been routed. The grade's first layout, at 53.8%, ended at 57%; its global
+   route left 14 gcell edges one track over the adjusted capacity, each with free tracks, and the router ended with no
+   violations.
