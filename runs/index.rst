@@ -218,3 +218,23 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,471.2
      - ``19_release_1_1.rst``
+   * - grade starting gap
+     - ``bd2aaea``
+     - release 1.0's and 1.1's routed layouts timed under the grade's constraints at 833 ps, FAIL (setup at SS)
+     - -44.3
+     - -2,571.7
+     - +8.6
+     - not re-run
+     - not re-run
+     - 6,470.1
+     - ``20_grade_gap.rst``
+   * - grade first layout
+     - ``2981633``
+     - the grade's first layout to GDS and the whole sign-off, FAIL (``record`` only: no recorded figures yet)
+     - +27.1
+     - 0
+     - +9.9
+     - 0 (14 gcell edges at one track over the adjusted capacity, with free tracks)
+     - 0
+     - 6,679.0
+     - ``21_grade_first_layout.rst``
