@@ -125,6 +125,27 @@ The mutant that survives some runs, ``bru_map_fetch.sv:98`` (the fetch position'
 output: the enable is ``map_full[parity]``, which is high whenever ``fetch_half`` is. ``make proof-map-fetch`` proves
 that invariant by k-induction and requires a wrong twin of it to fail.
 
+1.2 GHz grade
+-------------
+
+The grade's function is release 1.1's, so its bench is ECO 1's patched bench on a copy of the same patched RTL
+(``build/1g2/src``, made by ``make 1g2-src``). The bench, the model and both patches are locked for the grade and were
+not changed. The sign-off command runs the twelve runs with ``clk`` at 0.833 ns, the period of the grade's design
+description, and the four-state run of the grade's copy runs at the same period (``make 1g2-xcheck``).
+
+In the run ``grade first layout`` the grade's configuration passed the bench (12 runs), the gate-level runs on the
+netlist at 833 ps and the final netlist, coverage (99.3% of lines, 98.5% of branches) and mutants (29 of 30 over all
+modules, 19 of 20 in control logic). Its draw of control mutants differs from ECO 1's, and one survived: a select of
+the parameter table's write (``bru_param_table.sv:24``) stuck high, which also writes one bit of lane 3's entry of a
+row whenever another lane of that row is written. The bench's own test for such leaks, ``test=weights``, loads the
+entries in a random order. With the listed seed 8 it passes on the mutant; with seeds 2, 4 and 5 it fails on the
+output pixels, and without the mutant it passes (seen by running the sign-off command's mutated build with each
+seed). The grade's
+configuration therefore adds ``test=weights`` with seed 2 as an extra run (``[[extra_bench]]``). With it the run
+``grade mutants`` catches 20 of 20 control mutants; the bench's own runs alone catch 19 of 20, which is what a release
+counts and which passes the bar of 14. The other survivor, ``bru_map_fetch.sv:98``, is the equivalent mutant of
+release 1.0, whose file the grade's copy keeps unchanged, so ``make proof-map-fetch`` covers it.
+
 What is not simulated
 ---------------------
 

@@ -143,3 +143,35 @@ The grade closes with the first two levers of the plan, mapping at 833 ps and th
 the flow's repair. Setup is +27.1 ps at SS and hold +9.9 ps at FF. No placement change, useful skew, ECO stage or RTL
 change was needed, so none was made, and the grade's final layout is the finish stage's. The flow's
 ``flow/eco.tcl`` stage stays available to the grade (``make 1g2-eco``) but did not run.
+
+Grade mutants
+-------------
+
+The run's mutants check passed (29 of 30 over all modules, 19 of 20 in control logic), but the control draw, which
+differs from ECO 1's, left one survivor: ``bru_param_table.sv:24``, a select of the parameter table's write stuck
+high, so that a write to one lane of a row also writes one bit of lane 3's entry. The locked bench has the test for
+such leaks (``test=weights`` loads the parameter entries in a random order) but its listed seed misses this one. The
+mutated build of the sign-off run, driven by hand with ``+signoff_mutant=90``:
+
+.. code-block:: text
+
+   +test=weights +seed=2   BENCH FAIL   (ERROR ... tile 1 pixel (0, 0): out 6378b264, model 23892e93)
+   +test=weights +seed=4   BENCH FAIL
+   +test=weights +seed=5   BENCH FAIL
+   +test=ring +seed=1      BENCH FAIL
+   +test=weights +seed=8   BENCH PASS   (the listed run)
+   +test=weights +seed=2   BENCH PASS   without the mutant
+
+The bench is locked for the grade, so the better test is that run with seed 2, added to the grade's configuration
+as an extra run (commit ``8b6570d``). The run ``grade mutants`` (``--only lock,design,bench,coverage,mutants``) then
+gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed
+   96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent, 1 set aside)
+   100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   control: 95.0% by the design's own bench alone, which is what binds at a release
+
+The remaining survivor is release 1.0's equivalent mutant ``bru_map_fetch.sv:98``, which ``make proof-map-fetch``
+covers.

@@ -238,3 +238,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,679.0
      - ``21_grade_first_layout.rst``
+   * - grade mutants
+     - ``8b6570d``
+     - bench, coverage and mutants of the grade with the extra run, PASS (control mutants 20 of 20)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``21_grade_first_layout.rst``
