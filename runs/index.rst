@@ -248,3 +248,14 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - n/a
      - n/a
      - ``21_grade_first_layout.rst``
+   * - full sign-off 2.0
+     - ``8fb57d5``
+     - clean checkout, ``make signoff`` of release 1.0, ECO 1 and the grade, all three SIGNOFF PASS, grade record
+       written
+     - +27.1
+     - 0
+     - +9.9
+     - 0 (14 gcell edges at one track over the adjusted capacity, with free tracks)
+     - 0
+     - 6,679.0
+     - ``22_full_signoff_2_0.rst``

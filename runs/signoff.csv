@@ -14,6 +14,21 @@ hayward_bru,setup_slack_ns,0.031782
 hayward_bru,synth_cells,36007
 hayward_bru,timed_endpoints,33228
 hayward_bru,wire_length_um,261555
+hayward_bru_1g2,bench_lockstep_tile_cycles,37720
+hayward_bru_1g2,bench_tile_cycles,21057
+hayward_bru_1g2,cell_area_um2,6678.98
+hayward_bru_1g2,core_area_um2,22922.8
+hayward_bru_1g2,die_area_um2,23588.3
+hayward_bru_1g2,excepted_endpoints,931
+hayward_bru_1g2,exceptions,12
+hayward_bru_1g2,hold_slack_ns,0.009856
+hayward_bru_1g2,max_delays_ns,0.833
+hayward_bru_1g2,period_ns,0.833
+hayward_bru_1g2,power_mw,62.6609
+hayward_bru_1g2,setup_slack_ns,0.027129
+hayward_bru_1g2,synth_cells,36660
+hayward_bru_1g2,timed_endpoints,33238
+hayward_bru_1g2,wire_length_um,271648
 hayward_bru_eco1,bench_lockstep_tile_cycles,37720
 hayward_bru_eco1,bench_tile_cycles,21057
 hayward_bru_eco1,cell_area_um2,6471.2
