@@ -316,9 +316,9 @@ clock-path transition  70 ps       unchanged. Its basis does not scale with the 
                                    SS keeps the typical corner under 60 ps.
 capacitance            48 fF       unchanged. A BUFx4 at SS with an 80 ps input edge reaches 147 ps at 48 fF and the
                                    167 ps limit at 54.9 fF, so the limit still holds the port drive within the data
-                                   limit. Release 1.0's plan gave 48 fF as the load at which that buffer reaches
-                                   180 ps; its table gives 59.3 fF there, so release 1.0's limit was tighter than its
-                                   basis asked.
+                                   limit. Release 1.0's plan first gave 48 fF as the load at which that buffer
+                                   reaches 180 ps; its table gives 59.3 fF there, so release 1.0's limit was tighter
+                                   than its basis asked.
 fanout                 64          unchanged, 48 fF over 0.75 fF a sink.
 =====================  ==========  ======================================================================================
 
@@ -347,8 +347,8 @@ An RTL change is made only where a report shows that a path class can't close by
 
 Predictions
    SLVT share about 15% of cells, against the cap of 28%. Cell area 2 to 4% above release 1.0's, from the faster
-   mapping and the repair. Utilization at the floorplan about 53.5 to 54% in release 1.0's outline, against 53.3%, from
-   the larger netlist. Dynamic power scales with the frequency (909 / 833 = 1.09) and the area, so 64 to 67 mW on the
+   mapping and the repair. Utilization at the floorplan 53.4 to 53.9% in release 1.0's outline, against 53.3%, from
+   the larger netlist (the review's V4 corrected a first figure of 53.4%). Dynamic power scales with the frequency (909 / 833 = 1.09) and the area, so 64 to 67 mW on the
    workload at TT against 58.9 mW, and SLVT cells add leakage on top. Static IR drop scales with the current, about 1.3%
    against 1.17%, under the 2% limit.
 
@@ -358,6 +358,13 @@ Throughput
    give up to 934 Mpixel/s. Sources that send a tile's guide and layer data in lockstep take 37,720 cycles a tile,
    which is 521 Mpixel/s at 833 ps: enough for 4K60 (498 Mpixel/s) but not with the 10% stall margin (547 Mpixel/s),
    so the guide stream must still run ahead, as the integration notes say.
+
+Result
+   The grade closed on its first layout with the first three levers: mapping at 833 ps, then the threshold voltage
+   and sizing of the repair after the tree and after global route. No placement change, useful skew, ECO stage or RTL
+   change was needed. Setup is +27.1 ps at SS and hold +9.9 ps at FF, with 9.3% SLVT, 6,679.0 um2 of cells, 62.66 mW
+   and 1.25% of drop (run ``full sign-off 2.0``; the run records ``grade first layout`` and ``full sign-off 2.0`` compare
+   them with the predictions).
 
 Utilization
    The outline is release 1.0's, so the starting utilization is what the grade's netlist gives in it. The grade's

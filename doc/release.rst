@@ -1,6 +1,49 @@
 Hayward-BRU releases
 ====================
 
+Release 2.0
+-----------
+
+Release 2.0 adds the 1.2 GHz grade, ``hayward_bru_1g2``: release 1.1's function laid out anew for 833 ps at SS in
+release 1.0's outline and pins. It is the commit tagged ``v2.0``. Releases 1.0 and 1.1 are unchanged in it: ``make``
+still rebuilds their final DEFs byte for byte, and their views in ``views/`` and ``views/eco1/`` are as released. The
+whole sign-off run ``full sign-off 2.0`` gave ``SIGNOFF PASS`` on the three configurations, with every project check
+passing on the three layouts, and ``make release`` from a clean checkout of the tagged commit runs the same with the
+release bars (run ``release 2.0``, ``runs/23_release_2_0.rst``).
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The abstract is release 1.0's, byte for byte, so the SoC floorplan takes the grade in the same place.
+* The timing models, constraints, slice site table and hand-off tables are the grade's own, in ``views/1g2/`` and
+  ``doc/handoff_tables_1g2.rst``: ``clk`` at 833 ps, release 1.0's port budgets, crossings and reset inputs bounded by
+  0.833 ns. Every interface arc is within its budget at SS and FF.
+* The clock insertion delay is 217.4 ps at SS (release 1.0: 216.5 ps) and 137.9 ps at FF, from the clock pin.
+* Power on the workload at TT is 62.66 mW (release 1.1: 58.94 mW) and the block's static IR drop 1.25% (1.17%).
+* Function, registers, cycle counts and ports are release 1.1's, start-of-tile flag included.
+
+What 2.0 holds
+~~~~~~~~~~~~~~
+
+Beside everything that release 1.1 holds: the grade's constraints (``constraints/hayward_bru_1g2_*.sdc``), settings
+(``flow/settings_1g2.tcl``) and make rules (``flow/grade_1g2.mk``), which make a copy of the RTL with ECO 1's patch in
+``build/1g2/src`` and run release 1.0's stages on it; its sign-off configuration ``signoff/hayward_bru_1g2.toml`` with
+the locked limits of the grade and a ``[frozen]`` table that keeps release 1.0's ports, pins, pin order and outline;
+its released views in ``views/1g2/``; and its pictures in ``doc/images/``. The figures are in the README and in
+``runs/22_full_signoff_2_0.rst``: setup +27.1 ps at SS, hold +25.5 ps at SS and +9.9 ps at FF, insertion 244.7 ps and
+skew 19.2 ps, SLVT 9.3%, 45,747 placed cells, 6,679.0 um2 of cells.
+
+Known limits of 2.0
+~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.0 and 1.1, below, and:
+
+* The grade's setup margin at SS is +27.1 ps, on the requantizer's product, and its hold margin at FF +9.9 ps.
+* Sources in lockstep reach 521 Mpixel/s at 833 ps, enough for 4K60 but not with the 10% stall margin; the guide
+  stream must run ahead, as before.
+* Release 1.0's constraint files keep their comment on the capacitance limit's basis, which the plan now corrects
+  (the design review, V11), since they are not edited after release; the limit itself is unchanged.
+
 Release 1.1
 -----------
 

@@ -4,7 +4,9 @@ Hayward-BRU is the neural bokeh refinement unit of the camera ISP. It refines on
 convolutional network runs on a 16x16 guide tile at one-eighth resolution and writes a four-channel blend map, and
 the blender interpolates that map to full resolution and mixes the sharp image and three blur layers into each output
 pixel. The block is hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C, with eight SRAM macros. Release 1.1
-adds ECO 1, a start-of-tile flag in `out_tdata[30]`, made on the routed database of release 1.0.
+adds ECO 1, a start-of-tile flag in `out_tdata[30]`, made on the routed database of release 1.0. Release 2.0 adds the
+1.2 GHz grade `hayward_bru_1g2`: release 1.1's function laid out anew for 833 ps in release 1.0's outline and pins,
+so that the SoC floorplan takes it unchanged.
 
 ![Placement by unit](doc/images/placement_units.png)
 
@@ -13,17 +15,18 @@ The picture is drawn from the final layout by `make picture`, which also draws t
 them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge, the blender's layer slices at the
 west pins.
 
-The block is signed off in its frozen outline in both configurations: release 1.0's layout and the ECO's
-layout each end in `SIGNOFF PASS` in the whole sign-off run `full sign-off ECO 1` (a clean checkout of commit
-`d110f37`, see `runs/index.rst`), and the project's own checks pass on both. `signoff/` holds no open item. The
-outline is frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die). The hand-off views are released in `views/`
-(release 1.0) and `views/eco1/` (ECO 1); see the release sections and `doc/release.rst`.
+The block is signed off in its frozen outline in all three configurations: release 1.0's layout, the ECO's layout
+and the 1.2 GHz grade's layout each end in `SIGNOFF PASS` in the whole sign-off run `full sign-off 2.0` (a clean
+checkout of commit `8fb57d5`, see `runs/index.rst`), and the project's own checks pass on all three. `signoff/` holds
+no open item. The outline is frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die). The hand-off views are
+released in `views/` (release 1.0), `views/eco1/` (ECO 1) and `views/1g2/` (the grade); see the release sections and
+`doc/release.rst`.
 
 ## Targets and results
 
 Figures are from the whole sign-off run `full sign-off ECO 1` and the project's own checks on the same layouts. The
-release 1.0 column equals the run `full sign-off 3` (commit `cd6002b`) that first signed it off, which the `record`
-check confirms. Timing is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% derates and the
+release 1.0 column equals the run `full sign-off 3` (commit `cd6002b`) that first signed it off, and both columns
+equal the run `full sign-off 2.0`, which the `record` check confirms. The 1.2 GHz grade has a table of its own below. Timing is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% derates and the
 specification's uncertainty, unless the row says otherwise. Figures that rest on the SRAMs' typical-only timing and
 power views are estimates.
 
@@ -78,6 +81,72 @@ specification, section Streams and tile framing). The change was made the way a 
 
 The ECO's cells (red) among release 1.0's (grey), beside the output FIFO's registers (yellow), with the wires of the
 ECO's nets by layer; `doc/images/eco1_route.png` shows the flag's route to its port. `make eco1-picture` draws both.
+
+## 1.2 GHz grade
+
+`hayward_bru_1g2` is release 1.1's function (the RTL with ECO 1's patch, made into a copy under `build/1g2/`)
+synthesized again and laid out anew for 833 ps (1.2 GHz) at SS, 0.63 V, 100 C. It keeps release 1.0's die, pins,
+abstract and port budgets, so the SoC floorplan and the neighbours' budgets are unchanged; the clock names, modes,
+corners, uncertainties, the ring clock and scan shift are as before. Its constraints
+(`constraints/hayward_bru_1g2_*.sdc`), settings (`flow/settings_1g2.tcl`) and make rules (`flow/grade_1g2.mk`) are
+its own, and release 1.0's scripts run it through variables whose defaults leave release 1.0's flow as it was: the
+final DEFs of release 1.0 and ECO 1 are the same byte for byte after the grade's changes. The plan's section
+"Speed grade 1.2 GHz" gives its budgets and levers, and `doc/design_review.rst` its review.
+
+Release 1.0's layout missed 833 ps by 44.3 ps on 146 datapath endpoints (run `grade starting gap`). Synthesis at
+833 ps and the flow's threshold-voltage and sizing repair closed every class on the first layout (run
+`grade first layout`), with no useful skew, ECO stage or RTL change.
+
+![Placement by unit, 1.2 GHz grade](doc/images/placement_units_1g2.png)
+
+The grade's placement by unit, drawn by `make 1g2-picture` with its clock tree (`doc/images/clock_tree_1g2.png`).
+
+Figures are from the whole sign-off run `full sign-off 2.0` (grade record written there) and the project's own
+checks on the same layout, at SS with extracted parasitics unless the row says otherwise.
+
+| target (the specification's) | limit | 1.2 GHz grade | checked by |
+|---|---|---|---|
+| core clock, setup at SS | 833 ps, slack >= 0 | +27.1 ps (+220.8 ps at FF) | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | +25.5 ps at SS, +9.9 ps at FF | sign-off `slack` |
+| scan shift mode, both clocks at 100 MHz from one waveform | slack >= 0 | setup +744.0 ps, hold +9.9 ps; lockup latches hold +28.2 ps at FF | sign-off `slack` |
+| port budgets (455, 364, 410 ps; ring 2.0 ns), crossings and resets at 0.833 ns | as the limits file | met; 24 interface arcs within budget at SS and FF; `max_delays_ns` 0.833 | sign-off `sdc`, `slack`, `clocks`, `crossings`; `make 1g2-views` |
+| core clock insertion delay at SS | <= 350 ps | 244.7 ps | `make 1g2-checks` (clock) |
+| core clock skew at SS | <= 80 ps | 19.2 ps | `make 1g2-checks` (clock) |
+| clock-path slew, both modes, SS/TT/FF (the plan's limit) | <= 70 ps | 57.2 / 41.8 / 35.8 ps | `make 1g2-checks` (clock slew) |
+| data-path slew, capacitance, fanout (the plan's limits at 833 ps) | 167 ps, 48 fF, 64 | met; worst data slew 127.8 ps at SS | sign-off `electrical` |
+| SLVT share of cells | <= 28% | 9.3% | `make 1g2-checks` (SLVT) |
+| utilization at the floorplan, in release 1.0's outline | reported beside 53.3%; the plan's range 52 to 56% | 53.8% | `make 1g2-check-floorplan` |
+| outline, pins and abstract of release 1.0 | unchanged | die 23,588.3 um2; ports, pins, pin order and outline unchanged; abstract equal to release 1.0's | sign-off `frozen`, `goals`, `rebuilt` |
+| static IR drop per rail | <= 2% | 1.25% (VDD), 1.04% (VSS) | sign-off `ir` |
+| eight scan chains within 5% | <= 5% | 979 to 980 flops (0.1%), all shifted clean | `make 1g2-checks` (scan) |
+| bit slices within 1 um of site, in bit order | <= 1 um | 0.000 um, 0 order faults (1,088 registers) | `make 1g2-checks` (slices) |
+| throughput, cycles a tile | <= 32,768 | 21,057 (37,720 with lockstep sources) | bench `test=workload` |
+| pixel rate at 833 ps | 547 Mpixel/s needed | 934 Mpixel/s at 21,057 cycles a tile; 600 Mpixel/s at the 32,768-cycle bound | from the bench's count |
+| signals on M1 to M7 | M7 | M7 | sign-off `routing`, `make 1g2-check-floorplan` |
+| clock gates on the MAC columns and the blender | present | 5 clock gate cells (four MAC columns, blender) at the trunk's end | final netlist; `doc/images/clock_tree_1g2.png` |
+| placed cells | about 48,000 (plan) | 45,747 | sign-off `placement` |
+| cells after synthesis | none | 36,668 in the synthesis log; 36,660 as `synth_cells` | synthesis; sign-off `size` |
+| cell area | none | 6,679.0 um2 (release 1.1: 6,471.2) | sign-off `placement` |
+| DRC and LVS | clean | clean (0 markers beyond the stock ones) | sign-off `drc`, `lvs` |
+| released views equal to the built ones | equal, Liberty within 1% | 9 of 9 | sign-off `rebuilt` |
+| power on the workload, TT | none | 62.66 mW (release 1.1: 58.94 mW) | sign-off `power` |
+
+The grade's worst paths by unit at 833 ps, what limits each and what would come next are in
+`runs/22_full_signoff_2_0.rst`, with its before-and-after table against release 1.1 at 909 ps.
+
+## Release 2.0
+
+Release 2.0 adds the 1.2 GHz grade to releases 1.0 and 1.1, which it leaves as they are. It is the commit tagged
+`v2.0`, named in `doc/release.rst` and `runs/23_release_2_0.rst` (tags may not travel with the repository, so the
+commit is named there too). What the grade changes for the top level is in `doc/integration.rst` and
+`doc/release.rst`.
+
+- Closed: every check of the sign-off command on all three configurations (`SIGNOFF PASS` for `hayward_bru`,
+  `hayward_bru_eco1` and `hayward_bru_1g2` in the run `full sign-off 2.0`) and every project check on the three
+  layouts. `signoff/pending` is empty.
+- Open: nothing in the sign-off. The known limits are listed under Limits of these results below.
+- `make release` from a clean checkout of the tagged commit, with an empty build folder, rebuilds release 1.0, the
+  ECO and the grade and runs the sign-off command with its release bars on all three, with every record compared.
 
 ## Release 1.1
 
@@ -135,7 +204,14 @@ leaves `rtl/` as frozen.
   the ECO's few square microns were among them. Its routing check covers the whole layout.
 - One mutant (`bru_map_fetch.sv:98`) survives some runs because the sign-off command's proof of it can run out of
   time. It changes no output; `make proof-map-fetch` proves why, in CI.
-- Placed cells are 44,102 (44,110 with ECO 1) against the plan's estimate of about 48,000. The plan's figure was an estimate before the
+- The grade's own figures rest on the same SRAM views and grid assumptions. Its setup margin is +27.1 ps at SS on
+  the requantizer's product; its hold margin at FF is +9.9 ps, against release 1.0's +8.6 ps, for flat timing at the
+  top level, which can read hold inside a block a few ps worse than the block alone. Sources in lockstep reach
+  521 Mpixel/s at 833 ps, enough for 4K60 but not with the 10% stall margin.
+- The grade's sign-off is of one layout. Its path-class script (`flow/path_classes.tcl`) reads the worst setup
+  3.1 ps below the sign-off command on the grade's final layout and equal to it on release 1.0's, so its class
+  figures are for diagnosis only.
+- Placed cells are 44,102 (44,110 with ECO 1, 45,747 in the grade) against the plan's estimate of about 48,000. The plan's figure was an estimate before the
   trial synthesis, and the design is neither padded nor cut to reach it.
 
 ## Using the repository
@@ -147,12 +223,15 @@ The test command, which CI runs, is
 It runs the bench on the RTL through the sign-off command with its coverage and mutants, the flow through placement
 with its checks on constraints, macros and supplies, the equivalence proof of the placed netlist against the RTL, the
 sign-off command's early run on the placed design, the floorplan and scan check, the four-state reset check, the
-ECO's bench, coverage, mutants and four-state check on the patched copy, and the proof behind the one surviving
-mutant. Its last line counts the steps that passed and failed.
+ECO's bench, coverage, mutants and four-state check on the patched copy, the proof behind the one surviving
+mutant, and for the 1.2 GHz grade its synthesis and flow through placement with the same constraint and floorplan
+checks, its early run and the equivalence of its placed netlist with its RTL. Its last line counts the steps that passed and failed.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0 and the ECO, and runs the whole
-sign-off on both configurations and the project's own checks on both layouts; `make release` does the same with the
-sign-off command's release bars. `make views` builds release 1.0's hand-off views into `build/views/` and
+`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, the ECO and the 1.2 GHz grade, and runs
+the whole sign-off on all three configurations and the project's own checks on all three layouts; `make release` does
+the same with the sign-off command's release bars. `make 1g2-gds`, `make 1g2-views`, `make 1g2-checks` and
+`make 1g2-picture` build, check and draw the grade alone in `build/1g2/`; `make 1g2-release-views` copies its released
+views into `views/1g2/`. `make views` builds release 1.0's hand-off views into `build/views/` and
 `make eco1-views` the ECO's into `build/eco1/views/`; `make release-views` and `make eco1-release-views` copy the
 released ones into `views/` and `views/eco1/`. `make picture` and `make eco1-picture` draw the pictures in
 `doc/images/`.
@@ -173,13 +252,13 @@ OpenROAD and KLayout draw the pictures, and KLayout merges the GDS. The README's
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the testbench, the reference model, and simulation models of the macros and the clock gate cell |
-| `constraints/` | constraints for functional mode, scan shift and the layout flow |
-| `flow/` | the layout stages, from floorplan to the final database, the ECO stages and the hand-off views |
+| `constraints/` | constraints for functional mode, scan shift and the layout flow, for 909 ps and for the 1.2 GHz grade |
+| `flow/` | the layout stages, from floorplan to the final database, the ECO stages, the hand-off views, and the grade's settings and make rules |
 | `eco/` | the ECO's patches to the RTL, model and bench, and its make rules |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configurations of release 1.0 and of ECO 1, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0, ECO 1 and the 1.2 GHz grade, and the specification's limits |
 | `doc/` | the plan, the interface specification, the design review, the verification and integration notes, the release notes |
-| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), and those of ECO 1 in `views/eco1/` |
+| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), those of ECO 1 in `views/eco1/` and those of the 1.2 GHz grade in `views/1g2/` |
 | `tests/cases/` | the proof harness behind the surviving mutant |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
