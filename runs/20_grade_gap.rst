@@ -5,13 +5,13 @@ Before any change for the 1.2 GHz grade, the routed layouts of release 1.0 and o
 under the grade's functional constraints (``constraints/hayward_bru_1g2_func.sdc``: 833 ps, release 1.0's port
 budgets, crossings at 0.833 ns). The layouts and parasitics are those of run ``release 1.1`` (a clean checkout of
 ``bd2aaea``): its final databases and the SS and FF SPEF files that sign-off extracted from them. Each corner was
-timed in a session of its own by ``flow/path_classes.tcl``, which sorts every endpoint into a path class by its
+timed in a session of its own of the layout tool (``PNR`` in ``tools/tools.mk``) by ``flow/path_classes.tcl``, which sorts every endpoint into a path class by its
 registers' RTL names:
 
 .. code-block:: text
 
    CLASS_CORNER=ss CLASS_DB=.../flow/6_final.odb CLASS_SPEF=.../parasitics/SS.spef \
-     CLASS_SDC=constraints/hayward_bru_1g2_func.sdc CLASS_SLACK=5000 laypnr ... flow/path_classes.tcl
+     CLASS_SDC=constraints/hayward_bru_1g2_func.sdc CLASS_SLACK=5000 $(PNR) -log ... flow/path_classes.tcl
 
 The same script at 909 ps gives release 1.0's signed-off figures (the functional SDC's setup +31.8 ps is 76 ps above
 the -44.3 ps here, which is the period's change), so the classes below are sign-off's paths.
