@@ -26,9 +26,10 @@ released in `views/` (release 1.0), `views/eco1/` (ECO 1) and `views/1g2/` (the 
 
 Figures are from the whole sign-off run `full sign-off ECO 1` and the project's own checks on the same layouts. The
 release 1.0 column equals the run `full sign-off 3` (commit `cd6002b`) that first signed it off, and both columns
-equal the run `full sign-off 2.0`, which the `record` check confirms. The 1.2 GHz grade has a table of its own below. Timing is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% derates and the
-specification's uncertainty, unless the row says otherwise. Figures that rest on the SRAMs' typical-only timing and
-power views are estimates.
+equal the run `full sign-off 2.0`, which the `record` check confirms. The 1.2 GHz grade has a table of its own below.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics, 5% derates and the specification's
+uncertainty, unless the row says otherwise. Figures that rest on the SRAMs' typical-only timing and power views are
+estimates.
 
 | target (the specification's) | limit | release 1.0 | ECO 1 | checked by |
 |---|---|---|---|---|
@@ -208,11 +209,13 @@ leaves `rtl/` as frozen.
   the requantizer's product; its hold margin at FF is +9.9 ps, against release 1.0's +8.6 ps, for flat timing at the
   top level, which can read hold inside a block a few ps worse than the block alone. Sources in lockstep reach
   521 Mpixel/s at 833 ps, enough for 4K60 but not with the 10% stall margin.
-- The grade's sign-off is of one layout. Its path-class script (`flow/path_classes.tcl`) reads the worst setup
-  3.1 ps below the sign-off command on the grade's final layout and equal to it on release 1.0's, so its class
-  figures are for diagnosis only.
-- Placed cells are 44,102 (44,110 with ECO 1, 45,747 in the grade) against the plan's estimate of about 48,000. The plan's figure was an estimate before the
-  trial synthesis, and the design is neither padded nor cut to reach it.
+- The grade's path-class script (`flow/path_classes.tcl`) reads the worst setup 3.1 ps below the sign-off command on
+  the grade's final layout and equal to it on release 1.0's, so its class figures are for diagnosis only.
+- The locked bench's listed runs leave one control mutant of the grade's draw alive (`bru_param_table.sv:24`). An
+  extra run of the bench's own leak test with another seed, in the grade's configuration, catches it (20 of 20), but
+  a release counts the bench's listed runs alone, 19 of 20 against the bar of 14 (`doc/verification.rst`).
+- Placed cells are 44,102 (44,110 with ECO 1, 45,747 in the grade) against the plan's estimate of about 48,000. The
+  plan's figure was an estimate before the trial synthesis, and the design is neither padded nor cut to reach it.
 
 ## Using the repository
 
