@@ -142,8 +142,8 @@ Decision
 The grade closes with the first two levers of the plan, mapping at 833 ps and the threshold voltage and sizing of
 the flow's repair. Setup is +27.1 ps at SS and hold +9.9 ps at FF. No placement change, useful skew, ECO stage or RTL
 change was needed, so none was made, and the grade's final layout is the finish stage's. The flow's
-``flow/eco.tcl`` stage stays available to the grade (``make 1g2-eco``). A trial of it on the grade's final database,
-after the release run, took 20 s, added 35 hold buffers against the flow's constraints and routed them with 0
+``flow/eco.tcl`` stage stays available to the grade (``make 1g2-eco``). A trial of it on the grade's final database
+in the working build took 20 s, added 35 hold buffers against the flow's constraints and routed them with 0
 violations; its database was not used, since the finish stage's already passes.
 
 Grade mutants
