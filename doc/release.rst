@@ -5,11 +5,12 @@ Release 2.0
 -----------
 
 Release 2.0 adds the 1.2 GHz grade, ``hayward_bru_1g2``: release 1.1's function laid out anew for 833 ps at SS in
-release 1.0's outline and pins. It is the commit tagged ``v2.0``. Releases 1.0 and 1.1 are unchanged in it: ``make``
-still rebuilds their final DEFs byte for byte, and their views in ``views/`` and ``views/eco1/`` are as released. The
-whole sign-off run ``full sign-off 2.0`` gave ``SIGNOFF PASS`` on the three configurations, with every project check
-passing on the three layouts, and ``make release`` from a clean checkout of the tagged commit runs the same with the
-release bars (run ``release 2.0``, ``runs/23_release_2_0.rst``).
+release 1.0's outline and pins. It is commit ``d646ab1``, tagged ``v2.0``. Releases 1.0 and 1.1 are unchanged in it:
+``make`` still rebuilds their final DEFs byte for byte, and their views in ``views/`` and ``views/eco1/`` are as
+released. The whole sign-off run ``full sign-off 2.0`` gave ``SIGNOFF PASS`` on the three configurations, with every
+project check passing on the three layouts, and ``make release`` from a clean checkout of ``d646ab1`` with an empty
+build folder gave ``SIGNOFF PASS`` under the release bars on the three, every record compared and unchanged, and every
+project check passing (run ``release 2.0``, ``runs/23_release_2_0.rst``, 72 minutes at 8 threads).
 
 What changes for the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -259,3 +259,14 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,679.0
      - ``22_full_signoff_2_0.rst``
+   * - release 2.0
+     - ``d646ab1``
+     - clean checkout, ``make release`` of release 1.0, ECO 1 and the grade, all three SIGNOFF PASS under the release
+       bars, every record compared and unchanged
+     - +27.1
+     - 0
+     - +9.9
+     - 0 (14 gcell edges at one track over the adjusted capacity, with free tracks)
+     - 0
+     - 6,679.0
+     - ``23_release_2_0.rst``

@@ -137,17 +137,23 @@ The grade's worst paths by unit at 833 ps, what limits each and what would come 
 
 ## Release 2.0
 
-Release 2.0 adds the 1.2 GHz grade to releases 1.0 and 1.1, which it leaves as they are. It is the commit tagged
-`v2.0`, named in `doc/release.rst` and `runs/23_release_2_0.rst` (tags may not travel with the repository, so the
-commit is named there too). What the grade changes for the top level is in `doc/integration.rst` and
+Release 2.0 adds the 1.2 GHz grade to releases 1.0 and 1.1, which it leaves as they are. It is commit `d646ab1`,
+tagged `v2.0` (the commit is named here, in `doc/release.rst` and in `runs/23_release_2_0.rst`, because tags may not
+travel with the repository). What the grade changes for the top level is in `doc/integration.rst` and
 `doc/release.rst`.
 
 - Closed: every check of the sign-off command on all three configurations (`SIGNOFF PASS` for `hayward_bru`,
   `hayward_bru_eco1` and `hayward_bru_1g2` in the run `full sign-off 2.0`) and every project check on the three
   layouts. `signoff/pending` is empty.
 - Open: nothing in the sign-off. The known limits are listed under Limits of these results below.
-- `make release` from a clean checkout of the tagged commit, with an empty build folder, rebuilds release 1.0, the
-  ECO and the grade and runs the sign-off command with its release bars on all three, with every record compared.
+- `make release` from a clean checkout of `d646ab1`, with an empty build folder, rebuilt release 1.0, the ECO and
+  the grade and gave `SIGNOFF PASS` under the release bars on all three (30, 31 and 31 checks passed), with every
+  record compared and unchanged, the three final DEFs byte for byte those of `full sign-off 2.0`, and every project
+  check passing, in 72 minutes at 8 threads (run `release 2.0`, `runs/23_release_2_0.rst`). Under the release bars
+  the grade's control mutants count 19 of 20 (bar 70%): the extra bench run that kills the survivor is not counted
+  there (see Limits of these results).
+- CI (`.ci/run`, which runs `make test`) in a fresh clone of `d646ab1` with an empty HOME: 13 passed, 0 failed, in
+  10.0 minutes (run `release 2.0`).
 
 ## Release 1.1
 
@@ -225,10 +231,10 @@ The test command, which CI runs, is
 
 It runs the bench on the RTL through the sign-off command with its coverage and mutants, the flow through placement
 with its checks on constraints, macros and supplies, the equivalence proof of the placed netlist against the RTL, the
-sign-off command's early run on the placed design, the floorplan and scan check, the four-state reset check, the
-ECO's bench, coverage, mutants and four-state check on the patched copy, the proof behind the one surviving
-mutant, and for the 1.2 GHz grade its synthesis and flow through placement with the same constraint and floorplan
-checks, its early run and the equivalence of its placed netlist with its RTL. Its last line counts the steps that passed and failed.
+sign-off command's early run on the placed design, the floorplan and scan check, the four-state reset check, the ECO's
+bench, coverage, mutants and four-state check on the patched copy, the proof behind the one surviving mutant, and for
+the 1.2 GHz grade its synthesis and flow through placement with the same constraint and floorplan checks, its early
+run and the equivalence of its placed netlist with its RTL. Its last line counts the steps that passed and failed.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, the ECO and the 1.2 GHz grade, and runs
 the whole sign-off on all three configurations and the project's own checks on all three layouts; `make release` does
