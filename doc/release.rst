@@ -42,6 +42,11 @@ Those of releases 1.0 and 1.1, below, and:
 * The grade's setup margin at SS is +27.1 ps, on the requantizer's product, and its hold margin at FF +9.9 ps.
 * Sources in lockstep reach 521 Mpixel/s at 833 ps, enough for 4K60 but not with the 10% stall margin; the guide
   stream must run ahead, as before.
+* The locked bench's listed runs leave one control mutant of the grade's draw alive (``bru_param_table.sv:24``). The
+  grade's configuration adds the bench's leak test with another seed, which catches it, but the release bars count
+  the listed runs alone: 19 of 20 control mutants in ``release 2.0``, against the bar of 70%.
+* The sign-off command's RTL check rested 1,113 of the grade's 24,482 compare points on random cycles in
+  ``release 2.0``; the rest are proved.
 * Release 1.0's constraint files keep their comment on the capacitance limit's basis, which the plan now corrects
   (the design review, V11), since they are not edited after release; the limit itself is unchanged.
 

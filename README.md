@@ -200,7 +200,8 @@ leaves `rtl/` as frozen.
   the chains. The sign-off command's RTL check proves most compare points and rests the rest on random cycles, and
   that share varies from run to run with the time each proof takes: 582 of 24,479 in `full sign-off 3`, 1,109 in the
   clean-checkout `make signoff` of `244f954` and again 1,109 in `full sign-off ECO 1` for release 1.0, and 1,110 of
-  24,482 for the ECO in that run. The ECO's equivalence check against its resynthesized RTL is a full proof.
+  24,482 for the ECO in that run; in `release 2.0` 1,109 for release 1.0, 1,110 for the ECO and 1,113 of 24,482 for
+  the grade. The ECO's equivalence check against its resynthesized RTL is a full proof.
 - Scan shift timing assumes both clocks from one tester waveform (the interface specification, section Scan). The
   D pins of scan flops that take data across the clocks have no hold check in shift; the scan shift simulation, with
   random functional inputs during the shift, shows that they capture nothing there. Scan capture and ATPG are not
