@@ -17,6 +17,8 @@ include flow/backend.mk
 include checks/checks.mk
 include eco/eco1.mk
 include flow/grade_1g2.mk
+include flow/lp.mk
+include tools/duty.mk
 include tools/equiv.mk
 
 # SIGN-OFF

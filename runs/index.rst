@@ -270,3 +270,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,679.0
      - ``23_release_2_0.rst``
+   * - low-power starting point
+     - ``d5718ad``
+     - sign-off power check on release 1.1's final layout
+     - +31.8
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 6,471.2
+     - ``24_lp_starting_point.rst``

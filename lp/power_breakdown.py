@@ -1,0 +1,152 @@
+#!/usr/bin/env python3
+# Writes a generated table: the workload power of one layout by unit and by cell class, from the sign-off power
+# report's instance table and that layout's netlist.
+import argparse
+import collections
+import json
+import re
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--instances", required=True, help="power/instances.tsv of a sign-off run")
+parser.add_argument("--report", required=True, help="report.json of the same run")
+parser.add_argument("--netlist", required=True, help="the layout's netlist")
+parser.add_argument("--title", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+OUTPUT_PINS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+NESTED = ("u_network", "u_blender")
+
+# NETLIST
+cells = {}
+drivers = {}
+loads = collections.defaultdict(list)
+instance_pattern = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s+\((.*?)\);", re.S | re.M)
+pin_pattern = re.compile(r"\.(\w+)\(([^()]*)\)")
+with open(args.netlist) as file:
+    text = file.read()
+for match in instance_pattern.finditer(text):
+    cell, name, body = match.groups()
+    if cell in ("module", "input", "output", "wire", "assign"):
+        continue
+    name = name.lstrip("\\")
+    cells[name] = cell
+    for pin, net in pin_pattern.findall(body):
+        net = net.strip()
+        if not net:
+            continue
+        if pin in OUTPUT_PINS or pin.startswith("rd_out"):
+            drivers[net] = name
+        else:
+            loads[net].append(name)
+outputs = collections.defaultdict(list)
+for net, name in drivers.items():
+    outputs[name].append(net)
+
+
+def unit_of_name(name):
+    if not name.startswith("u_"):
+        return None
+    parts = name.split(".")
+    if parts[0] in ("u_rst_sync", "u_ring_rst_sync", "u_rst_ring_sync", "u_ring_rst_core_sync"):
+        return "reset synchronisers"
+    if parts[0] in NESTED and len(parts) > 2 and re.match(r"[ug]_", parts[1]) and parts[1] != "u_gate":
+        return parts[0] + "." + re.sub(r"\[\d+\]", "", parts[1])
+    return parts[0]
+
+
+def is_clock_cell(name):
+    return any(net.startswith(("clknet", "clk_trunk")) for net in outputs.get(name, []))
+
+
+# ATTRIBUTION
+# A cell without a hierarchical name (buffers and gates made by synthesis or repair) counts for the unit of the
+# first named cell in its fan-out, else of the first in its fan-in.
+def search(start, forward):
+    seen = {start}
+    frontier = [start]
+    while frontier:
+        following = []
+        for name in frontier:
+            if forward:
+                nets = outputs.get(name, [])
+                neighbours = [load for net in nets for load in loads.get(net, [])]
+            else:
+                neighbours = []
+            for neighbour in neighbours:
+                if neighbour in seen:
+                    continue
+                seen.add(neighbour)
+                unit = unit_of_name(neighbour)
+                if unit:
+                    return unit
+                following.append(neighbour)
+        frontier = following[:2000]
+    return None
+
+
+units = collections.defaultdict(float)
+classes = collections.defaultdict(float)
+total = 0.0
+with open(args.instances) as file:
+    header = file.readline().rstrip("\n").split("\t")
+    for line in file:
+        fields = dict(zip(header, line.rstrip("\n").split("\t")))
+        power = float(fields["total_w"]) * 1e3
+        if power == 0.0:
+            continue
+        name = fields["instance"]
+        cell = fields["cell"]
+        total += power
+        if cell.startswith("fakeram"):
+            units["macros (" + name.split(".")[0] + ")"] += power
+            classes["macros"] += power
+            continue
+        if is_clock_cell(name) or name.startswith(("clkbuf", "clk_trunk")):
+            units["clock tree buffers"] += power
+            classes["clock tree buffers"] += power
+            continue
+        if cell.startswith("ICG"):
+            classes["clock gates"] += power
+        elif cell.startswith(("DFF", "SDF", "DLL", "DHL", "ASYNC")):
+            classes["registers"] += power
+        else:
+            classes["combinational"] += power
+        unit = unit_of_name(name)
+        if unit is None and name.startswith(("input", "output")):
+            unit = "port buffers"
+        if unit is None:
+            unit = search(name, True) or "unattributed"
+        units[unit] += power
+
+with open(args.report) as file:
+    figures = json.load(file)["figures"]
+
+
+def table(rows, first, base):
+    width = max(len(first), max(len(row[0]) for row in rows))
+    rule = "=" * width + "  " + "=" * 9 + "  " + "=" * 7
+    lines = [rule, f"{first:<{width}}  {'mW':>9}  {'share':>7}", rule]
+    for label, value in rows:
+        lines.append(f"{label:<{width}}  {value:9.3f}  {100 * value / base:6.1f}%")
+    lines.append(rule)
+    return lines
+
+
+lines = [args.title, "=" * len(args.title), ""]
+lines.append("Generated by lp/power_breakdown.py from the sign-off power report. The first table's shares are of power_mw.")
+lines.append(f"The instance table holds {total:.3f} mW: it leaves out the SRAM figures that the power analysis adds to each")
+lines.append(f"macro ({figures['macro_power_mw'] - classes['macros']:.3f} mW), so the other shares are of that sum. A cell without a")
+lines.append("hierarchical name counts for the unit of the first named cell in its fan-out.")
+lines.append("")
+group_rows = [(key, figures[key]) for key in ("power_mw", "clock_power_mw", "sequential_power_mw",
+                                             "combinational_power_mw", "macro_power_mw", "leakage_power_mw")]
+group_rows.append(("standard cells (power_mw - macro_power_mw)", figures["power_mw"] - figures["macro_power_mw"]))
+lines += table(group_rows, "sign-off figure", figures["power_mw"])
+lines.append("")
+lines += table(sorted(classes.items(), key=lambda item: -item[1]), "cell class", total)
+lines.append("")
+lines += table(sorted(units.items(), key=lambda item: -item[1]), "unit", total)
+lines.append("")
+with open(args.out, "w") as file:
+    file.write("\n".join(lines))
