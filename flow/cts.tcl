@@ -14,16 +14,32 @@ set clock_net [[[$block findBTerm clk] getNet] getName]
 # SINKS OF CLK
 # Register and gate clock pins, found by tracing through the clock gates. The macros' clock pins are taken off the
 # net before the tree is built and hung on the register tree afterwards, so that the tree builder does not put them
-# on a tree of their own clocked early.
+# on a tree of their own clocked early. Where the macros have clock gates of their own (gated_macros), each macro
+# pin is found behind its gate, and the gate is taken off the net in its place.
+set gated_macros [expr {[info exists gated_macros] && $gated_macros}]
 set sinks {}
 set gates {}
 set macro_pins {}
+set macro_gates {}
 foreach pin [get_pins -of_objects [get_nets $clock_net]] {
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
   if {[[$inst getMaster] isBlock]} {
     lappend macro_pins [get_full_name $pin]
   } elseif {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
+    set gated_macro ""
+    if {$gated_macros} {
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set gated_macro [[$load getInst] getName]/[[$load getMTerm] getName]
+        }
+      }
+    }
+    if {$gated_macro ne ""} {
+      lappend macro_pins $gated_macro
+      dict set macro_gates $gated_macro $inst
+    } else {
+      lappend gates $inst
+    }
   }
 }
 foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
@@ -52,7 +68,11 @@ puts "clk sinks [llength $sinks], gates [llength $gates], centroid [expr {$centr
 
 # MACRO CLOCK PINS OFF
 foreach name $macro_pins {
-  [[ord::get_db_block] findITerm $name] disconnect
+  if {[dict exists $macro_gates $name]} {
+    [[dict get $macro_gates $name] findITerm CLK] disconnect
+  } else {
+    [[ord::get_db_block] findITerm $name] disconnect
+  }
 }
 
 # TRUNK
@@ -186,13 +206,27 @@ foreach name $macro_pins {
       set best_distance $distance
     }
   }
-  set iterm [$block findITerm $name]
-  $iterm connect [$block findNet $best]
   set buffer_x [expr {($x + [lindex $best_place 0]) / 2.0 / $dbu}]
   set buffer_y [expr {($y + [lindex $best_place 1]) / 2.0 / $dbu}]
+  if {[dict exists $macro_gates $name]} {
+    # The gate stands in for the tree buffer above the leaf and the macro's buffer for the leaf, so the gate is fed
+    # from the net one level above the leaf's own input and placed at the leaf.
+    set feed [$block findNet $best]
+    set parent [[$feed getFirstOutput] getInst]
+    if {[regexp {^BUF} [[$parent getMaster] getName]] && [$parent getName] ni $trunk_insts} {
+      set feed [[$parent findITerm A] getNet]
+    }
+    set gate [dict get $macro_gates $name]
+    [$gate findITerm CLK] connect $feed
+    $gate setLocation [expr {int([lindex $best_place 0])}] [expr {int([lindex $best_place 1])}]
+    $gate setPlacementStatus PLACED
+    puts "$name gated by [$gate getName], fed from [$feed getName]"
+  } else {
+    [$block findITerm $name] connect [$block findNet $best]
+    puts "$name fed from $best, leaf driver [expr {$best_distance / $dbu}] um away"
+  }
   insert_buffer -load_pins [get_pins $name] -buffer_cell $macro_buffer_cell -location [list $buffer_x $buffer_y] \
     -buffer_name clkbuf_macro -net_name clknet_macro
-  puts "$name fed from $best, leaf driver [expr {$best_distance / $dbu}] um away"
 }
 detailed_placement
 

@@ -42,6 +42,7 @@ global_route -end_incremental -congestion_report_file $::env(FLOW_DIR)/reports/c
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
+write_db $::env(FLOW_DIR)/4_1_global.odb
 
 # ANTENNAS
 # The kit has no diode cell, so violations are bridged in metal.
