@@ -22,21 +22,25 @@ include tools/duty.mk
 include tools/equiv.mk
 
 # SIGN-OFF
-# The whole sign-off command on release 1.0's final layout, on the ECO's and on the 1.2 GHz grade's, then the
-# project's own checks on all three, which the command does not make. SIGNOFF_ARGS adds options of the sign-off
-# command, such as --release or --record, and ECO1_SIGNOFF_ARGS and GRADE_SIGNOFF_ARGS those of one level's run alone.
+# The whole sign-off command on release 1.0's final layout, on the ECO's, on the 1.2 GHz grade's and on the
+# low-power build's, then the project's own checks on all four, which the command does not make. SIGNOFF_ARGS adds
+# options of the sign-off command, such as --release or --record, and ECO1_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS and
+# LP_SIGNOFF_ARGS those of one level's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views
+signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(GRADE_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(LP_CONFIG) -j $(JOBS) $(LP_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-checks eco1-xcheck || status=1; \
 	$(MAKE) --no-print-directory 1g2-checks 1g2-xcheck || status=1; \
+	$(MAKE) --no-print-directory lp-checks lp-xcheck lp-check-power || status=1; \
 	exit $$status
 
 # RELEASE
@@ -85,7 +89,8 @@ early: $(FLOW_DIR)/2_place.def
 # CI
 # Each step runs even when an earlier one fails, and the last line counts them.
 TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch \
-  1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv
+  1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
+  lp-check-power-fails
 
 test:
 	@passed=0; failed=0; \

@@ -66,7 +66,7 @@ lp-release-views: lp-views
 # CHECKS
 # The project's own checks on the build's layout, the four-state run of its RTL, and in CI the placed design's
 # constraint check, the floorplan check, the early sign-off and the equivalence of the placed netlist.
-.PHONY: lp-checks lp-xcheck lp-function lp-place-check lp-check-floorplan lp-early lp-equiv
+.PHONY: lp-checks lp-xcheck lp-bench lp-function lp-place-check lp-check-floorplan lp-early lp-equiv
 lp-checks: lp-views
 	@$(LP_MAKE) $(LP_FINAL_VARS) checks
 
@@ -75,6 +75,9 @@ lp-xcheck: $(LP_DESIGN)
 
 lp-place-check lp-check-floorplan lp-early lp-equiv: lp-%: $(LP_DESIGN)
 	@$(LP_MAKE) $*
+
+lp-bench: $(LP_DESIGN)
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench -j $(JOBS) --out $(LP_DIR)/signoff-bench
 
 lp-function: $(LP_DESIGN)
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(LP_DIR)/signoff-function
@@ -105,3 +108,19 @@ lp-start: eco1-gds $(ECO1_SYNTH) $(ECO1_DESIGN)
 	  --title "Release 1.1 workload power by group and unit" --out runs/24_lp_start_power.rst
 	@$(MAKE) --no-print-directory lp-duty DUTY_DESIGN=$(ECO1_DESIGN) DUTY_DIR=$(LP_START)/duty
 	cp $(LP_START)/duty/duty.rst runs/24_lp_start_duty.rst
+
+# STANDARD-CELL POWER
+# The build's own target on the workload: the standard cells' part of the sign-off power, read from the sign-off
+# report, at most 10% below release 1.1's 18.455 mW. The second target shows the check failing on bad reports.
+LP_STD_CELL_MAX_MW = 16.6
+LP_REPORT ?= build/signoff/$(TOP)_lp/report.json
+
+.PHONY: lp-check-power lp-check-power-fails
+lp-check-power:
+	@python3 checks/std_cell_power.py $(LP_REPORT) --max-mw $(LP_STD_CELL_MAX_MW)
+
+lp-check-power-fails:
+	@for report in $(sort $(wildcard tests/cases/std_cell_power/*.json)); do \
+	  if python3 checks/std_cell_power.py $$report --max-mw $(LP_STD_CELL_MAX_MW) > /dev/null; then \
+	    echo "std_cell_power passed on $$report"; exit 1; fi; \
+	done; echo "std_cell_power fails on each bad report"
