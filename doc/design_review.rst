@@ -334,3 +334,118 @@ by their case. Each fix is in the plan's grade section, its constraints or the i
      - low
      - The plan names the patched copy, its synthesis as the reference, and the grade's own views.
      - ``make 1g2-equiv`` in CI; sign-off ``rebuilt``
+
+Low-power build
+---------------
+
+The build's plan section was reviewed by one reader who had only the requirements, the interface specification and
+that section, and who recomputed its figures and worked cases through it (L1 to L7). The first four rows are the
+faults found in the build's first plan before the section was written, named by their case. Each fix is in the plan's
+section "Low-power build at 1.1 GHz", the build's constraints or its scripts. The run ``low-power first layout`` is
+the build's first layout with the macro, parameter-table, FIFO and weight-word gates; ``low-power layout`` is the
+final one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - macro gate without a buffer
+     - ``u_wmem0`` gated on its ``ce``: the gated net has one sink, so the tree builder leaves it alone, and the ICGx1
+       drives the 25 fF macro clock pin directly, about 185 ps with a 357 ps edge at SS. The macro pins land near 375
+       to 395 ps, over the 350 ps insertion cap, 140 ps after the earliest register and far over the 70 ps clock-slew
+       limit. The tree script found macro pins on the root net only, so its buffer step and the 28 ps hold uncertainty
+       on the macro inputs would have done nothing.
+     - high
+     - Each macro's gate drives its pin through one BUFx8 and takes the place of the tree buffer above the nearest
+       leaf; ``flow/cts.tcl`` (``gated_macros``) finds the macro pins through their gates for the buffer step and the
+       hold margin.
+     - the project's clock check (insertion and skew at every sink, macro pins included) and clock-slew check; sign-off
+       ``slack`` and ``electrical``; runs ``low-power first layout`` and ``low-power layout``
+   * - enable from the ring clock in shift
+     - The weight-word gate's enable is decoded from the crossing FIFO's ``ring_clk`` entries. In ``shift`` the two
+       clocks are one synchronous pair with hold excepted only at listed pins, and the flow's constraints false-path
+       hold between the clocks, so the enable pin is never repaired: at FF the ``ring_clk`` sinks at 31 to 33 ps and
+       the ``clk`` sinks at 130 to 152 ps give about -40 to -60 ps with the gate at leaf depth.
+     - medium
+     - ``constraints/hayward_bru_lp_shift.sdc`` adds ``u_config.u_word_gate.u_icg/ENA`` to the shift hold exceptions,
+       with the reason: ``scan_en`` holds every gate open in shift, so the pin captures nothing. No other gate's
+       enable comes from ``ring_clk``.
+     - sign-off ``slack`` in ``shift`` at FF; the scan shift simulation through every chain
+   * - standard-cell target unchecked
+     - Gating only the eight macros saves about 17 mW in the fakeram model, about 41.9 mW in all, so the locked
+       47.0 mW passes with no register gated, while in silicon a compiled SRAM gates its own clock and the saving is
+       a few tenths of a mW. The standard-cell target stood in no check.
+     - medium
+     - ``checks/std_cell_power.py`` holds ``power_mw`` less ``macro_power_mw`` of the build's sign-off report to
+       16.6 mW in ``make signoff`` (``make lp-check-power``), and fails on release 1.1's figures and on a report
+       without the macro figure (``make lp-check-power-fails`` in CI). The macro figures are reported apart, as
+       estimates.
+     - ``make lp-check-power`` on the build's sign-off report
+   * - guessed macro duties
+     - The first budget's macro saving of 12 to 16 mW used the full-tap schedule and guessed the map reads. Padded
+       taps read nothing, and the map fetch reads 4,096 words a tile.
+     - low
+     - The duties are measured on the workload (``make lp-duty``), and the plan's saving uses the run's duties, 6.5 to
+       43.0%, which give 18.7 mW.
+     - run ``low-power starting point``
+   * - L1
+     - The section said that a macro's gate is fed from "the net one level above the nearest ungated leaf buffer" and
+       also that it "stands in for the tree buffer above the leaf". Read the first way, the macro pin lands one buffer
+       (30 to 40 ps) after the registers, which with 60 ps of skew is over the 80 ps cap and takes the time from the
+       weight macros' read paths; read the second way, the gate's enable has two buffers less of the period, which
+       the enable budget did not say.
+     - medium
+     - The plan names the tap as the input net of the tree buffer that drives the nearest leaf (the second reading,
+       which ``flow/cts.tcl`` builds), and gives the macro gate's enable two buffers, about 40 to 50 ps, less than
+       the macro pin.
+     - the clock check at the macro pins; sign-off ``slack`` on the macro gates' enable pins at SS and hold on the
+       macro inputs at FF, run ``low-power layout``
+   * - L2
+     - With ``rst`` ORed into the weight-word gate, ``wt_data`` loads the crossing FIFO's head on every edge of a core
+       reset, while the ring side, whose reset arrives 2 to 3 ring clocks later, may still write that entry. 256 clk
+       flops then sample a word that changes asynchronously.
+     - low
+     - None to the gate: every new gate's enable is ORed with its domain's reset, so that a bank behind it takes its
+       reset. ``wt_data`` has no reset and leaves the register only as a whole word after 16 shifts that follow an
+       address entry, or a parameter entry after 3 shifts that replace every bit it uses, so a value caught during
+       reset never reaches a port, and a flop that settles late settles long before it is used.
+     - sign-off ``crossings`` and ``bench`` (``test=resets`` and ``test=ring``), run ``low-power layout``
+   * - L3
+     - The weight-word lever claimed 0.35 mW, more than its 256 flops' clock power at the section's own 1.3 uW a flop
+       (0.33 mW).
+     - low
+     - The plan gives 0.33 mW.
+     - the lever's figure at global route in run ``low-power layout``
+   * - L4
+     - The counts did not follow from the gate table: 3,247 gated flops against "about 3,100" and "about 2,400 hold
+       muxes fewer", and a cell prediction "near" release 1.1's count although 2,400 fewer cells are 5.3% fewer.
+     - low
+     - The plan counts 4,131 gated flops with the requantizer's stages, one hold mux fewer for each, and predicts
+       4,000 to 5,000 fewer cells and a lower utilization; it says that ``wt_data`` is a shift register.
+     - synthesis of the build against release 1.1's, run ``low-power layout``
+   * - L5
+     - The standard-cell split (10.57 + 3.50 + 4.37 mW) did not add up to 18.455 mW.
+     - low
+     - The plan gives sign-off's groups, 3.512 + 10.569 + 4.374 = 18.455 mW.
+     - run ``low-power starting point``
+   * - L6
+     - The macro saving of 18.7 mW could not be recomputed, since the section gave only the extreme duties.
+     - low
+     - The plan lists the eight run duties.
+     - run ``low-power starting point``
+   * - L7
+     - ``rst`` joins every gate's enable, and at a trunk-end gate it must arrive 60 to 80 ps before it reaches the leaf
+       flops. Late at one gate, the gate would pass the first edge after reset while its bank's flops see ``rst`` low,
+       and a parameter entry would load bus data instead of keeping zero.
+     - low
+     - The plan puts ``rst`` into the enable budget: it leaves a register and is timed like any other enable.
+     - sign-off ``slack`` at SS and FF on every gate's enable pin, run ``low-power layout``
+
+The reader also listed what the section left unchecked: the enables' slack (given in the run record
+``low-power layout``), the clock-slew limit's value (70 ps, now in the section), how far each bank gate is from its
+registers, the SLVT share over fewer cells and hold at FF at the macro pins. Each is measured on the final layout.

@@ -374,3 +374,131 @@ Utilization
    59% after its buffers, where nothing has been routed. The grade's first layout, at 53.8%, ended at 57%; its global
    route left 14 gcell edges one track over the adjusted capacity, each with free tracks, and the router ended with no
    violations.
+
+Low-power build at 1.1 GHz
+--------------------------
+
+The build ``hayward_bru_lp`` is release 1.1's function at 909 ps with more clock gating, laid out anew in release
+1.0's die and pins so that the SoC floorplan takes it unchanged. Its limits are release 1.0's with one more goal, at
+most 47.0 mW on the bench's whole workload run at TT with the requirements' SRAM figures added to each macro, as for
+release 1.1. The standard cells (``power_mw`` less ``macro_power_mw``) get a target of their own, at most 16.6 mW, 10%
+below release 1.1's 18.455 mW, because the macro part of the saving rests on the SRAM model. Every other target is
+release 1.0's. The gating is a patch of its own (``lp/clock_gating.patch``) that make applies after ECO 1's to the
+build's copy in ``build/lp/src``. The build has its own constraints (``constraints/hayward_bru_lp_*.sdc``), settings
+(``flow/settings_lp.tcl``), make rules (``flow/lp.mk``), views (``views/lp``) and folder (``build/lp``), and the shared
+scripts take it through variables whose defaults leave releases 1.0, 1.1 and 2.0 as they are.
+
+Starting point
+   Release 1.1 uses 58.94 mW on the workload (run ``low-power starting point``): 40.482 mW in the macros (24.882 mW of
+   their Liberty power and 15.6 mW of the added SRAM figures) and 18.455 mW in the standard cells, which sign-off
+   splits into 3.512 mW of clock network, 10.569 mW of registers and 4.374 mW of combinational cells. The fakeram
+   model charges 1.345 pJ on every clock edge, about 2.96 mW a macro at 1.1 GHz, whether ``ce_in`` is high or not.
+   Over the whole run (134,212 cycles, five tiles and the configuration) the macros are accessed on these shares of
+   the cycles: ``u_wmem0`` 35.3%, ``u_wmem1`` 43.0%, ``u_feat0`` 16.7%, ``u_feat1`` 9.4%, ``u_skip`` 16.7%,
+   ``u_level2`` 32.0%, ``u_map0`` 9.7% and ``u_map1`` 6.5%. The parameter table's 1,656 flops load on 0.03% of them.
+
+Gates
+~~~~~
+
+Every new gate is a ``bru_clock_gate`` with ``scan_en`` as its test enable, and its enable is ORed with ``rst``, the
+core's synchronised reset, so that a register behind a closed gate still takes its reset. A bank written under a gated
+clock loses its hold term, so synthesis drops its hold muxes.
+
+=====================================  ======  ===========  ==================================================  ==========
+bank                                   gates   flops each   enable (ORed with ``rst``)                          run duty
+=====================================  ======  ===========  ==================================================  ==========
+SRAM macros (``u_gate`` in each)       8       1 macro      the macro's ``ce``                                  6.5-43.0%
+parameter table entries                36      46           ``par_we`` and the entry's address                  0.03%
+output FIFO storage entries            16      31           ``push`` and the entry's write index                3.8%
+weight-word assembly ``wt_data``       1       256          ``weight_word || parameter_word``                   1.6%
+requantizer input stage                1       280          ``load``                                            5.7%
+requantizer stages 1 to 5              5       32-296       the valid bit of the data entering the stage        5.7%
+write-back word and address            1       79           ``word_ready``                                      3.3%
+write-back pool register               1       64           ``word_ready`` in the first layer                   0.95%
+write-back low half                    1       32           ``result_valid`` on an even group                   3.3%
+map fetch column registers             2       64           the column load or step, and ``take``               7.6-8.1%
+map fetch queue entries                8       32           the queue write of each entry and half              3.8%
+=====================================  ======  ===========  ==================================================  ==========
+
+The requantizer's stages 1 to 5 load on every cycle as written. Their inputs change only when the stage before them
+loads, so between two loads each stage computes the same value again, and ``result`` is used only under its valid
+bit. Gated on that valid bit, every stage holds the value that it would have computed, and no port sees a change.
+The weight-word register is a shift register, so all 256 flops load together. Banks that load on nearly every cycle
+stay ungated: the guide intake's pin and hold registers, the MAC control registers, the map read register and the
+output registers. The crossing FIFO's entries (152 flops on ``ring_clk`` at 200 MHz) stay ungated too, since their
+clock power is a fifth of a core-clock bank's.
+
+Predicted saving
+~~~~~~~~~~~~~~~~
+
+=======================================  ===========  ======================================================================
+lever                                    saving       basis
+=======================================  ===========  ======================================================================
+SRAM macros                              18.7 mW      (1 - run duty) x 2.96 mW summed over the eight duties above
+                                                      (6.31 x 2.96 mW), an estimate that rests on the fakeram model
+parameter table                          2.0 mW       2.19 mW today, its flops clocked on 0.03% of the cycles after
+output FIFO storage                      0.5 mW       the storage's share of the FIFO's 0.84 mW
+weight-word assembly                     0.33 mW      256 flops at about 1.3 uW a flop (the table's 2.19 mW over 1,656),
+                                                      clocked on 1.6% of the cycles after
+requantizer, write-back and fetch        1.5 mW       839 flops of input, write-back and fetch registers and 884 of
+                                                      requantizer stages at about 1.3 uW a flop, clocked on 1 to 8% of
+                                                      the cycles after, less their data activity, which stays
+clock tree                               0.7 mW       leaf buffers of the 4,131 newly gated flops go quiet, less the new
+                                                      gates' clock pins
+standard cells after                     13.4 mW      18.455 less 5.03, against the target of 16.6 mW
+total after                              35.2 mW      58.94 less 23.73, against the locked 47.0 mW
+=======================================  ===========  ======================================================================
+
+The macro figure is an estimate twice over: the SRAMs have a typical view only, and a compiled SRAM gates its own
+internal clock on its chip enable, so in silicon the macro part of the saving is mostly the clock pin and its branch.
+The standard-cell target stands on its own for that reason, and ``make signoff`` fails where it is missed
+(``checks/std_cell_power.py`` on the build's sign-off report). Each lever's saving is judged at global route with the
+workload's activity by the project's own estimate (``flow/power_estimate.tcl``), and recorded apart in the build's run
+records.
+
+Clock tree with the gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A gate whose output net has one sink gets no buffer from the tree builder, and an ICGx1 driving a 25 fF macro clock
+pin takes about 185 ps with a 357 ps edge at SS, against the clock-path limit of 70 ps and the caps of 350 ps of
+insertion and 80 ps of skew. Each macro's gate therefore drives its pin through one BUFx8, the buffer that the macros
+hang on in release 1.0, and the gate takes the place of a tree buffer. For the nearest ungated leaf buffer, the gate
+is fed from the input net of the tree buffer that drives that leaf, and is placed at the leaf. The registers below
+that tap pass two buffers (the one above the leaf, then the leaf), and the macro pin passes the gate and its BUFx8,
+so the macro pins stay at the registers' depth. The tree script (``flow/cts.tcl``, setting ``gated_macros``) finds
+each macro pin behind its gate, takes the gate off the root net while the tree is built, and gives the macro inputs
+their 20 ps of extra hold margin as before.
+
+The bank gates stand at the trunk's end beside the MAC column and blender gates, where each cuts its whole branch, and
+the tree below the trunk is built in one run over gated and free sinks with the skew bound of 40 ps, as in release
+1.0. With about 80 gated branches against 5, we expect insertion near release 1.1's 254.4 ps and skew of 40 to
+60 ps at SS, under the caps. The project's clock check reads insertion and skew at every sink, macro clock pins
+through their gates included, and the clock-slew check traces the network through every gate at every corner of
+both modes against 70 ps.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate captures its enable on the rising edge at its own clock pin. A gate at the trunk's end sees that edge about
+60 to 80 ps before the register leaves, so an enable launched by a leaf register has 909 - 27 - 80 = 802 ps less the
+gate's setup, and it crosses from its unit to the trunk's end. The enables are short: a registered strobe and an
+address compare (parameter table), a push and a write index (output FIFO), a valid or a strobe from a register
+(requantizer, write-back, map fetch). None comes from a port. A macro's gate sits two buffers above the registers,
+about 40 to 50 ps earlier, and its enable is the macro's ``ce``, which must then meet the gate's setup with that much
+less time than it has to the macro pin. ``rst`` joins every enable. It leaves its synchroniser's second stage and
+reaches every gate through its buffer tree, so its path to a trunk-end gate is timed like any other enable. Hold
+into a gate's enable has the early clock in its favour. Sign-off times every enable pin at SS and FF.
+
+The weight-word gate's enable comes from the crossing FIFO's entries, which ``ring_clk`` writes. In functional mode
+that path is a crossing with the 909 ps bound, read only behind the synchronised write pointer. In shift mode both
+clocks are one synchronous pair, hold is excepted only at named pins, and the flow never repairs hold between the
+clocks, so the enable pin joins the shift constraints' hold exceptions: ``scan_en`` holds every gate open in shift,
+so that pin captures nothing there.
+
+Predictions
+   Synthesis drops one hold mux for each of the 4,131 gated flops and the enable decode that fed them, so the netlist
+   shrinks by 4,000 to 5,000 cells from release 1.1's 35,975, and the placed design by about as many from 44,110.
+   Utilization at the floorplan falls below release 1.0's 53.3% for the same reason. Setup and hold near release
+   1.1's (+31.8 ps at SS, +24.2 ps at SS and +8.6 ps at FF). SLVT share near release 1.1's 9.5%, far under the cap
+   of 28% even over fewer cells. Static IR drop below release 1.1's 1.17%, with the current. Slices and scan chains
+   are unchanged, since no sliced register is gated and no flop is added.
