@@ -90,7 +90,7 @@ early: $(FLOW_DIR)/2_place.def
 # Each step runs even when an earlier one fails, and the last line counts them.
 TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch \
   1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
-  lp-check-power-fails
+  lp-check-power-fails proof-sram-gate
 
 test:
 	@passed=0; failed=0; \

@@ -124,3 +124,14 @@ lp-check-power-fails:
 	  if python3 checks/std_cell_power.py $$report --max-mw $(LP_STD_CELL_MAX_MW) > /dev/null; then \
 	    echo "std_cell_power passed on $$report"; exit 1; fi; \
 	done; echo "std_cell_power fails on each bad report"
+
+# MUTANT PROOF
+# The mutant that survives at bru_sram_256x32.sv:18 in the build's copy (the reset term of a map macro's gate enable
+# stuck at 0) changes no output, because the macro does nothing on an edge while its ce_in is low. The proof compares
+# the wrapper with and without the term, and its wrong twin, whose macro reads on every edge, must fail.
+.PHONY: proof-sram-gate
+proof-sram-gate: $(LP_DESIGN)
+	@mkdir -p $(LP_DIR)/proofs
+	cd tests/cases/sram_gate_reset && sby -f --prefix $(abspath $(LP_DIR))/proofs/sram_gate sram_gate_reset.sby \
+	  > $(abspath $(LP_DIR))/proofs/sram_gate.log 2>&1; status=$$?; \
+	  grep -E 'DONE' $(abspath $(LP_DIR))/proofs/sram_gate.log; exit $$status
