@@ -210,7 +210,9 @@ foreach name $macro_pins {
   set buffer_y [expr {($y + [lindex $best_place 1]) / 2.0 / $dbu}]
   if {[dict exists $macro_gates $name]} {
     # The gate stands in for the tree buffer above the leaf and the macro's buffer for the leaf, so the gate is fed
-    # from the net one level above the leaf's own input and placed at the leaf.
+    # from the input net of the tree buffer that drives the leaf. It stands beside the macro's buffer, because a gate
+    # of drive 1 can't drive the wire from the leaf. Its output net is marked as a clock net, so that the repair
+    # after the tree does not buffer it as a signal.
     set feed [$block findNet $best]
     set parent [[$feed getFirstOutput] getInst]
     if {[regexp {^BUF} [[$parent getMaster] getName]] && [$parent getName] ni $trunk_insts} {
@@ -218,8 +220,9 @@ foreach name $macro_pins {
     }
     set gate [dict get $macro_gates $name]
     [$gate findITerm CLK] connect $feed
-    $gate setLocation [expr {int([lindex $best_place 0])}] [expr {int([lindex $best_place 1])}]
+    $gate setLocation [expr {int($buffer_x * $dbu)}] [expr {int($buffer_y * $dbu)}]
     $gate setPlacementStatus PLACED
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
     puts "$name gated by [$gate getName], fed from [$feed getName]"
   } else {
     [$block findITerm $name] connect [$block findNet $best]

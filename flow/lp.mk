@@ -14,6 +14,7 @@ LP_SDC_FUNC = constraints/hayward_bru_lp_func.sdc
 LP_SDC_SHIFT = constraints/hayward_bru_lp_shift.sdc
 LP_SDC_FLOW = constraints/hayward_bru_lp_flow.sdc
 LP_CONFIG = signoff/$(TOP)_lp.toml
+LP_SETTINGS ?= flow/settings_lp.tcl
 
 .PHONY: lp-src
 lp-src: $(LP_DESIGN)
@@ -29,7 +30,7 @@ $(LP_DESIGN): $(LP_DIR)/src.sum
 
 # THE LP'S VARIABLES
 LP_VARS = SYNTH_DIR=$(LP_DIR)/synth SYNTH_SDC=$(LP_SDC_FUNC) RTL_FILES="$(LP_RTL)" \
-  FLOW_DIR=$(LP_DIR)/flow FLOW_SETTINGS=flow/settings_lp.tcl FLOW_SDC=$(LP_SDC_FLOW) \
+  FLOW_DIR=$(LP_DIR)/flow FLOW_SETTINGS=$(LP_SETTINGS) FLOW_SDC=$(LP_SDC_FLOW) \
   FLOW_SDC_FUNC=$(LP_SDC_FUNC) FLOW_SDC_SHIFT=$(LP_SDC_SHIFT) VIEW_DIR=$(LP_DIR)/views \
   CHECK_DIR=$(LP_DIR)/checks CHECK_SDC_PREFIX=constraints/hayward_bru_lp \
   ECO_PARASITICS=build/signoff/hayward_bru_lp/parasitics RELEASE_DIR=views/lp \
