@@ -20,6 +20,7 @@ include flow/grade_1g2.mk
 include flow/lp.mk
 include tools/duty.mk
 include tools/equiv.mk
+include tools/power.mk
 
 # SIGN-OFF
 # The whole sign-off command on release 1.0's final layout, on the ECO's, on the 1.2 GHz grade's and on the
