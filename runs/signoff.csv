@@ -44,3 +44,18 @@ hayward_bru_eco1,setup_slack_ns,0.031782
 hayward_bru_eco1,synth_cells,35967
 hayward_bru_eco1,timed_endpoints,33234
 hayward_bru_eco1,wire_length_um,261730
+hayward_bru_lp,bench_lockstep_tile_cycles,37720
+hayward_bru_lp,bench_tile_cycles,21057
+hayward_bru_lp,cell_area_um2,6237.79
+hayward_bru_lp,core_area_um2,22922.8
+hayward_bru_lp,die_area_um2,23588.3
+hayward_bru_lp,excepted_endpoints,210
+hayward_bru_lp,exceptions,13
+hayward_bru_lp,hold_slack_ns,0.010405
+hayward_bru_lp,max_delays_ns,0.909
+hayward_bru_lp,period_ns,0.909
+hayward_bru_lp,power_mw,33.8595
+hayward_bru_lp,setup_slack_ns,0.023864
+hayward_bru_lp,synth_cells,30833
+hayward_bru_lp,timed_endpoints,33386
+hayward_bru_lp,wire_length_um,250944
