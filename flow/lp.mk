@@ -136,3 +136,17 @@ proof-sram-gate: $(LP_DESIGN)
 	cd tests/cases/sram_gate_reset && sby -f --prefix $(abspath $(LP_DIR))/proofs/sram_gate sram_gate_reset.sby \
 	  > $(abspath $(LP_DIR))/proofs/sram_gate.log 2>&1; status=$$?; \
 	  grep -E 'DONE' $(abspath $(LP_DIR))/proofs/sram_gate.log; exit $$status
+
+# CLOCK-GATE ENABLES
+# The worst setup and hold slack on the enable pins of each group of clock gates, at SS and FF, with the parasitics
+# that sign-off extracted from the build's layout. A report for the run records; sign-off judges the same pins.
+LP_PARASITICS ?= build/signoff/$(TOP)_lp/parasitics
+
+.PHONY: lp-gate-enables
+lp-gate-enables: lp-gds
+	@for corner in ss ff; do \
+	  spef=$(LP_PARASITICS)/$$(echo $$corner | tr a-z A-Z).spef; \
+	  GATE_CORNER=$$corner GATE_DB=$(LP_DIR)/flow/$(LP_FINAL).odb GATE_SDC=$(LP_SDC_FUNC) GATE_SPEF=$$spef \
+	    $(PNR) -log $(LP_DIR)/gate_enables_$$corner.log lp/gate_enables.tcl > /dev/null || exit 1; \
+	  grep -E '^(gates|[a-zA-Z -]+ +setup)' $(LP_DIR)/gate_enables_$$corner.log; \
+	done
