@@ -502,3 +502,14 @@ Predictions
    1.1's (+31.8 ps at SS, +24.2 ps at SS and +8.6 ps at FF). SLVT share near release 1.1's 9.5%, far under the cap
    of 28% even over fewer cells. Static IR drop below release 1.1's 1.17%, with the current. Slices and scan chains
    are unchanged, since no sliced register is gated and no flop is added.
+
+Result
+   The build meets every target on its layout (run ``full sign-off 2.1``): 33.86 mW on the workload against the
+   locked 47.0 mW, 12.03 mW in the standard cells against 16.6 mW, setup +23.9 ps at SS, hold +30.8 ps at SS and
+   +10.4 ps at FF, insertion 274.3 ps and skew 37.2 ps, 0.62% of static drop, 41,496 placed cells and 51.4% at the
+   floorplan. At global route each lever saved at least its prediction, and the clock tree twice it (1.56 mW against
+   0.7 mW, run ``full sign-off 2.1``). The first layout put each macro gate at the leaf, where the repair buffered its
+   output as a signal and the macro pins came 50 ps after the registers (skew 70.9 ps); the gate now stands beside
+   the macro's buffer and its output is a clock net (run record ``low-power layouts``). The flow's power recovery
+   found nothing to give back, and the standard cells leak about 0.06 mW at TT, so no threshold-voltage step was
+   added.

@@ -80,7 +80,14 @@ Each of the project's own checks was run once on a bad input and failed:
 * the four-state check and the scan shift check, as above;
 * the ECO stage's hold step (``flow/eco1.tcl``), run once with a 40 ps margin in place of 10: it put hold buffers on
   the three endpoints that the ECO made or rewired, which then routed clean;
-* the mutant proof (``make proof-map-fetch``), whose wrong twin fails in every run.
+* the mutant proof (``make proof-map-fetch``), whose wrong twin fails in every run;
+* the low-power build's standard-cell power check (``checks/std_cell_power.py``), on release 1.1's sign-off figures
+  (18.455 mW against 16.6) and on a report without ``macro_power_mw``: each exits 1 (``make lp-check-power-fails``
+  in CI);
+* the low-power build's mutant proof (``make proof-sram-gate``), whose wrong twin, a macro that reads on every edge,
+  fails in every run;
+* the duty run (``make lp-duty``), on a bench run that ends in ``BENCH FAIL``, on a monitor that leaves out one item's
+  line, and on a wrong signal name: each stops the target.
 * ``make sim`` runs every bench run in the project's simulator as well as in Verilator.
 
 ECO 1
@@ -145,6 +152,33 @@ configuration therefore adds ``test=weights`` with seed 2 as an extra run (``[[e
 ``grade mutants`` catches 20 of 20 control mutants; the bench's own runs alone catch 19 of 20, which is what a release
 counts and which passes the bar of 14. The other survivor, ``bru_map_fetch.sv:98``, is the equivalent mutant of
 release 1.0, whose file the grade's copy keeps unchanged, so ``make proof-map-fetch`` covers it.
+
+Low-power build
+---------------
+
+The build's function is release 1.1's, so its bench is ECO 1's patched bench, unchanged and locked, on the build's
+copy of the RTL (``build/lp/src``: ``rtl/`` with ECO 1's patch and the clock-gating patch ``lp/clock_gating.patch``).
+In the run ``full sign-off 2.1`` the build's configuration passed the bench (12 runs), the gate-level runs on the
+synthesized and the final netlist from three random starts and from all ones, coverage (99.3% of lines, 98.3% of
+branches), mutants (28 of 30 over all modules, 20 of 20 in control logic), the equivalence of both netlists to the
+build's RTL and the four-state run (``make lp-xcheck``).
+
+Two mutants of the build's draw survive, and both change no output. ``bru_map_fetch.sv:99`` is release 1.0's
+equivalent mutant, one line lower in the build's copy, covered by ``make proof-map-fetch``. ``bru_sram_256x32.sv:18``
+holds the reset term of a map macro's gate enable at 0, which only takes away clock edges on which the macro's
+``ce_in`` is low: ``make proof-sram-gate`` proves the wrapper with and without the term equal in read data and memory
+contents under any inputs, with the gate's latch taken as a clock enable sampled at the edge, so glitches on the
+gated clock are not covered. Its wrong twin, a macro that reads on every edge, fails.
+
+The gated requantizer stages hold their value between loads where release 1.1's recomputed the same value, and
+``result`` is read only under its valid bit. That argument, the bench and the sign-off command's equivalence of the
+netlists to the build's RTL cover the build. A scratch run of release 1.1's and the build's RTL side by side under
+the bench's twelve runs found no difference at any port from all-zero and all-one starts; a formal comparison of the
+two RTLs did not finish and is not claimed.
+
+``make lp-duty`` runs the workload with ``lp/duty_monitor.sv`` bound into a copy's RTL and counts the cycles in which
+each macro's ``ce`` and each register bank's load condition is high. On the build's copy it gives the same table as on
+release 1.1's.
 
 What is not simulated
 ---------------------

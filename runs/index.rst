@@ -280,3 +280,43 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,471.2
      - ``24_lp_starting_point.rst``
+   * - low-power first layout
+     - patch's first part, before ``e697995``
+     - GDS, sign-off ``power``, ``slack``, ``electrical``
+     - +30.8
+     - 0
+     - +10.2
+     - not read
+     - 0
+     - not read
+     - ``25_lp_layouts.rst``
+   * - low-power second layout
+     - ``e697995``
+     - GDS, sign-off ``power``, ``slack``, ``electrical``; project checks (skew 70.9 ps)
+     - +44.4
+     - 0
+     - +10.7
+     - not read
+     - not read
+     - not read
+     - ``25_lp_layouts.rst``
+   * - low-power layout
+     - ``f4aad05``
+     - GDS, sign-off ``power``, ``slack``, ``electrical``, ``crossings``; project checks
+     - +23.9
+     - 0
+     - +10.4
+     - 0 (17 gcell edges at one track over the adjusted capacity, with free tracks)
+     - 0
+     - 6,237.8
+     - ``25_lp_layouts.rst``
+   * - full sign-off 2.1
+     - ``2e2d7f4``
+     - the build's sign-off with ``--record``, SIGNOFF PASS; ``make signoff`` from a clean checkout, all four levels
+     - +23.9
+     - 0
+     - +10.4
+     - 0 (17 gcell edges at one track over the adjusted capacity, with free tracks)
+     - 0
+     - 6,237.8
+     - ``26_full_signoff_2_1.rst``

@@ -6,7 +6,9 @@ the blender interpolates that map to full resolution and mixes the sharp image a
 pixel. The block is hardened flat on ASAP7 for 1.1 GHz at SS, 0.63 V, 100 C, with eight SRAM macros. Release 1.1
 adds ECO 1, a start-of-tile flag in `out_tdata[30]`, made on the routed database of release 1.0. Release 2.0 adds the
 1.2 GHz grade `hayward_bru_1g2`: release 1.1's function laid out anew for 833 ps in release 1.0's outline and pins,
-so that the SoC floorplan takes it unchanged.
+so that the SoC floorplan takes it unchanged. Release 2.1 adds the low-power build `hayward_bru_lp`: release 1.1's
+function at 1.1 GHz with clock gates in front of the SRAMs and of the register banks that load seldom, laid out anew
+in release 1.0's outline and pins.
 
 ![Placement by unit](doc/images/placement_units.png)
 
@@ -15,12 +17,12 @@ The picture is drawn from the final layout by `make picture`, which also draws t
 them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge, the blender's layer slices at the
 west pins.
 
-The block is signed off in its frozen outline in all three configurations: release 1.0's layout, the ECO's layout
-and the 1.2 GHz grade's layout each end in `SIGNOFF PASS` in the whole sign-off run `full sign-off 2.0` (a clean
-checkout of commit `8fb57d5`, see `runs/index.rst`), and the project's own checks pass on all three. `signoff/` holds
-no open item. The outline is frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die). The hand-off views are
-released in `views/` (release 1.0), `views/eco1/` (ECO 1) and `views/1g2/` (the grade); see the release sections and
-`doc/release.rst`.
+The block is signed off in its frozen outline in all four configurations: release 1.0's layout, the ECO's layout,
+the 1.2 GHz grade's layout and the low-power build's layout each end in `SIGNOFF PASS` in the whole `make signoff` of
+the run `full sign-off 2.1` (a clean checkout of commit `2e2d7f4`, see `runs/index.rst`), and the project's own checks
+pass on all four. `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core
+(176.85 x 133.38 um die). The hand-off views are released in `views/` (release 1.0), `views/eco1/` (ECO 1),
+`views/1g2/` (the grade) and `views/lp/` (the low-power build); see the release sections and `doc/release.rst`.
 
 ## Targets and results
 
@@ -135,6 +137,64 @@ checks on the same layout, at SS with extracted parasitics unless the row says o
 The grade's worst paths by unit at 833 ps, what limits each and what would come next are in
 `runs/22_full_signoff_2_0.rst`, with its before-and-after table against release 1.1 at 909 ps.
 
+## Low-power build at 1.1 GHz
+
+`hayward_bru_lp` is release 1.1's function (the RTL with ECO 1's patch) with a clock-gating patch of its own
+(`lp/clock_gating.patch`), made into a copy under `build/lp/`, synthesized again and laid out anew at 909 ps in
+release 1.0's die and pins, so that the SoC floorplan takes it unchanged. The patch adds 76 clock gates, each a
+`bru_clock_gate` with `scan_en` as its test enable and its enable ORed with the synchronised reset: one in front of
+each SRAM on its `ce`, and one in front of each of the parameter table's 36 entries, the output FIFO's 16 entries,
+the weight-word register, the requantizer's six stages, three write-back banks and six map-fetch banks, 4,131 flops
+in all. Each SRAM's gate drives its clock pin through one clock buffer in place of two tree buffers, and the bank
+gates stand at the clock trunk's end. The plan's section "Low-power build at 1.1 GHz" gives the gates, the predicted
+saving of each lever and the enable timing, and `doc/design_review.rst` its review. Release 1.0's, ECO 1's and the
+grade's final DEFs are the same byte for byte after the build's changes.
+
+Release 1.1 used 58.94 mW on the workload, 18.46 mW of it in the standard cells, with every SRAM clocked on every
+cycle (run `low-power starting point`). The build uses 33.86 mW, 12.03 mW in the standard cells.
+
+![Placement by unit, low-power build](doc/images/placement_units_lp.png)
+
+The build's placement by unit, drawn by `make lp-picture` with its clock tree and the gated branches
+(`doc/images/clock_tree_lp.png`).
+
+Figures are from the run `full sign-off 2.1` (the build's sign-off with its record written, and `make signoff` from a
+clean checkout) and the project's own checks on the same layout, at SS with extracted parasitics unless the row says
+otherwise. The power figures are the bench's whole workload run at TT; the macro figures rest on the fakeram model,
+which charges every clock edge, and are estimates.
+
+| target (the specification's) | limit | low-power build | checked by |
+|---|---|---|---|
+| power on the workload, TT | <= 47.0 mW | 33.86 mW (release 1.1: 58.94 mW) | sign-off `power`, `goals` |
+| standard cells' power (`power_mw` less `macro_power_mw`) | <= 16.6 mW | 12.03 mW (release 1.1: 18.46 mW) | `make lp-check-power` |
+| macros' power (estimate) | none | 21.83 mW (release 1.1: 40.48 mW) | sign-off `power` |
+| core clock, setup at SS | 909 ps, slack >= 0 | +23.9 ps (+284.5 ps at FF) | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | +30.8 ps at SS, +10.4 ps at FF | sign-off `slack` |
+| scan shift mode, both clocks at 100 MHz from one waveform | slack >= 0 | setup +819.6 ps, hold +10.4 ps | sign-off `slack` |
+| port budgets (455, 364, 410 ps; ring 2.0 ns) | as the limits file | met; 24 interface arcs within budget at SS and FF | sign-off `sdc`, `slack`, `clocks`; `make lp-views` |
+| core clock insertion delay at SS, every sink | <= 350 ps | 274.3 ps (SRAM clock pins 258.9 to 274.3 ps) | `make lp-checks` (clock) |
+| core clock skew at SS, every sink | <= 80 ps | 37.2 ps | `make lp-checks` (clock) |
+| clock-path slew, both modes, SS/TT/FF (the plan's limit) | <= 70 ps | 55.3 / 50.5 / 49.8 ps | `make lp-checks` (clock slew) |
+| data-path slew, capacitance, fanout (the plan's limits) | 180 ps, 48 fF, 64 | met; worst data slew 124.7 ps at SS | sign-off `electrical` |
+| SLVT share of cells | <= 28% | 8.1% | `make lp-checks` (SLVT) |
+| utilization at the floorplan, in release 1.0's outline | reported beside 53.3%; the plan's range 50 to 53.3% | 51.4% | `make lp-check-floorplan` |
+| outline, pins and abstract of release 1.0 | unchanged | die 23,588.3 um2; ports, pins, pin order and outline unchanged; abstract equal to release 1.0's | sign-off `frozen`, `goals`, `rebuilt` |
+| static IR drop per rail | <= 2% | 0.62% (VDD), 0.57% (VSS) | sign-off `ir` |
+| eight scan chains within 5% | <= 5% | 979 to 980 flops (0.1%), all shifted clean | `make lp-checks` (scan) |
+| bit slices within 1 um of site, in bit order | <= 1 um | 0.000 um, 0 order faults (1,088 registers) | `make lp-checks` (slices) |
+| throughput, cycles a tile | <= 32,768 | 21,057 (37,720 with lockstep sources) | bench `test=workload` |
+| signals on M1 to M7 | M7 | M7 | sign-off `routing`, `make lp-check-floorplan` |
+| clock gates | MAC columns and blender, and the build's | 81 clock gate cells: 5 of release 1.0, 8 on the SRAMs, 68 on register banks | final netlist; `doc/images/clock_tree_lp.png` |
+| placed cells | about 48,000 (plan) | 41,496 (release 1.1: 44,110) | sign-off `placement` |
+| cells after synthesis | none | 30,833 as `synth_cells` (release 1.1: 35,967) | sign-off `size` |
+| cell area | none | 6,237.8 um2 (release 1.1: 6,471.2) | sign-off `placement` |
+| DRC and LVS | clean | clean (0 markers beyond the stock ones) | sign-off `drc`, `lvs` |
+| released views equal to the built ones | equal, Liberty within 1% | 9 of 9 | sign-off `rebuilt` |
+
+Each lever's saving at global route, the before-and-after table against release 1.1 and the build's worst paths by
+unit are in `runs/26_full_signoff_2_1.rst`; the three layouts that decided the gates and the SRAM clock branch are in
+`runs/25_lp_layouts.rst`.
+
 ## Release 2.0
 
 Release 2.0 adds the 1.2 GHz grade to releases 1.0 and 1.1, which it leaves as they are. It is commit `d646ab1`,
@@ -221,7 +281,24 @@ leaves `rtl/` as frozen.
 - The locked bench's listed runs leave one control mutant of the grade's draw alive (`bru_param_table.sv:24`). An
   extra run of the bench's own leak test with another seed, in the grade's configuration, catches it (20 of 20), but
   a release counts the bench's listed runs alone, 19 of 20 against the bar of 14 (`doc/verification.rst`).
-- Placed cells are 44,102 (44,110 with ECO 1, 45,747 in the grade) against the plan's estimate of about 48,000. The
+- The low-power build's macro saving (18.65 mW) rests on the fakeram model, which charges every clock edge whether
+  `ce_in` is high or not; a compiled SRAM gates its own clock on its chip enable, so in silicon the macro part is
+  mostly the clock pin and its branch. The standard-cell target (12.03 against 16.6 mW) stands without it.
+- The low-power build's gating of the requantizer's later stages rests on the argument in `doc/verification.rst`, the
+  bench and the equivalence of its netlists to its own RTL. A formal comparison with release 1.1's RTL did not finish;
+  a side-by-side simulation of both under the bench found no difference at the ports, but it is not kept in the
+  repository.
+- The low-power build's worst setup path (+23.9 ps, the requantizer's product) launches behind one stage gate and is
+  captured behind another, whose branches lie at different depths below the trunk's end; its hold margin at FF is
+  +10.4 ps. The clock-path slew at TT and FF (50.5 and 49.8 ps) is at the clock pins of the SRAM gates, on the wire
+  from the tree buffer to the gate beside each macro.
+- The low-power build's hold repair put in 4,883 buffers against release 1.1's 2,326, most of them on scan links
+  between flops behind different gates, because the chains are stitched by place; they take 0.31 mW.
+- The project's power estimate at global route (`make power-estimate`) reads 1.0% above the sign-off command on
+  release 1.1's final layout and 3.3% above on the standard cells, because its simulator draws the bench's random data
+  differently; the lever figures compare estimates with each other.
+- Placed cells are 44,102 (44,110 with ECO 1, 45,747 in the grade, 41,496 in the low-power build) against the plan's
+  estimate of about 48,000. The
   plan's figure was an estimate before the trial synthesis, and the design is neither padded nor cut to reach it.
 
 ## Using the repository
@@ -235,11 +312,18 @@ with its checks on constraints, macros and supplies, the equivalence proof of th
 sign-off command's early run on the placed design, the floorplan and scan check, the four-state reset check, the ECO's
 bench, coverage, mutants and four-state check on the patched copy, the proof behind the one surviving mutant, and for
 the 1.2 GHz grade its synthesis and flow through placement with the same constraint and floorplan checks, its early
-run and the equivalence of its placed netlist with its RTL. Its last line counts the steps that passed and failed.
+run and the equivalence of its placed netlist with its RTL, and for the low-power build its bench, its synthesis and
+flow through placement with the same checks, its early run, the equivalence of its placed netlist with its RTL, the
+standard-cell power check on bad reports and the proof behind its new surviving mutant. Its last line counts the
+steps that passed and failed.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, the ECO and the 1.2 GHz grade, and runs
-the whole sign-off on all three configurations and the project's own checks on all three layouts; `make release` does
-the same with the sign-off command's release bars. `make 1g2-gds`, `make 1g2-views`, `make 1g2-checks` and
+`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, the ECO, the 1.2 GHz grade and the
+low-power build, and runs the whole sign-off on all four configurations and the project's own checks on all four
+layouts, the build's standard-cell power check among them; `make release` does the same with the sign-off command's
+release bars. `make lp-gds`, `make lp-views`, `make lp-checks`, `make lp-picture` and `make lp-release-views` do for
+the low-power build in `build/lp/` what the `1g2-` targets do for the grade; `make lp-start` measures release 1.1's
+power by unit and its duties, `make lp-duty` the duties of a copy, `make lp-gate-enables` the slack on the gate
+enables, and `make power-estimate POWER_DB=...` the workload power of a layout database at global route. `make 1g2-gds`, `make 1g2-views`, `make 1g2-checks` and
 `make 1g2-picture` build, check and draw the grade alone in `build/1g2/`; `make 1g2-release-views` copies its released
 views into `views/1g2/`. `make views` builds release 1.0's hand-off views into `build/views/` and
 `make eco1-views` the ECO's into `build/eco1/views/`; `make release-views` and `make eco1-release-views` copy the
@@ -262,13 +346,14 @@ OpenROAD and KLayout draw the pictures, and KLayout merges the GDS. The README's
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the testbench, the reference model, and simulation models of the macros and the clock gate cell |
-| `constraints/` | constraints for functional mode, scan shift and the layout flow, for 909 ps and for the 1.2 GHz grade |
-| `flow/` | the layout stages, from floorplan to the final database, the ECO stages, the hand-off views, and the grade's settings and make rules |
+| `constraints/` | constraints for functional mode, scan shift and the layout flow, for 909 ps, the 1.2 GHz grade and the low-power build |
+| `flow/` | the layout stages, from floorplan to the final database, the ECO stages, the hand-off views, the power estimate, and the grade's and the low-power build's settings and make rules |
+| `lp/` | the low-power build's clock-gating patch, the duty monitor, the power breakdown by unit and the gate-enable report |
 | `eco/` | the ECO's patches to the RTL, model and bench, and its make rules |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configurations of release 1.0, ECO 1 and the 1.2 GHz grade, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0, ECO 1, the 1.2 GHz grade and the low-power build, and the specification's limits |
 | `doc/` | the plan, the interface specification, the design review, the verification and integration notes, the release notes |
-| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), those of ECO 1 in `views/eco1/` and those of the 1.2 GHz grade in `views/1g2/` |
-| `tests/cases/` | the proof harness behind the surviving mutant |
+| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), those of ECO 1 in `views/eco1/`, those of the 1.2 GHz grade in `views/1g2/` and those of the low-power build in `views/lp/` |
+| `tests/cases/` | the proof harnesses behind the surviving mutants, and bad reports for the standard-cell power check |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
