@@ -1,6 +1,59 @@
 Hayward-BRU releases
 ====================
 
+Release 2.1
+-----------
+
+Release 2.1 adds the low-power build, ``hayward_bru_lp``: release 1.1's function at 909 ps with clock gates in front
+of the eight SRAMs and of the register banks that load seldom, laid out anew in release 1.0's outline and pins. It is
+commit ``c17766a``, tagged ``v2.1``. Releases 1.0, 1.1 and 2.0 are unchanged in it: ``make`` still rebuilds their
+final DEFs byte for byte, and their views in ``views/``, ``views/eco1/`` and ``views/1g2/`` are as released. The whole
+``make signoff`` of the run ``full sign-off 2.1`` gave ``SIGNOFF PASS`` on the four configurations, with every project
+check passing on the four layouts, and ``make release`` from a clean checkout of ``c17766a`` with an empty build
+folder gave ``SIGNOFF PASS`` under the release bars on the four, every record compared and unchanged, and every
+project check passing (run ``release 2.1``, ``runs/27_release_2_1.rst``, 96 minutes at 8 threads).
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The abstract is release 1.0's, byte for byte, so the SoC floorplan takes the build in the same place.
+* The timing models, constraints, slice site table and hand-off tables are the build's own, in ``views/lp/`` and
+  ``doc/handoff_tables_lp.rst``: ``clk`` at 909 ps and release 1.0's port budgets, with one more hold exception in
+  shift on the weight-word gate's enable pin. Every interface arc is within its budget at SS and FF.
+* The clock insertion delay is 228.4 ps at SS (release 1.0: 216.5 ps) and 143.5 ps at FF, from the clock pin.
+* Power on the workload at TT is 33.86 mW (release 1.1: 58.94 mW), of which 12.03 mW in the standard cells
+  (18.46 mW) and 21.83 mW in the macros, an estimate (40.48 mW). The block's static IR drop is 0.62% (1.17%).
+* Each SRAM's clock pin takes an edge only on a cycle with its ``ce`` high, in a core reset and in scan shift.
+* Function, registers, cycle counts and ports are release 1.1's, start-of-tile flag included.
+
+What 2.1 holds
+~~~~~~~~~~~~~~
+
+Beside everything that release 2.0 holds: the clock-gating patch ``lp/clock_gating.patch``, which make applies after
+ECO 1's patch to the build's copy in ``build/lp/src``; the build's constraints (``constraints/hayward_bru_lp_*.sdc``),
+settings (``flow/settings_lp.tcl``) and make rules (``flow/lp.mk``); the tree script's setting for SRAM gates, whose
+default leaves the released layouts as they were; its sign-off configuration ``signoff/hayward_bru_lp.toml`` with the
+locked limits of the build and a ``[frozen]`` table that keeps release 1.0's ports, pins, pin order and outline; the
+standard-cell power check; the power estimate at global route; its released views in ``views/lp/``; and its pictures
+in ``doc/images/``. The figures are in the README and in ``runs/26_full_signoff_2_1.rst``: setup +23.9 ps at SS, hold
++30.8 ps at SS and +10.4 ps at FF, insertion 274.3 ps and skew 37.2 ps, SLVT 8.1%, 41,496 placed cells, 6,237.8 um2
+of cells, 81 clock gates.
+
+Known limits of 2.1
+~~~~~~~~~~~~~~~~~~~
+
+Those of releases 1.0, 1.1 and 2.0, below, and:
+
+* The macro part of the saving (18.65 mW) is the fakeram model's, which charges every clock edge; a compiled SRAM
+  gates its own clock on its chip enable. The standard-cell saving (6.42 mW, 34.8%) does not rest on it.
+* The gating of the requantizer's later stages rests on the bench, the equivalence of the build's netlists to its
+  RTL and a written argument; a formal comparison with release 1.1's RTL did not finish.
+* The build's setup margin is +23.9 ps at SS, on the requantizer's product between two gated branches, and its hold
+  margin at FF +10.4 ps. The hold repair put 4,883 buffers into the build, most on scan links between gated branches.
+* The sign-off command's RTL check rested 1,129 of the build's 24,491 compare points on random cycles in
+  ``full sign-off 2.1``; the rest are proved.
+
+
 Release 2.0
 -----------
 

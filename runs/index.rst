@@ -320,3 +320,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,237.8
      - ``26_full_signoff_2_1.rst``
+   * - release 2.1
+     - ``c17766a``
+     - clean checkout, ``make release`` of release 1.0, ECO 1, the grade and the low-power build, all four SIGNOFF PASS under the release bars, every record compared and unchanged
+     - +23.9
+     - 0
+     - +10.4
+     - 0 (17 gcell edges at one track over the adjusted capacity, with free tracks)
+     - 0
+     - 6,237.8
+     - ``27_release_2_1.rst``

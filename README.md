@@ -195,6 +195,24 @@ Each lever's saving at global route, the before-and-after table against release 
 unit are in `runs/26_full_signoff_2_1.rst`; the three layouts that decided the gates and the SRAM clock branch are in
 `runs/25_lp_layouts.rst`.
 
+## Release 2.1
+
+Release 2.1 adds the low-power build to releases 1.0, 1.1 and 2.0, which it leaves as they are. It is commit
+`c17766a`, tagged `v2.1` (the commit is named here, in `doc/release.rst` and in `runs/27_release_2_1.rst`, because
+tags may not travel with the repository). What the build changes for the top level is in `doc/integration.rst` and
+`doc/release.rst`.
+
+- Closed: every check of the sign-off command on all four configurations (`SIGNOFF PASS` for `hayward_bru`,
+  `hayward_bru_eco1`, `hayward_bru_1g2` and `hayward_bru_lp` in the run `full sign-off 2.1`), every project check on
+  the four layouts, and the build's standard-cell power target (12.03 against 16.6 mW). `signoff/pending` is empty.
+- Open: nothing in the sign-off. The known limits are listed under Limits of these results below.
+- `make release` from a clean checkout of `c17766a`, with an empty build folder, rebuilt the four levels and gave
+  `SIGNOFF PASS` under the release bars on all four (30, 31, 31 and 31 checks passed), with every record compared and
+  unchanged, the four final DEFs byte for byte those of `full sign-off 2.1`, and every project check passing, in
+  96 minutes at 8 threads (run `release 2.1`, `runs/27_release_2_1.rst`).
+- CI (`.ci/run`, which runs `make test`) in a fresh clone of `26c4dea` with an empty HOME: 20 passed, 0 failed, in
+  11.1 minutes, run beside the release run (run `release 2.1`).
+
 ## Release 2.0
 
 Release 2.0 adds the 1.2 GHz grade to releases 1.0 and 1.1, which it leaves as they are. It is commit `d646ab1`,
