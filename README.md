@@ -211,7 +211,8 @@ tags may not travel with the repository). What the build changes for the top lev
   unchanged, the four final DEFs byte for byte those of `full sign-off 2.1`, and every project check passing, in
   96 minutes at 8 threads (run `release 2.1`, `runs/27_release_2_1.rst`).
 - CI (`.ci/run`, which runs `make test`) in a fresh clone of `26c4dea` with an empty HOME: 20 passed, 0 failed, in
-  11.1 minutes, run beside the release run (run `release 2.1`).
+  11.1 minutes, run beside the release run, and in a fresh clone of `84f4ace` with nothing else running: 20 passed,
+  0 failed, in 12.1 minutes (run `release 2.1`).
 
 ## Release 2.0
 
