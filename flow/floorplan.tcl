@@ -74,9 +74,16 @@ if {$east_stack} {
 } else {
   puts "north row: [format %.2f [expr {$row_width + $pin_channel + $width(u_skip)}]] um does not fit, so u_skip and u_level2 move down the east edge"
   set spare [expr {$core_width - $row_width}]
-  set feat_channel [expr {$pin_channel + $spare / 2}]
-  set mac_channel [expr {$mac_channel + $spare / 2}]
+  if {[info exists feature_channel]} {
+    # A feature channel of fixed width leaves all the room to spare to the MAC channel.
+    set feat_channel $feature_channel
+    set mac_channel [expr {$mac_channel + $spare + $pin_channel - $feature_channel}]
+  } else {
+    set feat_channel [expr {$pin_channel + $spare / 2}]
+    set mac_channel [expr {$mac_channel + $spare / 2}]
+  }
 }
+puts [format "channels: feature %.3f um, MAC %.3f um" $feat_channel $mac_channel]
 set place(u_feat0) [list $x0 [expr {$y1 - $height(u_feat0)}] MY]
 set x [expr {$x0 + $width(u_feat0) + $feat_channel}]
 set place(u_feat1) [list $x [expr {$y1 - $height(u_feat1)}] R0]
@@ -98,6 +105,12 @@ set place(u_level2) [list $x [expr {$top - $height(u_skip) - 2 * $macro_halo - $
 set middle [expr {($x0 + $x1) / 2}]
 set place(u_map0) [list [expr {$middle - $pin_channel / 2 - $width(u_map0)}] $y0 MY]
 set place(u_map1) [list [expr {$middle + $pin_channel / 2}] $y0 R0]
+
+# A short east edge leaves no room below u_skip, so u_level2 then stands on the south edge east of u_map1, its pins
+# facing the back of u_map1 across a pin channel.
+if {[info exists level2_edge] && $level2_edge eq "south"} {
+  set place(u_level2) [list [expr {$middle + $pin_channel / 2 + $width(u_map1) + $pin_channel}] $y0 R0]
+}
 
 # Sites in x, and M4 tracks in y so that the macro pins lie on them, rounded towards the inside of the core.
 foreach wrapper [array names place] {
@@ -150,9 +163,12 @@ puts "taps added in bare rows: $bare_taps"
 
 # PINS
 # A layout that takes release 1.0's place in the SoC floorplan copies every signal pin's shape from that release's
-# abstract. Otherwise the pins are placed by edge below.
+# abstract. A layout in an outline of its own takes that abstract's order along each edge and places the pins by its
+# own rules. Otherwise the pins are placed by edge below.
 if {[info exists pin_abstract]} {
   source flow/abstract_pins.tcl
+} elseif {[info exists pin_order_abstract]} {
+  source flow/ordered_pins.tcl
 } else {
   # LAYER STREAM PINS
   # One pin a row in bit order, so that each slice register of the blender sits in the row of its pin.

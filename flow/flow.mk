@@ -17,7 +17,8 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 # FLOORPLAN
-$(eval $(call stage,1_1_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_twin.tcl,flow/floorplan.tcl))
+$(eval $(call stage,1_1_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_twin.tcl flow/abstract_pins.tcl \
+  flow/ordered_pins.tcl views/hayward_bru.lef,flow/floorplan.tcl))
 $(eval $(call stage,1_2_pdn,$(FLOW_DIR)/1_1_floorplan.odb flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,1_3_scan,$(FLOW_DIR)/1_2_pdn.odb flow/scan_swap.tcl flow/scan_twin.tcl,flow/scan_swap.tcl))
 $(eval $(call stage,1_4_slices,$(FLOW_DIR)/1_3_scan.odb flow/slices.tcl,flow/slices.tcl))

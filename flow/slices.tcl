@@ -156,6 +156,7 @@ foreach prefix $mac_columns {
   if {$first + $width > [llength $slots]} {
     error "the MAC channel has [llength $slots] register slots between its straps, and column $column needs $width"
   }
+  puts "column $column: $width of [llength $slots] register slots, $rows rows"
 
   # Slot columns in order, each a register and its first bit. The columns of a paired weight and activation
   # register alternate, so that each product's operands stand side by side.
