@@ -32,43 +32,208 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# CLOCK BRANCHES
+# A flop's branch is the first clock gate met on the way back to the clock port, or else its clock's free branch.
+proc clock_branch {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[driver $net] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return "free [[lindex [$net getBTerms] 0] getName]"
+}
+
+# Spare flops stay out of the chains.
 set flops {}
+set branch {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
   lassign [$inst getLocation] x y
-  lappend flops [list $inst [clock_port [[$inst findITerm CLK] getNet]] $x $y]
+  set clock_net [[$inst findITerm CLK] getNet]
+  lappend flops [list $inst [clock_port $clock_net] $x $y]
+  dict set branch [$inst getName] [clock_branch $clock_net]
+}
+
+# Items {name clock x y} in serpentine order: stripes walked east and west in turn, about sqrt(3A/n) tall for n items
+# over an area A, which keeps the steps short. Of the four ways through, the one that starts nearest x y is taken.
+proc walk {items x y} {
+  set xs [lmap item $items {lindex $item 2}]
+  set ys [lmap item $items {lindex $item 3}]
+  set south [tcl::mathfunc::min {*}$ys]
+  set area [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) *
+                  ([tcl::mathfunc::max {*}$ys] - $south)}]
+  set height [expr {max(1.0, sqrt(3.0 * $area / [llength $items]))}]
+  set best {}
+  set best_distance 1e18
+  foreach westward {0 1} {
+    set keyed {}
+    foreach item $items {
+      set stripe [expr {int(([lindex $item 3] - $south) / $height)}]
+      set along [expr {($stripe + $westward) % 2 ? -[lindex $item 2] : [lindex $item 2]}]
+      lappend keyed [list $stripe $along $item]
+    }
+    set walked [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
+    foreach candidate [list $walked [lreverse $walked]] {
+      set distance [expr {abs([lindex $candidate 0 2] - $x) + abs([lindex $candidate 0 3] - $y)}]
+      if {$distance < $best_distance} {
+        set best $candidate
+        set best_distance $distance
+      }
+    }
+  }
+  return $best
 }
 
 # CHAIN ORDER
-# Horizontal bands of equal flop count, one a chain, walked east and west in turn. A chain's ring_clk flops are
-# gathered where its first one lies, between clk flops, so that every scan port meets a clk flop and a chain
-# changes clock at most twice, each time through a lockup latch.
-set flops [lsort -integer -index 3 $flops]
-set total [llength $flops]
-set chains {}
-for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set first [expr {$chain * $total / $scan_chain_count}]
-  set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
-  set band [lsort -integer -index 2 [lrange $flops $first $last]]
-  if {$chain % 2} {
-    set band [lreverse $band]
+if {![info exists scan_order]} {
+  set scan_order band
+}
+if {$scan_order eq "band"} {
+  # Horizontal bands of equal flop count, one a chain, walked east and west in turn. A chain's ring_clk flops are
+  # gathered where its first one lies, between clk flops, so that every scan port meets a clk flop and a chain
+  # changes clock at most twice, each time through a lockup latch.
+  set flops [lsort -integer -index 3 $flops]
+  set total [llength $flops]
+  set chains {}
+  for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set first [expr {$chain * $total / $scan_chain_count}]
+    set last [expr {($chain + 1) * $total / $scan_chain_count - 1}]
+    set band [lsort -integer -index 2 [lrange $flops $first $last]]
+    if {$chain % 2} {
+      set band [lreverse $band]
+    }
+    set ring {}
+    set core {}
+    set split -1
+    foreach flop $band {
+      if {[lindex $flop 1] eq "ring_clk"} {
+        if {$split < 0} {
+          set split [llength $core]
+        }
+        lappend ring $flop
+      } else {
+        lappend core $flop
+      }
+    }
+    set split [expr {min(max($split, 1), [llength $core] - 1)}]
+    set order [concat [lrange $core 0 $split-1] $ring [lrange $core $split end]]
+    lappend chains $order
   }
+} elseif {$scan_order eq "branch"} {
+  # Each gated branch, and each clock's free branch, is walked whole, so that a link joins two flops whose clocks
+  # arrive together wherever it can. The branches follow a serpentine of their centroids from scan_in[0], with the
+  # ring_clk branches gathered between clk branches, and each branch's flops follow a serpentine of their own from
+  # the end nearest the last flop.
+  set groups {}
+  foreach flop $flops {
+    dict lappend groups [dict get $branch [[lindex $flop 0] getName]] $flop
+  }
+  set centroids {}
+  dict for {name group} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $group {
+      set sum_x [expr {$sum_x + [lindex $flop 2]}]
+      set sum_y [expr {$sum_y + [lindex $flop 3]}]
+    }
+    set count [llength $group]
+    lappend centroids [list $name [lindex $group 0 1] [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  set port_box [[lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0] getBBox]
+  set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set path [walk $centroids $x $y]
+
   set ring {}
   set core {}
   set split -1
-  foreach flop $band {
-    if {[lindex $flop 1] eq "ring_clk"} {
+  foreach place $path {
+    if {[lindex $place 1] eq "ring_clk"} {
       if {$split < 0} {
         set split [llength $core]
       }
-      lappend ring $flop
+      lappend ring $place
     } else {
-      lappend core $flop
+      lappend core $place
     }
   }
   set split [expr {min(max($split, 1), [llength $core] - 1)}]
-  set order [concat [lrange $core 0 $split-1] $ring [lrange $core $split end]]
+  set path [concat [lrange $core 0 $split-1] $ring [lrange $core $split end]]
 
+  set order {}
+  foreach place $path {
+    set branch_start([llength $order]) 1
+    lappend order {*}[walk [dict get $groups [lindex $place 0]] $x $y]
+    set x [lindex $order end 2]
+    set y [lindex $order end 3]
+  }
+
+  # CHAIN CUTS
+  # Every length from length_min to length_max keeps the chains within scan_cut_spread of each other, 5% unless the
+  # settings ask for less. Of the cuts that keep to them and put no ring_clk flop at a scan port, those with the most
+  # cuts between branches are taken, and of these the ones with the least sum of squared deviations from equal
+  # lengths. A cut inside a branch costs more than any such sum.
+  set total [llength $order]
+  set spread [expr {[info exists scan_cut_spread] ? $scan_cut_spread : 0.05}]
+  set length_min [expr {int(ceil(double($total) / $scan_chain_count / (1.0 + $spread / 2)))}]
+  set length_max [expr {int(floor($length_min * (1.0 + $spread)))}]
+  set inside_branch [expr {$scan_chain_count * ($scan_chain_count * $length_max) ** 2}]
+  set cost(0,0) 0
+  set reached {0}
+  for {set chain 1} {$chain <= $scan_chain_count} {incr chain} {
+    set rest [expr {$scan_chain_count - $chain}]
+    set next {}
+    foreach start $reached {
+      for {set length $length_min} {$length <= $length_max} {incr length} {
+        set cut [expr {$start + $length}]
+        if {$total - $cut < $rest * $length_min || $total - $cut > $rest * $length_max} continue
+        set spent [expr {$cost([expr {$chain - 1}],$start) + ($length * $scan_chain_count - $total) ** 2}]
+        if {$rest > 0} {
+          if {[lindex $order $cut-1 1] eq "ring_clk" || [lindex $order $cut 1] eq "ring_clk"} continue
+          if {![info exists branch_start($cut)]} {
+            incr spent $inside_branch
+          }
+        }
+        if {![info exists cost($chain,$cut)]} {
+          lappend next $cut
+        } elseif {$spent >= $cost($chain,$cut)} {
+          continue
+        }
+        set cost($chain,$cut) $spent
+        set from($chain,$cut) $start
+      }
+    }
+    set reached $next
+  }
+  if {![info exists cost($scan_chain_count,$total)]} {
+    error "no cuts of $total flops into $scan_chain_count chains keep them within [expr {100 * $spread}]%"
+  }
+
+  set chains {}
+  set cut $total
+  set between 0
+  for {set chain $scan_chain_count} {$chain > 0} {incr chain -1} {
+    set start $from($chain,$cut)
+    set chains [linsert $chains 0 [lrange $order $start $cut-1]]
+    if {$start > 0 && [info exists branch_start($start)]} {
+      incr between
+    }
+    set cut $start
+  }
+  puts "clock branches: [llength $path], $between of [expr {$scan_chain_count - 1}] chain cuts between two of them"
+} else {
+  error "scan_order is $scan_order, neither band nor branch"
+}
+
+# SYNCHRONISER FIRST STAGES
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  set order [lindex $chains $chain]
   # A synchroniser's first stage must feed nothing but its second stage and the next flop of its own clock, so it
   # may not stand just before a change of clock, where a lockup latch follows: it trades places with the nearest
   # flop of the same clock before it that is no first stage.
@@ -97,7 +262,10 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     incr end -1
   }
   set order [concat [lrange $order 0 $end-1] [lrange $order $end+1 end] [list [lindex $order $end]]]
-  lappend chains $order
+  if {[lindex $order 0 1] eq "ring_clk" || [lindex $order end 1] eq "ring_clk"} {
+    error "chain $chain has a ring_clk flop at a scan port"
+  }
+  lset chains $chain $order
 }
 
 # The net on an output pin, made if the pin has none.
@@ -165,6 +333,19 @@ foreach inst [$block getInsts] {
   }
 }
 global_connect
+
+# LINKS BETWEEN BRANCHES
+set crossings {}
+foreach order $chains {
+  set count 0
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    if {[dict get $branch [[lindex $order $i-1 0] getName]] ne [dict get $branch [[lindex $order $i 0] getName]]} {
+      incr count
+    }
+  }
+  lappend crossings $count
+}
+puts "links between clock branches: [tcl::mathop::+ {*}$crossings], by chain $crossings"
 
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
