@@ -1,0 +1,98 @@
+# SIDE-BY-SIDE SIMULATION OF RELEASE 1.1 AND THE LOW-POWER BUILD
+# Release 1.1's RTL (ECO 1's copy) and the build's RTL run in one simulation of the build's bench, unchanged, from the
+# same reset and stimulus. lp/rename_modules.py writes a copy of each with its modules and package renamed (rel11_,
+# lp_), and lp/compare_top.sv takes the place of hayward_bru: it drives both, gives the build's outputs to the bench
+# and compares every output with !== just before each edge of its clock. A run passes when the simulator exits 0, no
+# port differed, the bench's last BENCH line is BENCH PASS and the counts of compared clk and ring_clk cycles are
+# above zero. The runs are the bench's runs from the build's design description and LP_COMPARE_MORE, with new seeds,
+# LP_COMPARE_JOBS at a time, each with LP_COMPARE_THREADS threads.
+LP_COMPARE_DIR ?= $(LP_DIR)/compare
+LP_COMPARE_BAD_DIR ?= $(LP_DIR)/compare_bad
+LP_COMPARE_TOP = lp/compare_top.sv
+LP_COMPARE_RENAME = lp/rename_modules.py
+LP_COMPARE_MORE ?= '+test=workload +seed=101' '+test=stalls +seed=102' '+test=resets +seed=103' \
+  '+test=ring +seed=104' '+test=lockstep +seed=105' '+test=tile_start +seed=106'
+LP_COMPARE_JOBS ?= 4
+LP_COMPARE_THREADS ?= 2
+LP_COMPARE_PERIOD = +period_ns=0.909
+LP_COMPARE_FLAGS = --timescale 1ns/1ps --threads $(LP_COMPARE_THREADS) --build-threads $(LP_COMPARE_THREADS)
+# The RTL files, the bench's files or its top from a design description: $(LP_COMPARE_READ) DESIGN KEY.
+LP_COMPARE_READ = python3 -c "import json, sys; design = json.load(open(sys.argv[1])); \
+  value = {'files': design['files'], 'bench': design['bench']['files'], 'top': design['bench']['top']}[sys.argv[2]]; \
+  print(value if isinstance(value, str) else ' '.join(value))"
+
+# $(call lp_compare_prepare,DIR,BUILD_RTL): the renamed copies of release 1.1's RTL and of BUILD_RTL under DIR, and
+# the simulator's file list DIR/sim.f with the models, both copies, the wrapper and the build's bench.
+define lp_compare_prepare
+rm -rf $(1)/rel11 $(1)/lp $(1)/run*.log $(1)/run*.rc && \
+python3 $(LP_COMPARE_RENAME) rel11_ $(1)/rel11 $$($(LP_COMPARE_READ) $(ECO1_DESIGN) files) > $(1)/rename.log && \
+python3 $(LP_COMPARE_RENAME) lp_ $(1)/lp $(2) >> $(1)/rename.log && \
+printf '%s\n' $(SIM_MODELS) > $(1)/sim.f && \
+cat $(1)/rel11/files.f $(1)/lp/files.f >> $(1)/sim.f && \
+printf '%s\n' $(LP_COMPARE_TOP) $$($(LP_COMPARE_READ) $(LP_DESIGN) bench) >> $(1)/sim.f
+endef
+
+# $(call lp_compare_run,DIR): every line of DIR/runs.txt on DIR/sim.f, LP_COMPARE_JOBS at a time, each run's log in
+# DIR/runN.log and its exit status in DIR/runN.rc.
+define lp_compare_run
+top=$$($(LP_COMPARE_READ) $(LP_DESIGN) top); \
+seq 1 $$(wc -l < $(1)/runs.txt) | xargs -P $(LP_COMPARE_JOBS) -I@ sh -c \
+  'run=$$(sed -n @p $(1)/runs.txt); seed=$$(echo "$$run" | sed -n "s/.*+seed=\([0-9]*\).*/\1/p"); \
+   $(SIM) -f $(1)/sim.f --top '"$$top"' --seed $${seed:-1} $(LP_COMPARE_FLAGS) $$run $(LP_COMPARE_PERIOD) \
+     > $(1)/run@.log 2>&1; echo $$? > $(1)/run@.rc'
+endef
+
+.PHONY: lp-compare lp-compare-fails
+
+lp-compare: $(LP_DESIGN) $(ECO1_DESIGN) $(LP_COMPARE_TOP) $(LP_COMPARE_RENAME)
+	@mkdir -p $(LP_COMPARE_DIR)
+	@$(call lp_compare_prepare,$(LP_COMPARE_DIR),$$($(LP_COMPARE_READ) $(LP_DESIGN) files))
+	@{ python3 -c "import json; [print(r) for r in json.load(open('$(LP_DESIGN)'))['bench']['plusargs']]"; \
+	  printf '%s\n' $(LP_COMPARE_MORE); } | sed '/^ *$$/d' > $(LP_COMPARE_DIR)/runs.txt
+	@start=$$(date +%s); $(call lp_compare_run,$(LP_COMPARE_DIR)); \
+	  failed=0; number=0; clk_total=0; ring_total=0; \
+	  while read -r run; do \
+	    number=$$((number + 1)); log=$(LP_COMPARE_DIR)/run$$number.log; \
+	    difference=$$(grep -m1 '^COMPARE DIFFERENCE' $$log); \
+	    counts=$$(sed -n 's/^COMPARE PASS \([0-9]*\) clk cycles and \([0-9]*\) ring_clk cycles compared.*/\1 \2/p' $$log); \
+	    clk=$${counts% *}; ring=$${counts#* }; \
+	    if [ -n "$$difference" ]; then echo "FAIL $$run: $$difference ($$log)"; failed=$$((failed + 1)); \
+	    elif [ "$$(cat $(LP_COMPARE_DIR)/run$$number.rc)" != 0 ] \
+	      || [ "$$(grep '^BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
+	      echo "FAIL $$run: the bench did not pass ($$log)"; failed=$$((failed + 1)); \
+	    elif [ -z "$$counts" ] || [ "$$clk" -eq 0 ] || [ "$$ring" -eq 0 ]; then \
+	      echo "FAIL $$run: no cycle compared ($$log)"; failed=$$((failed + 1)); \
+	    else echo "PASS $$run: $$clk clk and $$ring ring_clk cycles compared"; \
+	      clk_total=$$((clk_total + clk)); ring_total=$$((ring_total + ring)); fi; \
+	  done < $(LP_COMPARE_DIR)/runs.txt; \
+	  echo "lp-compare: $$number runs, $$((number - failed)) the same, $$clk_total clk and $$ring_total ring_clk" \
+	    "cycles compared in $$(( $$(date +%s) - start )) s"; \
+	  test $$number -gt 0 && test $$failed -eq 0
+
+# A DIFFERENCE MUST SHOW
+# A scratch copy of the build's RTL with one line of the requantizer's stage gating changed by the patch in
+# tests/cases/requant_gate_difference/ goes through the same comparison on short runs, each of which must end on a
+# port difference. A patch that does not apply, a copy that does not build or a run that ends otherwise fails.
+LP_COMPARE_BAD_PATCH = tests/cases/requant_gate_difference/requant_gate_difference.patch
+LP_COMPARE_BAD_RUNS ?= '+test=weights +seed=8' '+test=extremes +seed=9'
+
+lp-compare-fails: $(LP_DESIGN) $(ECO1_DESIGN) $(LP_COMPARE_TOP) $(LP_COMPARE_RENAME) $(LP_COMPARE_BAD_PATCH)
+	@rm -rf $(LP_COMPARE_BAD_DIR)/src && mkdir -p $(LP_COMPARE_BAD_DIR)/src
+	@cp -r $(LP_SRC)/rtl $(LP_COMPARE_BAD_DIR)/src/
+	@patch -s -p1 -d $(LP_COMPARE_BAD_DIR)/src < $(LP_COMPARE_BAD_PATCH) \
+	  || { echo "FAIL lp-compare-fails: $(LP_COMPARE_BAD_PATCH) does not apply"; exit 1; }
+	@$(call lp_compare_prepare,$(LP_COMPARE_BAD_DIR),$$($(LP_COMPARE_READ) $(LP_DESIGN) files \
+	  | sed 's|$(LP_SRC)/|$(LP_COMPARE_BAD_DIR)/src/|g'))
+	@printf '%s\n' $(LP_COMPARE_BAD_RUNS) | sed '/^ *$$/d' > $(LP_COMPARE_BAD_DIR)/runs.txt
+	@start=$$(date +%s); $(call lp_compare_run,$(LP_COMPARE_BAD_DIR)); \
+	  missed=0; number=0; \
+	  while read -r run; do \
+	    number=$$((number + 1)); log=$(LP_COMPARE_BAD_DIR)/run$$number.log; \
+	    difference=$$(grep -m1 '^COMPARE DIFFERENCE port [a-z_]*,' $$log); \
+	    if [ -n "$$difference" ]; then echo "$$run: $$difference"; \
+	    else echo "FAIL lp-compare-fails: $$run ended without a port difference ($$log: $$(tail -1 $$log))"; \
+	      missed=$$((missed + 1)); fi; \
+	  done < $(LP_COMPARE_BAD_DIR)/runs.txt; \
+	  echo "lp-compare-fails: $$((number - missed)) of $$number runs found the difference in" \
+	    "$$(( $$(date +%s) - start )) s"; \
+	  test $$number -gt 0 && test $$missed -eq 0
