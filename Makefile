@@ -21,6 +21,7 @@ include flow/lp.mk
 include tools/duty.mk
 include tools/equiv.mk
 include tools/power.mk
+include tools/compare.mk
 
 # SIGN-OFF
 # The whole sign-off command on release 1.0's final layout, on the ECO's, on the 1.2 GHz grade's and on the
@@ -91,7 +92,7 @@ early: $(FLOW_DIR)/2_place.def
 # Each step runs even when an earlier one fails, and the last line counts them.
 TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch \
   1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
-  lp-check-power-fails proof-sram-gate
+  lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails
 
 test:
 	@passed=0; failed=0; \
