@@ -39,7 +39,20 @@ foreach pin $sinks {
   }
 }
 set skew [expr {$latest - $earliest}]
+
+# SPARE FLOPS
+# Their clock pins are tied, so no clock reaches them and they are not sinks. They are counted apart.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    incr spare_flops
+  }
+}
+
 puts "clock_sinks [llength $sinks]"
+if {$spare_flops} {
+  puts "spare_flops $spare_flops"
+}
 puts [format "clock_insertion_ps %.1f" $latest]
 puts [format "clock_skew_ps %.1f" $skew]
 puts "latest $latest_pin, earliest $earliest_pin"

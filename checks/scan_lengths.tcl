@@ -11,3 +11,14 @@ set file [open $::env(CHAIN_FILE) w]
 puts $file [join $arguments]
 close $file
 puts [join $arguments]
+
+# Spare flops stay off the chains and are counted apart.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    incr spare_flops
+  }
+}
+if {$spare_flops} {
+  puts "spare_flops $spare_flops"
+}

@@ -70,7 +70,19 @@ foreach previous [lrange $placed 0 end-1] next [lrange $placed 1 end] {
   }
 }
 
+# SPARE FLOPS
+# They stand in no slice and are counted apart.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+    incr spare_flops
+  }
+}
+
 puts "slice_registers [llength $sites]"
+if {$spare_flops} {
+  puts "spare_flops $spare_flops"
+}
 puts "slice_missing $missing"
 puts "slice_order_faults $order_faults"
 puts [format "slice_max_offset_um %.3f" $worst]

@@ -33,11 +33,18 @@ file mkdir [file dirname $report]
 check_setup -verbose -unconstrained_endpoints -no_clock -loops > $report
 
 # The timer lists the reset synchronisers' first stages, which only set_max_delay bounds. An endpoint counts as
-# constrained when a path with a finite required time reaches it.
+# constrained when a path with a finite required time reaches it. Spare flops have their clock pins tied, so the
+# timer lists them as unclocked: they are counted apart, and a list of unclocked pins that holds only spares is no
+# finding.
 set findings 0
+set spare_pins 0
+set unclocked_warning 0
 set channel [open $report]
 foreach line [split [read $channel] "\n"] {
   set pin [string trim $line]
+  if {[string match "Warning*" $pin]} {
+    set unclocked_warning [string match "*unclocked*" $pin]
+  }
   if {$pin eq "" || [string match {*:*} $line] && ![string match {*/*} $pin]} {
     if {$pin ne ""} {
       puts "setup check: $pin"
@@ -45,9 +52,18 @@ foreach line [split [read $channel] "\n"] {
     continue
   }
   if {[string match "Warning*" $pin]} {
-    if {![string match "*unconstrained endpoints*" $pin]} {
+    if {!$unclocked_warning && ![string match "*unconstrained endpoints*" $pin]} {
       incr findings
     }
+    continue
+  }
+  if {[string match spare_* $pin]} {
+    incr spare_pins
+    continue
+  }
+  if {$unclocked_warning} {
+    puts "unclocked: $pin"
+    incr findings
     continue
   }
   set bounded 0
@@ -67,6 +83,9 @@ foreach line [split [read $channel] "\n"] {
 }
 close $channel
 puts "unconstrained_endpoints $findings"
+if {$spare_pins} {
+  puts "spare_pins_unclocked $spare_pins"
+}
 
 # MACROS
 # Inside the core, on the placement grid and clear of each other.

@@ -71,4 +71,9 @@ foreach screen $screens {
   odb::dbBlockage_destroy $screen
 }
 
+# SPARE CELLS
+if {[info exists spare_pitch]} {
+  source flow/spares.tcl
+}
+
 write_db $::env(FLOW_DIR)/2_1_global.odb
