@@ -191,20 +191,41 @@ while {[llength $pending]} {
 }
 puts "ungated leaf buffers of clk: [dict size $leaves]"
 
+# The net that feeds a macro's gate: the input net of the tree buffer that drives the leaf, or the leaf's own input
+# net where a trunk buffer drives it.
+proc gate_feed {net_name} {
+  global block trunk_insts
+  set feed [$block findNet $net_name]
+  set parent [[$feed getFirstOutput] getInst]
+  if {[regexp {^BUF} [[$parent getMaster] getName]] && [$parent getName] ni $trunk_insts} {
+    set feed [[$parent findITerm A] getNet]
+  }
+  return $feed
+}
+
+# With macro_gates_per_feed, a macro gate takes the nearest leaf whose feed carries fewer macro gates than that,
+# because several gates and their wires on one tree net slow its edge past the clock-path slew limit.
+set feed_cap [expr {[info exists macro_gates_per_feed] ? $macro_gates_per_feed : 0}]
+set taken_feeds {}
 set macro_buffer_cell BUFx8_ASAP7_75t_SL
 foreach name $macro_pins {
   lassign [pin_location $name] x y
   set best ""
   set best_place {}
   set best_distance 1e18
+  set limit [expr {[dict exists $macro_gates $name] ? $feed_cap : 0}]
   dict for {leaf place} $leaves {
     lassign $place net leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$limit > 0 && [llength [lsearch -all -exact $taken_feeds [[gate_feed $net] getName]]] >= $limit} continue
     if {$distance < $best_distance} {
       set best $net
       set best_place [list $leaf_x $leaf_y]
       set best_distance $distance
     }
+  }
+  if {$best eq ""} {
+    error "no leaf of clk can feed the clock pin $name"
   }
   set buffer_x [expr {($x + [lindex $best_place 0]) / 2.0 / $dbu}]
   set buffer_y [expr {($y + [lindex $best_place 1]) / 2.0 / $dbu}]
@@ -213,11 +234,8 @@ foreach name $macro_pins {
     # from the input net of the tree buffer that drives the leaf. It stands beside the macro's buffer, because a gate
     # of drive 1 can't drive the wire from the leaf. Its output net is marked as a clock net, so that the repair
     # after the tree does not buffer it as a signal.
-    set feed [$block findNet $best]
-    set parent [[$feed getFirstOutput] getInst]
-    if {[regexp {^BUF} [[$parent getMaster] getName]] && [$parent getName] ni $trunk_insts} {
-      set feed [[$parent findITerm A] getNet]
-    }
+    set feed [gate_feed $best]
+    lappend taken_feeds [$feed getName]
     set gate [dict get $macro_gates $name]
     [$gate findITerm CLK] connect $feed
     $gate setLocation [expr {int($buffer_x * $dbu)}] [expr {int($buffer_y * $dbu)}]
