@@ -18,31 +18,36 @@ include checks/checks.mk
 include eco/eco1.mk
 include flow/grade_1g2.mk
 include flow/lp.mk
+include flow/compact.mk
 include tools/duty.mk
 include tools/equiv.mk
 include tools/power.mk
 include tools/compare.mk
 
 # SIGN-OFF
-# The whole sign-off command on release 1.0's final layout, on the ECO's, on the 1.2 GHz grade's and on the
-# low-power build's, then the project's own checks on all four, which the command does not make. SIGNOFF_ARGS adds
-# options of the sign-off command, such as --release or --record, and ECO1_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS and
-# LP_SIGNOFF_ARGS those of one level's run alone.
+# The whole sign-off command on release 1.0's final layout, on the ECO's, on the 1.2 GHz grade's, on the low-power
+# build's and on the compact derivative's, then the project's own checks on all five, which the command does not
+# make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record, and ECO1_SIGNOFF_ARGS,
+# GRADE_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and COMPACT_SIGNOFF_ARGS those of one level's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views
+signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views compact-views
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(GRADE_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(LP_CONFIG) -j $(JOBS) $(LP_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(JOBS) $(COMPACT_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-checks eco1-xcheck || status=1; \
 	$(MAKE) --no-print-directory 1g2-checks 1g2-xcheck || status=1; \
 	$(MAKE) --no-print-directory lp-checks lp-xcheck lp-check-power || status=1; \
+	$(MAKE) --no-print-directory compact-checks compact-check-pins compact-check-spares \
+	  COMPACT_SPARE_DB=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb || status=1; \
 	exit $$status
 
 # RELEASE
@@ -81,7 +86,7 @@ clean:
 # Constraints that match nothing, unconstrained endpoints, illegal macros and unconnected supplies.
 place-check: $(FLOW_DIR)/2_place.odb
 	@$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/place_check.log flow/check_global.tcl > /dev/null; status=$$?; \
-	  grep -E '^(unmatched|unconstrained|macro|illegal|supply|unconnected|setup check)' $(FLOW_DIR)/logs/place_check.log; exit $$status
+	  grep -E '^(unmatched|unconstrained|spare|macro|illegal|supply|unconnected|setup check)' $(FLOW_DIR)/logs/place_check.log; exit $$status
 
 EARLY_OUT ?= $(BUILD)/signoff-early
 
@@ -92,7 +97,8 @@ early: $(FLOW_DIR)/2_place.def
 # Each step runs even when an earlier one fails, and the last line counts them.
 TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch \
   1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
-  lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails
+  lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails compact-place-check compact-check-floorplan \
+  compact-check-pins compact-check-pins-fails compact-check-spares compact-check-spares-fails compact-early compact-equiv
 
 test:
 	@passed=0; failed=0; \

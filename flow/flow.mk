@@ -27,7 +27,7 @@ $(eval $(call stage,1_4_slices,$(FLOW_DIR)/1_3_scan.odb flow/slices.tcl,flow/sli
 floorplan: $(FLOW_DIR)/1_4_slices.odb
 
 # PLACEMENT
-$(eval $(call stage,2_1_global,$(FLOW_DIR)/1_4_slices.odb flow/global_place.tcl,flow/global_place.tcl))
+$(eval $(call stage,2_1_global,$(FLOW_DIR)/1_4_slices.odb flow/global_place.tcl flow/spares.tcl,flow/global_place.tcl))
 $(eval $(call stage,2_2_stitch,$(FLOW_DIR)/2_1_global.odb flow/scan_stitch.tcl,flow/scan_stitch.tcl))
 $(eval $(call stage,2_place,$(FLOW_DIR)/2_2_stitch.odb flow/place.tcl,flow/place.tcl))
 
