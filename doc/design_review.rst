@@ -449,3 +449,135 @@ final one.
 The reader also listed what the section left unchecked: the enables' slack (given in the run record
 ``low-power layout``), the clock-slew limit's value (70 ps, now in the section), how far each bank gate is from its
 registers, the SLVT share over fewer cells and hold at FF at the macro pins. Each is measured on the final layout.
+
+Compact derivative
+------------------
+
+The derivative's plan section was reviewed by one reader who had only the requirements in ``doc/``, the interface
+specification and that section, with the kit's LEFs to recompute from (D1 to D8). The first five rows are the faults
+found in the derivative's first plan before the section was written, named by their case. The last two were found
+while the pin step and the spare islands were written and run. Each fix is in the plan's section "Compact derivative
+at 1.1 GHz", the derivative's settings or the shared scripts. The run ``compact first floorplan`` judged the outline
+at global route, and ``compact layout`` is the final one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - channels at release 1.0's widths
+     - Release 1.0 ran a 22.4 um feature channel and a 50.4 um MAC channel in a 174.7 um row. In a 156.5 um core the
+       floorplan script would split the room to spare and leave a MAC channel of 41.3 um, where the slice script finds
+       14 register slots between the M5 straps, and columns 1 and 3 need 15, so it stops. With luckier straps the
+       read-data band still goes from 54% to about 66% dense, near the 74% that overflowed in run ``MAC channel``.
+     - high
+     - The feature channel at its 10 um minimum (setting ``feature_channel``) and the rest of the row to the MAC
+       channel, 46.24 um, on a core of 158.166 x 115.29 um.
+     - the slice script on the first floorplan (16 slots, columns need 12, 15, 15 and 14); placement-stage overflow 15
+       tracks and band density 51.9%, run ``compact first floorplan``
+   * - die over the limit
+     - The draft's die of 158.6 x 119.0 um is 18,873 um2, over the locked 18,870 um2, and its core of 156.5 x
+       116.8 um is no whole number of sites or rows.
+     - medium
+     - The core in whole sites and rows (2,929 by 427) and the die from the flow's 1.08 um margin: 18,830.3 um2.
+     - sign-off ``goals`` on ``die_area_um2``; the project's floorplan check (aspect 1.372)
+   * - u_skip beside u_level2
+     - ``u_skip`` and ``u_level2`` side by side below ``u_wmem0`` take 35.4 um with halos against its 33.25 um, and
+       with both pin edges west, ``u_skip``'s pins face ``u_level2``'s back 2 um away, with no rows for the hold
+       buffers of its 75 inputs. The east edge's lower third was not free either.
+     - medium
+     - ``u_skip`` alone below ``u_wmem0``, ending 24.5 um above the core floor, with the output pins below it;
+       ``u_level2`` on the south edge east of ``u_map1``, pins west across a 10 um channel (setting ``level2_edge``).
+     - the first floorplan's picture; hold repair at the macro inputs, run ``compact layout``
+   * - scaled pin positions
+     - Scaling release 1.0's pin positions by 0.892 puts guide pins behind ``u_feat0``'s blockage and two layer bits
+       on one row, and both ``pin_order`` and the floorplan check pass it. Placing the pins again by rule lets the pin
+       placer reorder them, and ``pin_order`` fails.
+     - medium
+     - The pin step (``flow/ordered_pins.tcl``) reads each edge's order from release 1.0's abstract and places the
+       pins by the derivative's rules on free tracks, and stops if an edge's order changes.
+     - sign-off ``frozen`` (``ports``, ``pin_order``); ``make compact-check-pins``, which fails on the scaled pins
+       (32 pins behind a macro, 13 layer bits out of their row, ``make compact-check-pins-fails``)
+   * - standard-cell power at 16.6 mW
+     - With the standard cells' power locked at release 2.1's target of 16.6 mW, a derivative that added 4.5 mW
+       (37%) of standard-cell power from hold buffers or a larger tree would pass while the documents claimed release
+       2.1's power.
+     - low
+     - The locked goal at 12.6 mW, release 2.1's 12.03 mW with 5% for the new placement.
+     - sign-off ``goals`` on ``std_cell_power_mw``
+   * - D1
+     - The plan kept every other implementation target of release 1.0, which includes the starting utilization of
+       53%. The netlist fills 64.6% of this core, and at 53% it would need a core of 22,231 um2, a die of about
+       22,860 um2 against the locked 18,870.
+     - high
+     - The plan says that the die limit sets the derivative's starting utilization, and the floorplan check holds it
+       to 62.5 to 66.5% (setting ``utilization_range``).
+     - the floorplan check in CI (64.6%)
+   * - D2
+     - The pin table gave 34 ring pins, so ``ring_clk`` and ``ring_rst_n`` had no rule.
+     - medium
+     - The ring group is all 36 ``ring_*`` pins, placed at release 1.0's distance from the map pair's middle.
+     - sign-off ``frozen`` (``pin_order``); ``make compact-check-pins``
+   * - D3
+     - On a 20 um grid with points over a macro moved out, the map channel got no island, and a map read register at
+       (80.16, 20.3) lay 17.3 um from the nearest one. The plan did not say how the reach is measured.
+     - medium
+     - The island script adds an island wherever free room lies more than 14 um from every island, on a grid of
+       18 um. The reach is measured from a cell's centre to the nearest island's box in a straight line, as the
+       requirement's 15 um reads. The worst Manhattan distance stays over 15 um (17.2 um, run ``compact layout``):
+       a Manhattan bound would need a grid of about 15 um and about 1.5% of the cells' area.
+     - ``make compact-check-spares`` on the placed and final databases (12.2 um at most)
+   * - D4
+     - A tie-low cell on every spare input would add 23 cells an island and take 48 islands to 1.5% of the
+       standard-cell area.
+     - low
+     - One TIELOx1 an island drives every input of that island.
+     - ``make compact-check-spares`` (50 islands, 60.5 um2, 1.06% at placement)
+   * - D5
+     - The interface says that two chains pass from ``clk`` flops to ``ring_clk`` flops and back. Stitching by branch
+       keeps the ``ring_clk`` flops in one branch, so the derivative has one such chain.
+     - medium
+     - The interface specification's scan section gives the derivative's structure: one chain passes to ``ring_clk``
+       and back, through two lockup latches.
+     - the scan shift simulation through every chain; sign-off ``crossings`` and ``slack`` in ``shift``
+   * - D6
+     - The slot count depends on the M5 straps' phase, which the plan did not state: with another phase the channel
+       holds 14 slots.
+     - low
+     - The plan gives the straps' width, pitch and offset. The slice script prints each column's slots and stops the
+       floorplan where a column has too few.
+     - the slice script's log in every floorplan (16 slots)
+   * - D7
+     - The backs of ``u_feat1`` and ``u_wmem1`` stand 1.964 um apart and ``u_skip`` 1.968 um under ``u_wmem0``, less
+       than two halos, and the north row's sum (111.94 + 46.24 um) exceeded the core.
+     - low
+     - The plan restates the row and says that backs that meet may share halo by up to one grid step, where neither
+       edge has pins, since macros stand on whole sites and M4 tracks.
+     - the floorplan check (no row or cell inside a halo)
+   * - D8
+     - Area figures did not reproduce: the core is 18,235.0 um2, the 64.6% includes the taps, and the rows outside
+       the macros hold about 11,250 um2 (56% standard-cell density, not 55%).
+     - low
+     - The plan gives the corrected figures.
+     - the floorplan check and sign-off ``placement``, run ``compact layout``
+   * - scan_in beyond the die
+     - The plan's first pin rule kept the ring and scan pins at release 1.0's distance from the map pair. For
+       ``scan_in`` that distance is 80.5 um, which in the smaller die puts the pins at x 160.6 um, beyond the die.
+     - medium
+     - ``scan_in`` keeps its distance from the core's east end (setting ``south_pin_anchors``).
+     - the pin step's order guard; sign-off ``frozen`` (``pin_order``)
+   * - macro gates sharing one tree net
+     - With spare islands in release 2.1's outline, the tree script fed six macro gates from one leaf's parent net,
+       a BUFx6f with nine loads over about 100 um, and the clock-path slew reached 116.1 ps at SS against 70 ps.
+     - medium
+     - With ``macro_gates_per_feed`` at 2 a macro gate takes the nearest leaf whose feed carries fewer than two
+       macro gates. The released layouts keep the old rule and are unchanged.
+     - the project's clock-slew check at every corner and mode (61.0 ps at SS, run ``compact layout``)
+
+The reader found the outline's arithmetic, the macro areas and places, the hold room at every macro's inputs, the
+pins' clearances from the macros, the layer pins' rows and the clock and IR expectations consistent. It could not
+check the ring and scan pins' order against release 1.0's positions, which the plan does not give.

@@ -513,3 +513,146 @@ Result
    the macro's buffer and its output is a clock net (run record ``low-power layouts``). The flow's power recovery
    found nothing to give back, and the standard cells leak about 0.06 mW at TT, so no threshold-voltage step was
    added.
+
+Compact derivative at 1.1 GHz
+-----------------------------
+
+The derivative ``hayward_bru_compact`` is release 2.1's low-power function at 909 ps in a die of at most 80% of
+release 1.0's, for an SoC that needs less area. It takes the build's copy of the RTL and bench (release 1.1's RTL
+with ECO 1's patch and the clock-gating patch) and the build's synthesized netlist, with no RTL change. Its limits are
+the build's with ``die_area_um2`` at most 18,870 in place of release 1.0's outline, ``power_mw`` at most 47.0 and the
+standard cells' part (``power_mw`` less ``macro_power_mw``) at most 12.6 mW, release 2.1's 12.03 mW with 5% for the
+new placement. Clocks, modes, corners, uncertainty, port budgets and every other implementation target are release
+1.0's. It has its own constraints (``constraints/hayward_bru_compact_*.sdc``, equal to the build's, since no line of
+them depends on the outline), settings (``flow/settings_compact.tcl``), make rules (``flow/compact.mk``), views
+(``views/compact``) and folder (``build/compact``). The floorplan script and the pin step take the outline, the
+feature channel and the place of ``u_level2`` as settings, whose defaults leave releases 1.0, 1.1, 2.0 and 2.1 as
+they are.
+
+Outline
+   The core is 158.166 x 115.290 um, 2,929 sites of 0.054 um by 427 rows of 0.27 um, inside a die of 160.326 x
+   117.450 um with the flow's margin of 1.08 um (18,830.3 um2, 79.8% of release 1.0's die). The core's aspect is
+   1.372, 2.9% from 4:3, inside the floorplan check's 3%. The build's netlist at its scan twins' size is 5,422.2 um2
+   of standard cells, which with the macros' 6,282.3 um2 and about 75 um2 of taps and end caps fills 64.6% of the core's
+   18,235.0 um2 at the floorplan (run ``compact first floorplan``), against 51.4% for release 2.1. The requirements'
+   starting utilization of 53% cannot be met in this die: at 53% the netlist needs a core of 22,231 um2, a die of
+   about 22,860 um2 against the locked 18,870. The die limit sets the derivative's starting utilization instead, and
+   the floorplan check holds it to 62.5 to 66.5%.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The arrangement keeps release 1.0's data flow. Every pin edge of a macro faces a channel of rows.
+
+=======================  ======  =====================================  =========================================
+macro                    orient  place (lower left, um)                 faces
+=======================  ======  =====================================  =========================================
+``u_feat0``              MY      1.080, 74.352, flush north and west    the feature channel, 10.0 um
+``u_feat1``              R0      27.810, 74.352                         the feature channel
+``u_wmem1``              MY      46.494, 69.552, 1.96 um from u_feat1   the MAC channel, 46.24 um
+``u_wmem0``              R0      125.982, 69.552, flush east            the MAC channel
+``u_skip``               R0      142.506, 25.584, flush east            the rows west of it
+``u_map0``               MY      66.798, 1.104, flush south             the map channel, 10.0 um
+``u_map1``               R0      85.158, 1.104                          the map channel
+``u_level2``             R0      103.518, 1.104                         a 10.0 um channel to the back of u_map1
+=======================  ======  =====================================  =========================================
+
+* The north row is 99.94 um of macros, the feature channel and the gap between the backs of ``u_feat1`` and
+  ``u_wmem1``, and the rest of the 158.166 um core is the MAC channel. The feature channel stays at its minimum of
+  10 um, since it holds only the feature macros' hold buffers and a few write-back cells, and the MAC channel gets
+  46.24 um. Release 1.0 ran 22.4 um and 50.4 um in a 174.69 um core. Macros stand on whole sites in x and on M4
+  tracks in y, so two backs that meet stand 1.96 um apart, and their halos overlap by up to one grid step where
+  neither edge has pins.
+* ``u_skip`` stands alone below ``u_wmem0``, 1.97 um under it, with its pins west. It ends 24.5 um above the core
+  floor, and the output FIFO and the output pins lie below it. Beside it there is no room for ``u_level2`` (33.25 um
+  under ``u_wmem0`` against 35.4 um for both with halos, and ``u_skip``'s pins would face ``u_level2``'s back 2 um
+  away).
+* ``u_level2`` stands on the south edge east of ``u_map1`` with its pins west, across a 10 um channel from the back
+  of ``u_map1``, which holds its 73 inputs' hold buffers.
+* The map pair stays at the middle of the south edge, facing each other across the map channel.
+
+MAC channel
+   The column slices sit in the channel at the weight macros' read-data pins, as in release 1.0. The core grid's M5
+   straps are 0.12 um wide at a pitch of 5.4 um from an offset of 0.3 um, with the VDD and VSS straps of a pair
+   0.072 um apart, and the slices avoid them by 0.2 um. Between them the slice script finds 16 register slots, and the columns need 12, 15, 15 and 14 (13, 11, 11 and 12
+   rows), and it stops the floorplan where a column has too few; at 41 um it would find 14. After global placement the read-data band (the channel's width by the
+   band of read-data pins and 2.7 um either side) holds 51.9% cell area, against 49.8% in release 1.0 and 50.1% in
+   release 2.1, under the 55% cap of the placement screen. The placement stage's global route overflows on 15 tracks
+   (3 at most on one edge), all in that band, against 32 for release 1.0 and 12 for release 2.1 at the same stage
+   (run ``compact first floorplan``).
+
+Pins
+~~~~
+
+The ports, their edges and their order along each edge are release 1.0's, kept by ``[frozen]`` ``ports`` and
+``pin_order``. The pin step (``flow/ordered_pins.tcl``) reads each edge's order from release 1.0's abstract, whose
+pins equal that release's final layout, places the pins by the rules below on the nearest free track, and stops the
+floorplan if an edge's order comes out different. Scaling release 1.0's positions into the smaller die would put
+guide pins behind ``u_feat0`` and two layer bits in one row.
+
+==========  ==========================  =============================================================================
+edge        pins                        rule
+==========  ==========================  =============================================================================
+west        guide stream (35)           evenly in the 12 um below ``u_feat0``'s halo, y 60.5 to 72.2 um
+west        layer stream (131)          one a row in bit order, ending 2 um below the guide pins, y 23.1 to 58.2 um
+east        output stream (35)          release 1.0's heights, y 12.6 to 15.9 um, below ``u_skip``
+south       ``clk``, ``rst_n``          release 1.0's distance from the core's west end, x 2.1 and 3.1 um
+south       ring (36)                   release 1.0's distance from the map pair's middle, west of ``u_map0``
+south       ``scan_en``, ``scan_out``   release 1.0's distance from the map pair's middle, in the channel east of
+                                        ``u_map1``
+south       ``scan_in``                 release 1.0's distance from the core's east end, since its distance from the
+                                        map pair would put it beyond the die
+==========  ==========================  =============================================================================
+
+A project check (``make compact-check-pins``) fails where a pin's reach to the core meets a macro's keep-out or
+where two layer data bits share a row or leave bit order. On release 1.0's pins scaled by 0.892 along each edge it
+fails on 32 pins behind a macro and 13 layer bits (``make compact-check-pins-fails``).
+
+Area budget
+~~~~~~~~~~~
+
+=========================================  ==============  ===================================================
+item                                       area (um2)      basis
+=========================================  ==============  ===================================================
+macros                                     6,282.3         eight macros, 34.5% of the core
+standard cells at the floorplan            5,422.2         the build's netlist at scan-twin size, without the taps
+standard cells, final                      about 6,240     release 2.1's 6,237.8, of which about 356 are its
+                                                           4,883 hold buffers
+spare cells                                about 62        1% of the standard-cell area, below
+core                                       18,235.0        64.6% at the floorplan, about 69% with the final
+                                                           cells and spares
+=========================================  ==============  ===================================================
+
+Outside the macros and their halos the rows hold about 11,250 um2, so the standard cells stand at about 56% there,
+against about 41% in release 1.0.
+
+Scan stitching
+~~~~~~~~~~~~~~
+
+The build stitched its chains by place, in bands across the die, so many links join flops behind different clock
+gates, whose clocks arrive at different times, and hold repair buffered them. The derivative stitches by gated
+branch (``scan_order branch``): a flop's branch is the first clock gate above its clock pin, or its clock's free
+tree. The branches are ordered along a path over the die, each branch's flops by place, and the list is cut into
+eight chains of equal length, at a branch boundary where the 5% bound allows. The rules of release 1.0 stay: clocks
+change only through a lockup latch, as few times as possible, and no chain ends on or changes clock after a
+synchronizer's first stage. Spare flops are left out.
+
+Spare cells
+~~~~~~~~~~~
+
+Islands of spare gates are placed after global placement on a grid over the rows, so that the next functional fix
+can be made in the metal layers only. Each island holds two NAND2, two NOR2, two inverters, one AOI22, one OAI22, one
+buffer and one scan flop of the chains' kind (SDFH), with a tie-low cell on every input and every output open. The
+spare flop's clock pin is tied and it is left out of the chains. It is not ``dont_touch``, since the tree builder
+stops on one, and a fix that uses it routes it to a nearby leaf net. A grid of about 20 um keeps every standard cell
+within 15 um of an island, which the project's spare check measures. Spares count in the cell count and in
+``cell_area_um2``, and the checks that count registers (scan, slices, clock sinks) count them apart. The table of
+spares (``views/compact/hayward_bru_spares.csv``) is a hand-off view.
+
+Clock tree and power grid
+   The tree, its gated branches and the macro gates are built as in the build (``gated_macros``). The clock pin stays
+   at the southwest corner, and the farthest sink is about 275 um away by Manhattan distance against 307 um in release
+   1.0's die, so we expect insertion below the build's 274.3 ps and skew near its 37.2 ps, under the caps of 350 ps
+   and 80 ps. The grid is release 1.0's pattern over the smaller core with the SoC grid's M8 and M9 straps at the
+   same pitch. The same current in 80% of the area gives about 0.8% of static drop, against 0.62% for the build and
+   the limit of 2%.
