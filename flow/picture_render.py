@@ -59,6 +59,8 @@ OTHER_STYLES = [
     ("tap", "taps and end caps", 0xdadada),
 ]
 
+SPARE_STYLE = ("spare", "spare-cell islands, drawn enlarged", 0x00e000)
+
 CLOCK_STYLES = [
     ("trunk", "clk trunk buffers (clk_trunk_*) and the trunk nets", 0xe00000),
     ("icg", "clock gates (ICG) and their output nets", 0xff00ff),
@@ -142,6 +144,8 @@ for name, inst in insts.items():
         kind_of[name] = "macro"
     elif master.startswith("TAPCELL"):
         kind_of[name] = "tap"
+    elif name.startswith("spare_"):
+        kind_of[name] = "spare"
     elif master.startswith("ICG"):
         kind_of[name] = "icg"
     elif master.startswith("DLL"):
@@ -485,9 +489,23 @@ for name, kind in kind_of.items():
         key = "clock"
     elif kind in ("tap", "lockup"):
         key = kind
+    elif kind == "spare":
+        continue
     else:
         key = unit_of.get(name, "scan_enable" if name in scan_enable else "unassigned")
     picture.box(unit_layers[key], *insts[name]["box"])
+
+# Spare islands are drawn last, each as a filled box around its cells with a margin, so that they show at the
+# picture's scale.
+spare_islands = collections.defaultdict(list)
+for name, kind in kind_of.items():
+    if kind == "spare":
+        spare_islands[name.split("_")[1]].append(insts[name]["box"])
+if spare_islands:
+    spare_layer = picture.layer(SPARE_STYLE[2])
+    for boxes in spare_islands.values():
+        picture.box(spare_layer, min(b[0] for b in boxes) - 0.6, min(b[1] for b in boxes) - 0.6,
+                    max(b[2] for b in boxes) + 0.6, max(b[3] for b in boxes) + 0.6)
 
 # Each tag stands on the 4 um bin whose neighbourhood holds most of its unit's cells, clear of the macros and of
 # other tags, and a unit whose cells form a second group far away gets a second tag.
@@ -531,6 +549,8 @@ for unit in sorted(UNIT_TAGS, key=lambda unit: -sum(counts[unit].values())):
 top = title(picture, f"Placement by unit, {layout_name}, die {die_x1 - die_x0:.2f} x {die_y1 - die_y0:.2f} um")
 bottom = draw_frame(picture, pin_groups, lambda group: 0x000000 if group["family"] in ("clk", "ring_clk") else 0x404040)
 entries = [(key, label, colour) for key, label, colour, _ in UNITS] + OTHER_STYLES
+if spare_islands:
+    entries.append(SPARE_STYLE)
 caption = ("Registers take their unit from their RTL instance path. A combinational or repair cell takes the unit of "
            "the nearest register whose data or scan input it reaches forward through combinational cells (ties go to "
            "the unit with most such registers at that distance), and a cell that reaches none takes the unit of the "
