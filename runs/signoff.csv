@@ -29,6 +29,22 @@ hayward_bru_1g2,setup_slack_ns,0.027129
 hayward_bru_1g2,synth_cells,36660
 hayward_bru_1g2,timed_endpoints,33238
 hayward_bru_1g2,wire_length_um,271648
+hayward_bru_compact,bench_lockstep_tile_cycles,37720
+hayward_bru_compact,bench_tile_cycles,21057
+hayward_bru_compact,cell_area_um2,6207.48
+hayward_bru_compact,core_area_um2,18235
+hayward_bru_compact,die_area_um2,18830.3
+hayward_bru_compact,excepted_endpoints,206
+hayward_bru_compact,exceptions,13
+hayward_bru_compact,hold_slack_ns,0.010261
+hayward_bru_compact,max_delays_ns,0.909
+hayward_bru_compact,period_ns,0.909
+hayward_bru_compact,power_mw,33.7306
+hayward_bru_compact,setup_slack_ns,0.027983
+hayward_bru_compact,std_cell_power_mw,11.908
+hayward_bru_compact,synth_cells,30833
+hayward_bru_compact,timed_endpoints,33382
+hayward_bru_compact,wire_length_um,250612
 hayward_bru_eco1,bench_lockstep_tile_cycles,37720
 hayward_bru_eco1,bench_tile_cycles,21057
 hayward_bru_eco1,cell_area_um2,6471.2
