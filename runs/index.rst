@@ -330,3 +330,43 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,237.8
      - ``27_release_2_1.rst``
+   * - compact first floorplan
+     - ``d30e18e``
+     - placement with global route; slice script, band density, picture
+     - -12.5 (placement)
+     - -24.8 (placement)
+     - n/a
+     - 15 (3 at most on an edge), all in the MAC read-data band
+     - n/a
+     - n/a
+     - ``28_compact_floorplan.rst``
+   * - compact first layout
+     - ``d30e18e``
+     - GDS, whole sign-off without views or record (29 passed, ``rebuilt`` and ``record`` failed)
+     - +25.1
+     - 0
+     - +9.7
+     - n/a
+     - 0
+     - 6,160.0
+     - ``28_compact_floorplan.rst``
+   * - compact layouts
+     - ``712eb64``
+     - routed layouts with branch stitching, spare islands and the SRAM gates' feed; project checks
+     - +19.0 (global route)
+     - 0
+     - +10.9 (global route)
+     - n/a
+     - 0
+     - n/a
+     - ``29_compact_layouts.rst``
+   * - compact layout
+     - ``4335e72``
+     - GDS, whole sign-off with its record written, SIGNOFF PASS; project checks
+     - +28.0
+     - 0
+     - +10.3
+     - 57 first pass (3 at most), 18 gcell edges at one track after repair, with free tracks
+     - 0
+     - 6,207.5
+     - ``30_compact_signoff.rst``
