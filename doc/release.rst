@@ -1,6 +1,44 @@
 Hayward-BRU releases
 ====================
 
+Release 2.2
+-----------
+
+Release 2.2 adds the compact derivative, ``hayward_bru_compact``: release 2.1's low-power function at 909 ps in a die
+of 160.326 x 117.45 um (18,830.3 um2, 80% of release 1.0's), with release 1.0's ports in the same order on the same
+edges and 50 islands of spare cells for a metal-only fix. It is the commit that the README and ``runs/31_release_2_2.rst``
+name, tagged ``v2.2``. Releases 1.0, 1.1, 2.0 and 2.1 are unchanged in it: ``make`` still rebuilds their final DEFs
+byte for byte, and their views are as released. The derivative's own sign-off gave ``SIGNOFF PASS`` with its record
+written (run ``compact layout``, ``runs/30_compact_signoff.rst``), and ``make release`` from a clean checkout gives the
+verdict of all five configurations under the release bars (run ``release 2.2``).
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A new abstract, ``views/compact/hayward_bru.lef``, for the smaller die. The ports, their edges and their order along
+  each edge are release 1.0's, and the pins stand at new places (integration notes, section "Compact derivative at
+  1.1 GHz").
+* The timing models, constraints, slice site table and hand-off tables are the derivative's own, in ``views/compact/``
+  and ``doc/handoff_tables_compact.rst``. Clocks, port budgets and the interface are release 2.1's, and every interface
+  arc is within its budget at SS and FF.
+* The clock insertion delay is 217.5 ps at SS on average from the clock pin (release 2.1: 228.4 ps) and 136.8 ps at
+  FF.
+* Power on the workload at TT is 33.73 mW, 11.91 mW of it in the standard cells and 21.82 mW in the macros (an
+  estimate). The static IR drop is 0.58%.
+* A spare table, ``views/compact/hayward_bru_spares.csv``, lists the 550 spare cells by island.
+* One scan chain (chain 3) passes to ``ring_clk`` flops and back, where release 1.0 has two.
+
+What 2.2 holds
+~~~~~~~~~~~~~~
+
+Beside everything that release 2.1 holds: the derivative's settings (``flow/settings_compact.tcl``), constraints
+(``constraints/hayward_bru_compact_*.sdc``) and make rules (``flow/compact.mk``); the floorplan settings for the
+feature channel and ``u_level2``'s edge, the ordered pin step, the scan stitching by clock branch, the spare islands,
+and the tree script's cap on SRAM gates a net, all of whose defaults leave the released layouts as they were; the pin
+and spare checks with their failing cases; the side-by-side simulation of release 1.1's and the build's RTL; its
+sign-off configuration ``signoff/hayward_bru_compact.toml`` with the locked limits and a ``[frozen]`` table that
+keeps release 1.0's ports and pin order; its views in ``views/compact/``; and its pictures in ``doc/images/``.
+
 Release 2.1
 -----------
 

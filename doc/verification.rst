@@ -88,6 +88,14 @@ Each of the project's own checks was run once on a bad input and failed:
   fails in every run;
 * the duty run (``make lp-duty``), on a bench run that ends in ``BENCH FAIL``, on a monitor that leaves out one item's
   line, and on a wrong signal name: each stops the target.
+* the side-by-side simulation (``make lp-compare-fails``), on the build's RTL with one requantizer gate's enable
+  dropped: both runs end on a port difference;
+* the compact derivative's pin check (``make compact-check-pins-fails``), on release 1.0's pins scaled into the die
+  by 0.892 along each edge: 32 pins behind a macro and 13 layer bits out of their row, exit 1;
+* the spare check (``make compact-check-spares-fails``), on the placed database with one island deleted, with one
+  island's AOI22 deleted and with a spare output connected: each exits 1 with its fault;
+* the placed-design check (``flow/check_global.tcl``), on release 2.1's placement with spare islands in a scratch
+  folder, before it counted the spare flops' tied clock pins apart: 52 findings, exit 1.
 * ``make sim`` runs every bench run in the project's simulator as well as in Verilator.
 
 ECO 1
@@ -172,9 +180,13 @@ gated clock are not covered. Its wrong twin, a macro that reads on every edge, f
 
 The gated requantizer stages hold their value between loads where release 1.1's recomputed the same value, and
 ``result`` is read only under its valid bit. That argument, the bench and the sign-off command's equivalence of the
-netlists to the build's RTL cover the build. A scratch run of release 1.1's and the build's RTL side by side under
-the bench's twelve runs found no difference at any port from all-zero and all-one starts; a formal comparison of the
-two RTLs did not finish and is not claimed.
+netlists to the build's RTL cover the build. ``make lp-compare`` (in CI) runs release 1.1's RTL and the build's RTL
+side by side under the bench, from the same reset and stimulus, and compares every output port with ``!==`` at every
+edge of its clock: over the bench's twelve runs and six more seeds (workload, stalls, resets, ring, lockstep and
+tile_start) it compared 3,577,251 ``clk`` and 651,691 ``ring_clk`` cycles and found no difference. ``make
+lp-compare-fails`` drops the enable of the requantizer's stage 2 gate in a scratch copy, and both of its runs end on a
+difference at ``out_tdata``. A formal comparison of the two RTLs did not finish and is not claimed. The compact
+derivative carries the same RTL.
 
 ``make lp-duty`` runs the workload with ``lp/duty_monitor.sv`` bound into a copy's RTL and counts the cycles in which
 each macro's ``ce`` and each register bank's load condition is high. On the build's copy it gives the same table as on

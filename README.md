@@ -8,7 +8,9 @@ adds ECO 1, a start-of-tile flag in `out_tdata[30]`, made on the routed database
 1.2 GHz grade `hayward_bru_1g2`: release 1.1's function laid out anew for 833 ps in release 1.0's outline and pins,
 so that the SoC floorplan takes it unchanged. Release 2.1 adds the low-power build `hayward_bru_lp`: release 1.1's
 function at 1.1 GHz with clock gates in front of the SRAMs and of the register banks that load seldom, laid out anew
-in release 1.0's outline and pins.
+in release 1.0's outline and pins. Release 2.2 adds the compact derivative `hayward_bru_compact`: release 2.1's
+function in a die of 80% of release 1.0's, with release 1.0's ports in the same order on each edge and islands of
+spare cells for a metal-only fix.
 
 ![Placement by unit](doc/images/placement_units.png)
 
@@ -17,12 +19,14 @@ The picture is drawn from the final layout by `make picture`, which also draws t
 them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge, the blender's layer slices at the
 west pins.
 
-The block is signed off in its frozen outline in all four configurations: release 1.0's layout, the ECO's layout,
-the 1.2 GHz grade's layout and the low-power build's layout each end in `SIGNOFF PASS` in the whole `make signoff` of
-the run `full sign-off 2.1` (a clean checkout of commit `2e2d7f4`, see `runs/index.rst`), and the project's own checks
-pass on all four. `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core
-(176.85 x 133.38 um die). The hand-off views are released in `views/` (release 1.0), `views/eco1/` (ECO 1),
-`views/1g2/` (the grade) and `views/lp/` (the low-power build); see the release sections and `doc/release.rst`.
+The block is signed off in all five configurations: release 1.0's layout, the ECO's layout, the 1.2 GHz grade's
+layout and the low-power build's layout in release 1.0's frozen outline each end in `SIGNOFF PASS` in the whole
+`make signoff` of the run `full sign-off 2.1` (a clean checkout of commit `2e2d7f4`, see `runs/index.rst`), the
+compact derivative's layout ends in `SIGNOFF PASS` in its run `compact layout`, and the project's own checks pass on
+all five. The run `release 2.2` repeats all five from a clean checkout under the release bars (section Release 2.2). `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core
+(176.85 x 133.38 um die), and the compact derivative's at a 158.166 x 115.29 um core (160.326 x 117.45 um die). The
+hand-off views are released in `views/` (release 1.0), `views/eco1/` (ECO 1), `views/1g2/` (the grade), `views/lp/`
+(the low-power build) and `views/compact/` (the compact derivative); see the release sections and `doc/release.rst`.
 
 ## Targets and results
 
@@ -195,6 +199,69 @@ Each lever's saving at global route, the before-and-after table against release 
 unit are in `runs/26_full_signoff_2_1.rst`; the three layouts that decided the gates and the SRAM clock branch are in
 `runs/25_lp_layouts.rst`.
 
+## Compact derivative at 1.1 GHz
+
+`hayward_bru_compact` is release 2.1's low-power function (the build's RTL copy and its synthesized netlist, with no
+change) laid out anew at 909 ps in a die of 160.326 x 117.45 um, 18,830.3 um2 against the locked 18,870 um2 (80% of
+release 1.0's). The core is 2,929 sites by 427 rows. The feature channel stays at 10 um so that the MAC channel keeps
+46.2 um and 16 register slots, `u_skip` stands alone below `u_wmem0`, and `u_level2` moves to the south edge east of
+the map pair. A pin step places release 1.0's ports in release 1.0's order on each edge by the derivative's own rules,
+so the abstract is new. The chains are stitched by gated clock branch, which cuts the links between branches from
+3,383 to 73 and the hold buffers from 4,883 to 3,639, and 50 islands of spare cells let the next functional fix be
+made in the metal layers only. The plan's section "Compact derivative at 1.1 GHz" gives the outline, channels, pins,
+area budget and spares, and `doc/design_review.rst` its review. The final DEFs of releases 1.0, 1.1, 2.0 and 2.1 are
+unchanged.
+
+![Placement by unit, compact derivative](doc/images/placement_units_compact.png)
+
+The derivative's placement by unit with its spare islands (green, drawn enlarged), drawn by `make compact-picture`
+with its clock tree (`doc/images/clock_tree_compact.png`).
+
+Figures are from the run `compact layout` (the derivative's sign-off with its record written, on commit `4335e72`'s
+layout) and the project's own checks on the same layout, at SS with extracted parasitics unless the row says
+otherwise. Power is the bench's whole workload run at TT; the macro figures rest on the fakeram model and are
+estimates.
+
+| target (the specification's) | limit | compact derivative | checked by |
+|---|---|---|---|
+| die area | <= 18,870 um2 | 18,830.3 um2 (160.326 x 117.45 um) | sign-off `goals` |
+| power on the workload, TT | <= 47.0 mW | 33.73 mW (release 2.1: 33.86 mW) | sign-off `power`, `goals` |
+| standard cells' power (`power_mw` less `macro_power_mw`) | <= 12.6 mW | 11.91 mW (release 2.1: 12.03 mW) | sign-off `goals` |
+| core clock, setup at SS | 909 ps, slack >= 0 | +28.0 ps (+263.3 ps at FF) | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | +25.6 ps at SS, +10.3 ps at FF | sign-off `slack` |
+| scan shift mode, both clocks at 100 MHz from one waveform | slack >= 0 | setup +815.7 ps, hold +10.3 ps | sign-off `slack` |
+| port budgets (455, 364, 410 ps; ring 2.0 ns) | as the limits file | met; 24 interface arcs within budget at SS and FF | sign-off `sdc`, `slack`, `clocks`; `make compact-views` |
+| core clock insertion delay at SS, every sink | <= 350 ps | 278.3 ps (the latest sink is `u_wmem0`'s clock pin) | `make compact-checks` (clock) |
+| core clock skew at SS, every sink | <= 80 ps | 47.7 ps | `make compact-checks` (clock) |
+| clock-path slew, both modes, SS/TT/FF (the plan's limit) | <= 70 ps | 61.0 / 47.4 / 41.7 ps | `make compact-checks` (clock slew) |
+| data-path slew, capacitance, fanout (the plan's limits) | 180 ps, 48 fF, 64 | met; worst data slew 125.4 ps at SS | sign-off `electrical` |
+| SLVT share of cells | <= 28% | 10.1% | `make compact-checks` (SLVT) |
+| utilization at the floorplan | the plan's range 62.5 to 66.5% | 64.6% (release 2.1: 51.4%); 68.9% with the final cells (54.6%) | `make compact-check-floorplan`, sign-off `placement` |
+| ports and pin order of release 1.0 | unchanged | unchanged | sign-off `frozen` |
+| no pin behind a macro, one layer bit a row | none | none | `make compact-check-pins` |
+| static IR drop per rail | <= 2% | 0.58% (VDD), 0.55% (VSS) | sign-off `ir` |
+| eight scan chains within 5% | <= 5% | 979 to 981 flops (0.2%), all shifted clean | `make compact-checks` (scan) |
+| bit slices within 1 um of site, in bit order | <= 1 um | 0.000 um, 0 order faults (1,088 registers) | `make compact-checks` (slices) |
+| spare islands, every cell within 15 um | 15 um | 50 islands, 550 cells, 60.5 um2 (0.98%), 12.1 um at most | `make compact-check-spares` |
+| throughput, cycles a tile | <= 32,768 | 21,057 (37,720 with lockstep sources) | bench `test=workload` |
+| signals on M1 to M7 | M7 | M7 | sign-off `routing`, `make compact-check-floorplan` |
+| hold buffers | none | 3,639 (release 2.1: 4,883) | final layout |
+| placed cells | about 48,000 (plan) | 40,332 with the spares (release 2.1: 41,496) | sign-off `placement` |
+| cell area | none | 6,207.5 um2 with the spares (release 2.1: 6,237.8) | sign-off `placement` |
+| DRC and LVS | clean | clean (0 markers beyond the stock ones) | sign-off `drc`, `lvs` |
+| released views equal to the built ones | equal, Liberty within 1% | 9 of 9 | sign-off `rebuilt` |
+
+The floorplan that was judged at global route is in `runs/28_compact_floorplan.rst`, the layouts that decided the
+stitching, the spares and the SRAM gates' feed in `runs/29_compact_layouts.rst`, and the before-and-after table
+against release 2.1 with the worst paths by unit in `runs/30_compact_signoff.rst`.
+
+## Release 2.2
+
+Release 2.2 adds the compact derivative to releases 1.0, 1.1, 2.0 and 2.1, which it leaves as they are. What the
+derivative changes for the top level is in `doc/integration.rst` and `doc/release.rst`. The release commit and the
+result of `make release` from a clean checkout of it are recorded in `runs/31_release_2_2.rst` once that run has
+ended; until then the derivative's sign-off is the run `compact layout`.
+
 ## Release 2.1
 
 Release 2.1 adds the low-power build to releases 1.0, 1.1 and 2.0, which it leaves as they are. It is commit
@@ -304,9 +371,17 @@ leaves `rtl/` as frozen.
   `ce_in` is high or not; a compiled SRAM gates its own clock on its chip enable, so in silicon the macro part is
   mostly the clock pin and its branch. The standard-cell target (12.03 against 16.6 mW) stands without it.
 - The low-power build's gating of the requantizer's later stages rests on the argument in `doc/verification.rst`, the
-  bench and the equivalence of its netlists to its own RTL. A formal comparison with release 1.1's RTL did not finish;
-  a side-by-side simulation of both under the bench found no difference at the ports, but it is not kept in the
-  repository.
+  bench, the equivalence of its netlists to its own RTL and the side-by-side simulation of release 1.1's and the
+  build's RTL in CI (`make lp-compare`, 18 runs, no difference at any port). A formal comparison of the two RTLs did
+  not finish.
+- The compact derivative's clock insertion (278.3 ps) and skew (47.7 ps) are above release 2.1's, and its clock-path
+  slew at SS (61.0 ps) leaves 9 ps to the limit: `u_wmem0`'s gate shares a tree net with `u_wmem1`'s across the MAC
+  channel, since the tree has 17 ungated leaves with 5 feeds for 8 SRAM gates. Its worst hold at FF (+10.3 ps) is a
+  scan link at a chain cut between two clock branches.
+- The compact derivative's spare cells have not been used in a trial fix, so no run shows a metal-only change through
+  them. Every cell is within 12.1 um of an island in a straight line; the worst Manhattan distance is 17.2 um.
+- The compact derivative meets its own starting utilization (64.6%, the plan's range 62.5 to 66.5%), not the
+  requirements' 53%, which no core inside the locked die of 18,870 um2 can give.
 - The low-power build's worst setup path (+23.9 ps, the requantizer's product) launches behind one stage gate and is
   captured behind another, whose branches lie at different depths below the trunk's end; its hold margin at FF is
   +10.4 ps. The clock-path slew at TT and FF (50.5 and 49.8 ps) is at the clock pins of the SRAM gates, on the wire
@@ -333,13 +408,17 @@ bench, coverage, mutants and four-state check on the patched copy, the proof beh
 the 1.2 GHz grade its synthesis and flow through placement with the same constraint and floorplan checks, its early
 run and the equivalence of its placed netlist with its RTL, and for the low-power build its bench, its synthesis and
 flow through placement with the same checks, its early run, the equivalence of its placed netlist with its RTL, the
-standard-cell power check on bad reports and the proof behind its new surviving mutant. Its last line counts the
-steps that passed and failed.
+standard-cell power check on bad reports and the proof behind its new surviving mutant, the side-by-side simulation
+of release 1.1's and the build's RTL with its failing case, and for the compact derivative its flow through global
+placement with the constraint, floorplan, pin and spare checks (the last two with their failing cases), its early
+run and the equivalence of its placed netlist with its RTL. Its last line counts the steps that passed and failed.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, the ECO, the 1.2 GHz grade and the
-low-power build, and runs the whole sign-off on all four configurations and the project's own checks on all four
-layouts, the build's standard-cell power check among them; `make release` does the same with the sign-off command's
-release bars. `make lp-gds`, `make lp-views`, `make lp-checks`, `make lp-picture` and `make lp-release-views` do for
+`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, the ECO, the 1.2 GHz grade, the
+low-power build and the compact derivative, and runs the whole sign-off on all five configurations and the project's
+own checks on all five layouts, the build's standard-cell power check and the derivative's pin and spare checks among
+them; `make release` does the same with the sign-off command's release bars. The `compact-` targets (`make
+compact-gds`, `compact-views`, `compact-checks`, `compact-check-pins`, `compact-check-spares`, `compact-picture`,
+`compact-release-views`) do the same for the derivative in `build/compact/`. `make lp-gds`, `make lp-views`, `make lp-checks`, `make lp-picture` and `make lp-release-views` do for
 the low-power build in `build/lp/` what the `1g2-` targets do for the grade; `make lp-start` measures release 1.1's
 power by unit and its duties, `make lp-duty` the duties of a copy, `make lp-gate-enables` the slack on the gate
 enables, and `make power-estimate POWER_DB=...` the workload power of a layout database at global route. `make 1g2-gds`, `make 1g2-views`, `make 1g2-checks` and
