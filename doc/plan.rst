@@ -656,3 +656,14 @@ Clock tree and power grid
    and 80 ps. The grid is release 1.0's pattern over the smaller core with the SoC grid's M8 and M9 straps at the
    same pitch. The same current in 80% of the area gives about 0.8% of static drop, against 0.62% for the build and
    the limit of 2%.
+
+Result
+   The derivative meets every target on its layout (run ``compact layout``): a die of 18,830.3 um2, 33.73 mW on the
+   workload with 11.91 mW in the standard cells, setup +28.0 ps at SS, hold +25.6 ps at SS and +10.3 ps at FF,
+   insertion 278.3 ps and skew 47.7 ps, clock-path slew 61.0 ps at SS, 0.58% of static drop, 64.6% at the floorplan
+   and 68.9% with the final cells. Stitching by branch cut the hold buffers to 3,639 from release 2.1's 4,883. Insertion
+   and skew came out above the expectation: the tree has 17 ungated leaves on 5 feeds for the 8 SRAM gates, and with
+   at most two gates on one tree net (setting ``macro_gates_per_feed``) ``u_wmem0``'s gate shares its feed with
+   ``u_wmem1``'s across the MAC channel, which makes its clock pin the latest sink. Without the cap, islands in
+   release 2.1's outline moved the tree enough to put six gates on one net, over the clock-path slew limit (run
+   record ``compact layouts``).
