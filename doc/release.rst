@@ -6,11 +6,12 @@ Release 2.2
 
 Release 2.2 adds the compact derivative, ``hayward_bru_compact``: release 2.1's low-power function at 909 ps in a die
 of 160.326 x 117.45 um (18,830.3 um2, 80% of release 1.0's), with release 1.0's ports in the same order on the same
-edges and 50 islands of spare cells for a metal-only fix. It is the commit that the README and ``runs/31_release_2_2.rst``
-name, tagged ``v2.2``. Releases 1.0, 1.1, 2.0 and 2.1 are unchanged in it: ``make`` still rebuilds their final DEFs
-byte for byte, and their views are as released. The derivative's own sign-off gave ``SIGNOFF PASS`` with its record
-written (run ``compact layout``, ``runs/30_compact_signoff.rst``), and ``make release`` from a clean checkout gives the
-verdict of all five configurations under the release bars (run ``release 2.2``).
+edges and 50 islands of spare cells for a metal-only fix. It is commit ``4ad18f3``, tagged ``v2.2``. Releases 1.0,
+1.1, 2.0 and 2.1 are unchanged in it: ``make`` still rebuilds their final DEFs byte for byte, and their views are as
+released. The derivative's own sign-off gave ``SIGNOFF PASS`` with its record written (run ``compact layout``,
+``runs/30_compact_signoff.rst``), and ``make release`` from a clean checkout of ``4ad18f3`` with an empty build folder
+gave ``SIGNOFF PASS`` under the release bars on the five configurations, every record compared and unchanged, and
+every project check passing (run ``release 2.2``, ``runs/31_release_2_2.rst``, 113 minutes at 8 threads).
 
 What changes for the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -370,3 +370,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,207.5
      - ``30_compact_signoff.rst``
+   * - release 2.2
+     - ``4ad18f3``
+     - clean checkout, ``make release`` of release 1.0, ECO 1, the grade, the low-power build and the compact derivative, all five SIGNOFF PASS under the release bars, every record compared and unchanged
+     - +28.0
+     - 0
+     - +10.3
+     - 57 first pass, 18 gcell edges at one track after repair, with free tracks
+     - 0
+     - 6,207.5
+     - ``31_release_2_2.rst``

@@ -23,7 +23,8 @@ The block is signed off in all five configurations: release 1.0's layout, the EC
 layout and the low-power build's layout in release 1.0's frozen outline each end in `SIGNOFF PASS` in the whole
 `make signoff` of the run `full sign-off 2.1` (a clean checkout of commit `2e2d7f4`, see `runs/index.rst`), the
 compact derivative's layout ends in `SIGNOFF PASS` in its run `compact layout`, and the project's own checks pass on
-all five. The run `release 2.2` repeats all five from a clean checkout under the release bars (section Release 2.2). `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core
+all five. The run `release 2.2`, `make release` from a clean checkout of commit `4ad18f3`, gave `SIGNOFF PASS` on all
+five under the release bars (section Release 2.2). `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core
 (176.85 x 133.38 um die), and the compact derivative's at a 158.166 x 115.29 um core (160.326 x 117.45 um die). The
 hand-off views are released in `views/` (release 1.0), `views/eco1/` (ECO 1), `views/1g2/` (the grade), `views/lp/`
 (the low-power build) and `views/compact/` (the compact derivative); see the release sections and `doc/release.rst`.
@@ -257,10 +258,21 @@ against release 2.1 with the worst paths by unit in `runs/30_compact_signoff.rst
 
 ## Release 2.2
 
-Release 2.2 adds the compact derivative to releases 1.0, 1.1, 2.0 and 2.1, which it leaves as they are. What the
-derivative changes for the top level is in `doc/integration.rst` and `doc/release.rst`. The release commit and the
-result of `make release` from a clean checkout of it are recorded in `runs/31_release_2_2.rst` once that run has
-ended; until then the derivative's sign-off is the run `compact layout`.
+Release 2.2 adds the compact derivative to releases 1.0, 1.1, 2.0 and 2.1, which it leaves as they are. It is
+commit `4ad18f3`, tagged `v2.2` (the commit is named here, in `doc/release.rst` and in `runs/31_release_2_2.rst`,
+because tags may not travel with the repository). What the derivative changes for the top level is in
+`doc/integration.rst` and `doc/release.rst`.
+
+- Closed: every check of the sign-off command on all five configurations and every project check on the five
+  layouts. `signoff/pending` is empty.
+- Open: nothing in the sign-off. The known limits are listed under Limits of these results below.
+- `make release` from a clean checkout of `4ad18f3`, with an empty build folder, rebuilt the five levels and gave
+  `SIGNOFF PASS` under the release bars on all five (30, 31, 31, 31 and 31 checks passed), with every record compared
+  and unchanged (the derivative's written by the run `compact layout`), the final DEFs of releases 1.0, 1.1, 2.0 and
+  2.1 byte for byte those of release 2.1, and every project check passing, in 113 minutes at 8 threads (run
+  `release 2.2`, `runs/31_release_2_2.rst`).
+- CI (`.ci/run`, which runs `make test`) in a fresh clone of `4ad18f3` with an empty HOME: 30 passed, 0 failed, in
+  13.2 minutes, run beside the release run.
 
 ## Release 2.1
 
