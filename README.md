@@ -272,7 +272,8 @@ because tags may not travel with the repository). What the derivative changes fo
   2.1 byte for byte those of release 2.1, and every project check passing, in 113 minutes at 8 threads (run
   `release 2.2`, `runs/31_release_2_2.rst`).
 - CI (`.ci/run`, which runs `make test`) in a fresh clone of `4ad18f3` with an empty HOME: 30 passed, 0 failed, in
-  13.2 minutes, run beside the release run.
+  13.2 minutes, run beside the release run, and in a fresh clone of `c80950d`, the commit that carries the release
+  record, with nothing else running: 30 passed, 0 failed, in 13.7 minutes (run `release 2.2`).
 
 ## Release 2.1
 
