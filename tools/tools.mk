@@ -7,6 +7,7 @@ EQUIV_TOOL ?= eqcheck
 
 SYNTH = $(SYNTH_TOOL) tools/synth.tcl $(THREADS)
 PNR = $(PNR_TOOL) -no_init -no_splash -exit -threads $(THREADS)
+WIRING_CHECK = tools/wiring_check.tcl
 SIM = $(SIM_TOOL) sim
 EQUIV = $(EQUIV_TOOL) --config
 
