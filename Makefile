@@ -19,6 +19,7 @@ include eco/eco1.mk
 include flow/grade_1g2.mk
 include flow/lp.mk
 include flow/compact.mk
+include eco/eco2.mk
 include tools/duty.mk
 include tools/equiv.mk
 include tools/power.mk

@@ -24,7 +24,7 @@ port                dir    bits   function
 ``layer_tvalid``    in     1      layer beat valid
 ``layer_tready``    out    1      layer beat accepted
 ``layer_tlast``     in     1      last beat of a layer tile
-``out_tdata``       out    32     output pixel, red 9:0, green 19:10, blue 29:20, bit 30 start of tile (ECO 1), bit 31 zero
+``out_tdata``       out    32     output pixel, red 9:0, green 19:10, blue 29:20, bit 30 start of tile (ECO 1), bit 31 tile parity (ECO 2)
 ``out_tvalid``      out    1      output beat valid
 ``out_tready``      in     1      output beat taken
 ``out_tlast``       out    1      last beat of an output tile
@@ -93,7 +93,26 @@ Start-of-tile flag (ECO 1)
    The flag belongs to the beat. It does not change while ``out_tvalid`` is high and ``out_tready`` low, however long
    the beat waits, and it is low whenever ``out_tvalid`` is low. A beat that a halt or a core reset withdraws before
    it is taken does not count as taken. After a halt or a core reset the sink can see a beat with bit 30 that follows
-   no ``out_tlast``: the tile before it was cut short and is incomplete. ``out_tdata[31]`` stays zero.
+   no ``out_tlast``: the tile before it was cut short and is incomplete.
+
+Tile parity (ECO 2)
+   ``out_tdata[31]`` carries the parity of the output tile's index, so that a sink that numbers tiles on its own
+   side sees a dropped or doubled tile at the first beat of the next tile. Releases up to 2.2 drive the bit low on
+   every beat; ECO 2 (release 2.3, on the compact derivative) defines it. Bit 31 of a presented beat is the parity of
+   the number of beats with ``out_tlast`` that the sink has taken since the core reset. It is low on every beat of
+   the first tile after a core reset and changes only after a taken beat with ``out_tlast``: the first beat of tile
+   ``n`` carries ``n`` modulo 2, counting from zero at the core reset.
+
+   A halt does not clear it. Software restarts both sources at the oldest tile whose ``out_tlast`` beat the sink has
+   not taken, so the restarted tile keeps its index and its parity. A beat with ``out_tlast`` taken in the one cycle
+   after the halt's edge counts, as it does for bit 30. Like bit 30 the parity belongs to the beat: it does not
+   change while ``out_tvalid`` is high and ``out_tready`` low, it is low whenever ``out_tvalid`` is low, and a beat
+   that a halt or a core reset withdraws before it is taken does not count.
+
+   Relation to ``STATUS.TILES``: ``TILES`` counts the same taken ``out_tlast`` beats, modulo 256, except the one beat
+   with ``out_tlast`` that may be taken in the cycle after a halt's edge, which ``TILES`` leaves out. Until such a
+   beat, bit 31 of the first beat of a tile equals ``TILES[0]`` read before that tile's first beat is taken; after
+   it, the two differ by one, until the next core reset clears both. A ring reset changes neither.
 
 Pairing and the guide lead
 --------------------------
@@ -346,7 +365,8 @@ Halt
 
    The halt acts on the second ``clk`` edge after the beat that reached the full count without ``tlast``, the edge
    that sets ``HALTED``. In the cycle after that edge ``out_tvalid``, ``guide_tready`` and ``layer_tready`` can still
-   be high. An output beat taken then is a normal beat, with bit 30 by its place in the tile. An input beat accepted
+   be high. An output beat taken then is a normal beat, with bit 30 by its place in the tile and, from ECO 2 on, bit 31
+   by its tile. An input beat accepted
    then is discarded with the rest, so the restarted source sends it again. The next edge clears the block, and from
    then on ``out_tvalid`` and both input readies are low. A beat with ``out_tlast`` taken in that one cycle is not
    counted in ``TILES``.

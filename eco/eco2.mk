@@ -1,0 +1,74 @@
+# ECO 2: TILE PARITY, METAL-ONLY, ON THE COMPACT DERIVATIVE
+# The compact derivative's sources stay as they are. ECO 2's changes to the RTL, the reference model and the bench
+# are patches applied to a copy of the derivative's design (the build's copy: release 1.1's RTL with the clock-gating
+# patch) under ECO2_DIR, which its synthesis, its sign-off configuration and its bench read.
+ECO2_DIR ?= build/eco2
+ECO2_SRC = $(ECO2_DIR)/src
+ECO2_PATCHES = eco/eco2_rtl.patch $(wildcard eco/eco2_bench.patch)
+ECO2_DESIGN = $(ECO2_DIR)/design.json
+ECO2_RTL = $(addprefix $(ECO2_SRC)/,$(LP_RELEASED_RTL))
+ECO2_CONFIG = signoff/$(TOP)_eco2.toml
+
+.PHONY: eco2-src
+eco2-src: $(ECO2_DESIGN)
+
+$(eval $(call content_sum,$(ECO2_DIR)/src.sum,$(LP_DIR)/src.sum $(ECO2_PATCHES) eco/copy_design.py))
+
+# The copy is taken from the build's patched copy, and gets the derivative's mode constraints, which the ECO keeps.
+$(ECO2_DESIGN): $(ECO2_DIR)/src.sum $(LP_DESIGN)
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cd $(LP_SRC) && cp --parents $(LP_COPIED) $(CURDIR)/$(ECO2_SRC)/
+	for patch in $(ECO2_PATCHES); do patch -s -p1 -d $(ECO2_SRC) < $$patch || exit 1; done
+	python3 eco/copy_design.py $(ECO2_SRC)/design.json $(ECO2_SRC) $@ --sdc $(COMPACT_SDC_FUNC) --sdc $(COMPACT_SDC_SHIFT)
+
+$(ECO2_RTL): $(ECO2_DESIGN)
+	@test -f $@
+
+# SYNTHESIS OF THE PATCHED RTL
+# The build's synthesis target, constraints and script on the patched copy. Its netlist is the reference of the ECO's
+# equivalence check (files.synth), and the stage below takes the new register's cone from it.
+ECO2_SYNTH = $(ECO2_DIR)/synth/hayward_bru.v
+
+.PHONY: eco2-synth
+eco2-synth: $(ECO2_SYNTH)
+
+$(eval $(call content_sum,$(ECO2_DIR)/synth/synth.sum,$(ECO2_RTL) $(LP_SDC_FUNC) tools/synth.tcl))
+
+$(ECO2_SYNTH): $(ECO2_DIR)/synth/synth.sum
+	$(SYNTH) $@ $(LP_SDC_FUNC) $(ECO2_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(@D)/synth.log
+
+# METAL-ONLY ECO STAGE
+# On the routed database of the compact derivative, which its unchanged scripts rebuild: the parity register's cone
+# on the spare cells, the new connections routed alone in M2 to M4 and spliced into the patched layout, then the
+# ECO's own database, DEF and GDS.
+ECO2_FLOW = $(ECO2_DIR)/flow
+ECO2_START_DB = $(COMPACT_DIR)/flow/6_final.odb
+ECO2_ENV = FLOW_SETTINGS=flow/settings_eco2.tcl WIRING_CHECK=$(WIRING_CHECK) ECO_START_DB=$(ECO2_START_DB) ECO_DIR=$(ECO2_FLOW)
+
+.PHONY: eco2 eco2-gds
+eco2: $(ECO2_FLOW)/eco2.def
+eco2-gds: $(ECO2_FLOW)/eco2.gds
+
+$(eval $(call content_sum,$(ECO2_FLOW)/eco2.sum,$(ECO2_START_DB) flow/eco2.tcl flow/eco2_route.tcl \
+  flow/eco2_splice.py flow/eco2_finish.tcl $(WIRING_CHECK) flow/settings_eco2.tcl flow/settings_compact.tcl flow/settings_lp.tcl \
+  flow/settings.tcl))
+
+$(ECO2_FLOW)/eco2.odb: $(ECO2_FLOW)/eco2.sum
+	@mkdir -p $(@D)/logs $(@D)/reports
+	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2.log flow/eco2.tcl > /dev/null || { tail -20 $(@D)/logs/eco2.log; exit 1; }
+	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2_route.log flow/eco2_route.tcl > /dev/null \
+	  || { tail -20 $(@D)/logs/eco2_route.log; exit 1; }
+	python3 flow/eco2_splice.py $(@D)/eco2_patched.def $(@D)/eco2_scratch.def $(@D)/eco2_taps.txt $(@D)/eco2_spliced.def
+	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2_finish.log flow/eco2_finish.tcl > /dev/null \
+	  || { tail -20 $(@D)/logs/eco2_finish.log; exit 1; }
+	@grep -E '^(tap |spare cells|port pin|window|access to|nets held|router rule)' $(@D)/logs/eco2*.log | sed 's/^[^:]*://'
+
+$(ECO2_FLOW)/eco2.def: $(ECO2_FLOW)/eco2.odb
+	@test -f $@
+
+$(eval $(call content_sum,$(ECO2_FLOW)/eco2.gds.sum,$(ECO2_FLOW)/eco2.def flow/merge_gds.py))
+
+$(ECO2_FLOW)/eco2.gds: $(ECO2_FLOW)/eco2.gds.sum
+	$(GDS_ENV) IN_DEF=$(ECO2_FLOW)/eco2.def OUT_GDS=$@ $(KLAYOUT) -zz -r flow/merge_gds.py > $(ECO2_FLOW)/logs/eco2_gds.log 2>&1 \
+	  || { tail -20 $(ECO2_FLOW)/logs/eco2_gds.log; exit 1; }

@@ -1,0 +1,143 @@
+include = "signoff/hayward_bru_eco2.limits.toml"
+design = "build/eco2/design.json"
+patience = 3
+
+# ECO 2 LAYOUT
+# The design description is the patched copy's (eco/), the synthesised netlist is the patched RTL's, and the layout
+# is the metal-only ECO stage's on the routed database of the compact derivative.
+[files]
+synth = "build/eco2/synth/hayward_bru.v"
+def = "build/eco2/flow/eco2.def"
+gds = "build/eco2/flow/eco2.gds"
+
+# FROZEN COMPACT DERIVATIVE
+# The ECO starts from the compact derivative's final layout and keeps its ports, pin shapes, pin order, outline and
+# base layers, with every cell in its place and of its size, and the masks from V4 up. It does not keep the netlist,
+# logic or clock tree, since spare cells take the parity register and its gates and the register joins a leaf of clk.
+[frozen]
+start = "build/compact/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+reason = "ECO 2 is made in M1 to M4 and V1 to V3 through the spare cells, on base layers that are already made"
+
+# ECO TARGETS
+# A metal-only change adds, removes, resizes and moves no cell. nets_rerouted is bounded by the plan's count of new
+# and tapped nets.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# ELECTRICAL LIMITS
+# The block's own data-path slew and fanout limits, which the SDCs of both modes set (the plan's electrical limits).
+[timing]
+max_slew_ns = 0.18
+max_fanout = 64
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/hayward_bru_compact_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hayward_bru_compact_shift.sdc"]
+
+# MACROS
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/macros/fakeram7_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/macros/fakeram7_256x32.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "each reset enters a two-flop chain in its own domain and one in the other domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfifo.write_gray", "u_cfifo.read_gray", "u_ring.status_req", "u_config.status_ack"]
+gated_by = ["u_rst_sync.stage2", "u_ring_rst_sync.stage2", "u_rst_ring_sync.stage2", "u_ring_rst_core_sync.stage2"]
+reason = "Gray-coded FIFO pointers and the status handshake toggles, each cleared while either reset is active"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfifo.entry*", "u_config.status_sample"]
+reason = "FIFO words read only behind the synchronised write pointer, and the status sample held until its acknowledge has crossed"
+
+# STRUCTURE
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between ring_clk and clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["layer_tdata[120]", "layer_tdata[121]", "layer_tdata[122]", "layer_tdata[123]", "layer_tdata[124]", "layer_tdata[125]", "layer_tdata[126]", "layer_tdata[127]"]
+reason = "the layer beat's bits 127:120 are ignored by the interface's field layout"
+
+# RELEASED VIEWS
+# Each committed view of the ECO equals the one that `make eco2-views` builds from the ECO's layout.
+[[rebuilt]]
+committed = "views/eco2/hayward_bru.lef"
+built = "build/eco2/views/release/hayward_bru.lef"
+
+[[rebuilt]]
+committed = "views/eco2/hayward_bru_*.lib"
+built = "build/eco2/views/release/hayward_bru_*.lib"
+
+[[rebuilt]]
+committed = "views/eco2/hayward_bru_*.sdc"
+built = "build/eco2/views/release/hayward_bru_*.sdc"
+
+[[rebuilt]]
+committed = "views/eco2/hayward_bru_spares.csv"
+built = "build/eco2/views/release/hayward_bru_spares.csv"
+
+[[rebuilt]]
+committed = "views/eco2/hayward_bru_changes.csv"
+built = "build/eco2/views/release/hayward_bru_changes.csv"
+
+[[rebuilt]]
+committed = "views/eco2/hayward_bru_masks.csv"
+built = "build/eco2/views/release/hayward_bru_masks.csv"
+
+[[rebuilt]]
+committed = "doc/handoff_tables_eco2.rst"
+built = "build/eco2/views/handoff_tables.rst"
+
+# The ECO leaves the compact derivative's abstract as it was released.
+[[rebuilt]]
+committed = "views/compact/hayward_bru.lef"
+built = "build/eco2/views/release/hayward_bru.lef"
