@@ -56,10 +56,51 @@ foreach island $island_ids {
   }
 }
 
+# USED SPARES
+# A fix's change list names the spares that it uses and each pin's net. Those are checked against the list, and
+# every other spare as before.
+set used {}
+if {[info exists ::env(SPARE_CHANGES)]} {
+  set changes [open $::env(SPARE_CHANGES)]
+  while {[gets $changes line] >= 0} {
+    lassign [split $line ,] name master x y pin net_before net_after
+    if {[string match spare_* $name]} {
+      dict set used $name $pin $net_after
+    }
+  }
+  close $changes
+  if {[dict size $used] == 0} {
+    puts "the change list $::env(SPARE_CHANGES) names no spare cell"
+    exit 1
+  }
+  dict for {name pins} $used {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend faults "used spare $name is not in the layout"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      if {![dict exists $pins [$mterm getName]]} {
+        lappend faults "$name/[$mterm getName] is missing from the change list"
+      } elseif {[dict get $pins [$mterm getName]] ne $net_name} {
+        lappend faults "$name/[$mterm getName] is on $net_name, the change list says [dict get $pins [$mterm getName]]"
+      }
+    }
+    if {[$inst isDoNotTouch]} {
+      lappend faults "used spare $name is marked dont_touch"
+    }
+  }
+}
+
 # TIES, OPEN OUTPUTS AND FLOPS
 # Every input hangs on a net driven by a tie cell of its own island, every output but the tie's is open, and a
 # spare flop is on no scan chain, has its clock tied and is not marked dont_touch.
 set spare_cells 0
+set spare_used 0
 set spare_flops 0
 set spare_area 0.0
 foreach island $island_ids {
@@ -70,6 +111,13 @@ foreach island $island_ids {
     set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     if {![$inst isFixed]} {
       lappend faults "$name is not fixed"
+    }
+    if {[dict exists $used $name]} {
+      incr spare_used
+      continue
+    }
+    if {[dict size $used] && ![regexp {^(SDF|DFF|TIE)} [$master getName]] && ![$inst isDoNotTouch]} {
+      lappend faults "free spare $name has lost dont_touch"
     }
     set tie [string match TIELO* [$master getName]]
     foreach iterm [$inst getITerms] {
@@ -157,6 +205,9 @@ if {$far} {
 puts "spare_islands [llength $island_ids]"
 puts "spare_cells $spare_cells"
 puts "spare_flops $spare_flops"
+if {[dict size $used]} {
+  puts "spare_used $spare_used"
+}
 puts [format "spare_area_um2 %.1f" $spare_area]
 puts [format "spare_area_pct %.2f" [expr {100.0 * $spare_area / $cell_area}]]
 puts [format "spare_distance_max_um %.2f" $worst]

@@ -59,7 +59,8 @@ $(ECO2_FLOW)/eco2.odb: $(ECO2_FLOW)/eco2.sum
 	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2.log flow/eco2.tcl > /dev/null || { tail -20 $(@D)/logs/eco2.log; exit 1; }
 	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2_route.log flow/eco2_route.tcl > /dev/null \
 	  || { tail -20 $(@D)/logs/eco2_route.log; exit 1; }
-	python3 flow/eco2_splice.py $(@D)/eco2_patched.def $(@D)/eco2_scratch.def $(@D)/eco2_taps.txt $(@D)/eco2_spliced.def
+	python3 flow/eco2_splice.py $(@D)/eco2_patched.def $(@D)/eco2_scratch.def $(@D)/eco2_taps.txt \
+	  $(@D)/eco2_terminals.txt $(@D)/eco2_spliced.def
 	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2_finish.log flow/eco2_finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/logs/eco2_finish.log; exit 1; }
 	@grep -E '^(tap |spare cells|port pin|window|access to|nets held|router rule)' $(@D)/logs/eco2*.log | sed 's/^[^:]*://'
@@ -72,3 +73,79 @@ $(eval $(call content_sum,$(ECO2_FLOW)/eco2.gds.sum,$(ECO2_FLOW)/eco2.def flow/m
 $(ECO2_FLOW)/eco2.gds: $(ECO2_FLOW)/eco2.gds.sum
 	$(GDS_ENV) IN_DEF=$(ECO2_FLOW)/eco2.def OUT_GDS=$@ $(KLAYOUT) -zz -r flow/merge_gds.py > $(ECO2_FLOW)/logs/eco2_gds.log 2>&1 \
 	  || { tail -20 $(ECO2_FLOW)/logs/eco2_gds.log; exit 1; }
+
+# HAND-OFF VIEWS OF THE ECO
+# The compact derivative's views written from the ECO's layout, the ECO's own spare table with the net that each
+# used spare drives, its change list and the table of masks from comparing the two GDS files layer by layer.
+# `make eco2-release-views` copies the released ones into views/eco2/, where the ECO's sign-off proves each equal to
+# the one just built.
+ECO2_VIEW_VARS = VIEW_DB=$(ECO2_FLOW)/eco2.odb VIEW_GDS=$(ECO2_FLOW)/eco2.gds VIEW_DIR=$(ECO2_DIR)/views \
+  FINAL_DB=$(ECO2_FLOW)/eco2.odb RELEASE_DIR=views/eco2 HANDOFF_TABLES=doc/handoff_tables_eco2.rst \
+  ECO_PARASITICS=build/signoff/hayward_bru_eco2/parasitics CONFIG=$(ECO2_CONFIG)
+ECO2_RELEASE = $(ECO2_DIR)/views/release
+ECO2_TABLES = $(addprefix $(ECO2_RELEASE)/,hayward_bru_spares.csv hayward_bru_changes.csv hayward_bru_masks.csv)
+
+.PHONY: eco2-views eco2-release-views
+eco2-views: $(ECO2_FLOW)/eco2.odb $(ECO2_FLOW)/eco2.gds $(ECO2_TABLES)
+	@$(COMPACT_MAKE) $(ECO2_VIEW_VARS) views
+
+eco2-release-views: eco2-views
+	@$(COMPACT_MAKE) $(ECO2_VIEW_VARS) release-views
+	cp $(ECO2_TABLES) views/eco2/
+
+$(eval $(call content_sum,$(ECO2_DIR)/views/spares.sum,$(ECO2_FLOW)/eco2.odb flow/spare_table.tcl))
+
+$(ECO2_RELEASE)/hayward_bru_spares.csv: $(ECO2_DIR)/views/spares.sum
+	@mkdir -p $(@D)
+	VIEW_DB=$(ECO2_FLOW)/eco2.odb SPARE_CHANGES=$(ECO2_FLOW)/eco2_changes.csv SPARE_TABLE=$@ \
+	  $(PNR) -log $(ECO2_DIR)/views/spares.log flow/spare_table.tcl > /dev/null \
+	  || { tail -20 $(ECO2_DIR)/views/spares.log; exit 1; }
+
+$(ECO2_RELEASE)/hayward_bru_changes.csv: $(ECO2_FLOW)/eco2.odb
+	@mkdir -p $(@D)
+	cp $(ECO2_FLOW)/eco2_changes.csv $@
+
+$(eval $(call content_sum,$(ECO2_DIR)/views/masks.sum,$(COMPACT_DIR)/flow/$(COMPACT_FINAL).gds $(ECO2_FLOW)/eco2.gds \
+  flow/eco2_masks.py))
+
+$(ECO2_RELEASE)/hayward_bru_masks.csv: $(ECO2_DIR)/views/masks.sum
+	@mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) OLD_GDS=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).gds NEW_GDS=$(ECO2_FLOW)/eco2.gds \
+	  MASK_TABLE=$@ $(KLAYOUT) -zz -r flow/eco2_masks.py > $(ECO2_DIR)/views/masks.log 2>&1 \
+	  || { tail -20 $(ECO2_DIR)/views/masks.log; exit 1; }
+	@tail -1 $(ECO2_DIR)/views/masks.log
+
+# PROJECT CHECKS ON THE ECO'S LAYOUT
+# The compact derivative's checks on the ECO's database and netlist, and the spare check told which spares the ECO
+# uses. The second spare target leaves one used cell off a copy of the change list, and passes only when the check
+# then fails on that cell.
+.PHONY: eco2-checks eco2-check-spares eco2-check-spares-fails eco2-xcheck
+eco2-checks: eco2-views
+	@$(COMPACT_MAKE) $(ECO2_VIEW_VARS) CHECK_PLACED_DB=$(ECO2_FLOW)/eco2.odb CHECK_DIR=$(ECO2_DIR)/checks checks
+
+eco2-check-spares: $(ECO2_FLOW)/eco2.odb
+	@mkdir -p $(ECO2_DIR)/checks
+	@FLOW_SETTINGS=flow/settings_eco2.tcl CHECK_DB=$(ECO2_FLOW)/eco2.odb SPARE_CHANGES=$(ECO2_FLOW)/eco2_changes.csv \
+	  $(PNR) -log $(ECO2_DIR)/checks/spares.log checks/spares.tcl > /dev/null; \
+	  status=$$?; $(CHECK_LOG) $(ECO2_DIR)/checks/spares.log; exit $$status
+
+ECO2_LEFT_OFF = spare_7_inv_1
+
+eco2-check-spares-fails: $(ECO2_FLOW)/eco2.odb
+	@mkdir -p $(ECO2_DIR)/checks
+	@grep -v '^$(ECO2_LEFT_OFF),' $(ECO2_FLOW)/eco2_changes.csv > $(ECO2_DIR)/checks/changes_short.csv
+	@FLOW_SETTINGS=flow/settings_eco2.tcl CHECK_DB=$(ECO2_FLOW)/eco2.odb SPARE_CHANGES=$(ECO2_DIR)/checks/changes_short.csv \
+	  $(PNR) -log $(ECO2_DIR)/checks/spares_short.log checks/spares.tcl > /dev/null; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^$(ECO2_LEFT_OFF)/.* is not on the tie net' $(ECO2_DIR)/checks/spares_short.log; then \
+	    echo "spare check did not fail on $(ECO2_LEFT_OFF) left off the change list (exit $$status)"; exit 1; fi; \
+	  grep '$(ECO2_LEFT_OFF)' $(ECO2_DIR)/checks/spares_short.log | sed 's/^/spare check fails: /'
+
+eco2-xcheck: $(ECO2_DESIGN)
+	@$(MAKE) --no-print-directory xcheck SIM_DESIGN=$(ECO2_DESIGN) XCHECK_BENCH=$(ECO2_SRC)/tb/bru_xcheck_tb.sv \
+	  SIM_DIR=$(ECO2_DIR)/sim
+
+# SIGN-OFF OF THE ECO
+# CI runs the patched copy's bench, coverage and mutants, and the planted faults.
+.PHONY: eco2-function
+eco2-function: $(ECO2_DESIGN)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(ECO2_DIR)/signoff-function

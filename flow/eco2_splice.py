@@ -75,6 +75,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("patched")
 parser.add_argument("scratch")
 parser.add_argument("taps")
+parser.add_argument("terminals", help="the start database's terminal order, one name a line")
 parser.add_argument("out")
 args = parser.parse_args()
 
@@ -129,6 +130,18 @@ for line in open(args.taps):
         block += "\n      + ROUTED " + new_wiring
     blocks[key] = block + " ;\n"
     spliced += 1
+
+# TERMINAL ORDER
+pins = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS\n", head, re.M | re.S)
+if not pins:
+    sys.exit("no PINS section")
+entries = {}
+for match in re.finditer(r"^    - (\S+) .*?;\n(?=    - |\Z)", pins.group(2), re.M | re.S):
+    entries[match.group(1)] = match.group(0)
+terminal_order = [line.strip() for line in open(args.terminals) if line.strip()]
+if sorted(terminal_order) != sorted(entries):
+    sys.exit("the terminal order names other pins than the patched DEF")
+head = head[:pins.start(2)] + "".join(entries[name] for name in terminal_order) + head[pins.end(2):]
 
 with open(args.out, "w") as out:
     out.write(head)
