@@ -26,29 +26,34 @@ include tools/power.mk
 include tools/compare.mk
 
 # SIGN-OFF
-# The whole sign-off command on release 1.0's final layout, on the ECO's, on the 1.2 GHz grade's, on the low-power
-# build's and on the compact derivative's, then the project's own checks on all five, which the command does not
-# make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record, and ECO1_SIGNOFF_ARGS,
-# GRADE_SIGNOFF_ARGS, LP_SIGNOFF_ARGS and COMPACT_SIGNOFF_ARGS those of one level's run alone.
+# The whole sign-off command on release 1.0's final layout, on ECO 1's, on the 1.2 GHz grade's, on the low-power
+# build's, on the compact derivative's and on ECO 2's, then the project's own checks on all six, which the command
+# does not make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record, and
+# ECO1_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, COMPACT_SIGNOFF_ARGS and ECO2_SIGNOFF_ARGS those of one
+# level's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+ECO2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views compact-views
+signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views compact-views eco2-views \
+  $(ECO2_SYNTH) $(ECO2_DESIGN)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(GRADE_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(LP_CONFIG) -j $(JOBS) $(LP_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(JOBS) $(COMPACT_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) $(ECO2_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-checks eco1-xcheck || status=1; \
 	$(MAKE) --no-print-directory 1g2-checks 1g2-xcheck || status=1; \
 	$(MAKE) --no-print-directory lp-checks lp-xcheck lp-check-power || status=1; \
 	$(MAKE) --no-print-directory compact-checks compact-check-pins compact-check-spares \
 	  COMPACT_SPARE_DB=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb || status=1; \
+	$(MAKE) --no-print-directory eco2-checks eco2-check-spares eco2-check-spares-fails eco2-xcheck || status=1; \
 	exit $$status
 
 # RELEASE
@@ -99,7 +104,8 @@ early: $(FLOW_DIR)/2_place.def
 TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch \
   1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
   lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails compact-place-check compact-check-floorplan \
-  compact-check-pins compact-check-pins-fails compact-check-spares compact-check-spares-fails compact-early compact-equiv
+  compact-check-pins compact-check-pins-fails compact-check-spares compact-check-spares-fails compact-early compact-equiv \
+  eco2-function eco2-xcheck eco2-compare eco2-compare-fails
 
 test:
 	@passed=0; failed=0; \

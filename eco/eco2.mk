@@ -149,3 +149,44 @@ eco2-xcheck: $(ECO2_DESIGN)
 .PHONY: eco2-function
 eco2-function: $(ECO2_DESIGN)
 	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(ECO2_DIR)/signoff-function
+
+# PICTURE OF THE ECO
+# The used spares and the ECO's new wire pieces over the compact derivative's placement, from both final DEFs.
+ECO2_IMAGE_NETS = 'eco2_*' $$(awk '$$1 != "open" {print $$2}' $(ECO2_FLOW)/eco2_taps.txt)
+
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_FLOW)/eco2.def flow/picture_dump.tcl flow/eco2_picture.py
+	@mkdir -p doc/images
+	IMAGE_DEF=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).def IMAGE_DUMP=$(ECO2_FLOW)/picture_before.tsv \
+	  IMAGE_NETS="$(ECO2_IMAGE_NETS)" openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture_dump.tcl \
+	  > $(ECO2_FLOW)/logs/picture_before.log 2>&1 || { tail -5 $(ECO2_FLOW)/logs/picture_before.log; exit 1; }
+	IMAGE_DEF=$(ECO2_FLOW)/eco2.def IMAGE_DUMP=$(ECO2_FLOW)/picture.tsv IMAGE_NETS="$(ECO2_IMAGE_NETS)" \
+	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture_dump.tcl > $(ECO2_FLOW)/logs/picture_dump.log 2>&1 \
+	  || { tail -5 $(ECO2_FLOW)/logs/picture_dump.log; exit 1; }
+	IMAGE_BEFORE=$(ECO2_FLOW)/picture_before.tsv IMAGE_DUMP=$(ECO2_FLOW)/picture.tsv \
+	  IMAGE_CHANGES=$(ECO2_FLOW)/eco2_changes.csv IMAGE_ECO=doc/images/eco2_spares.png \
+	  $(KLAYOUT) -zz -r flow/eco2_picture.py > $(ECO2_FLOW)/logs/picture.log 2>&1 \
+	  || { tail -5 $(ECO2_FLOW)/logs/picture.log; exit 1; }
+	@tail -1 $(ECO2_FLOW)/logs/picture.log
+
+# TIMING OF THE ECO'S PATHS
+# After the sign-off runs of the compact derivative and of ECO 2: the tapped leaf's slew and arrival spread before
+# and after, and the new paths' setup and hold at SS and FF, with the sign-off runs' parasitics and constraints.
+ECO2_LEAF = $$(awk '$$1 == "tap" && $$3 ~ /\/CLK$$/ {print $$2}' $(ECO2_FLOW)/eco2_taps.txt)
+ECO2_REGISTER = $$(awk -F, '$$2 ~ /^SDF/ {print $$1; exit}' $(ECO2_FLOW)/eco2_changes.csv)
+
+.PHONY: eco2-timing
+eco2-timing: $(ECO2_FLOW)/eco2.odb
+	@mkdir -p $(ECO2_DIR)/reports
+	@for corner in ss ff; do \
+	  upper=$$(echo $$corner | tr a-z A-Z); \
+	  for level in compact eco2; do \
+	    if [ $$level = eco2 ]; then db=$(ECO2_FLOW)/eco2.odb; extra="REPORT_REGISTER=$(ECO2_REGISTER) REPORT_PORT=out_tdata[31]"; \
+	    else db=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb; extra=; fi; \
+	    env REPORT_CORNER=$$corner REPORT_DB=$$db REPORT_PARASITICS=build/signoff/hayward_bru_$$level/parasitics \
+	      REPORT_SDC=build/signoff/hayward_bru_eco2/timing/func/$$upper/effective.sdc REPORT_LEAF=$(ECO2_LEAF) $$extra \
+	      $(PNR) -log $(ECO2_DIR)/reports/timing_$${level}_$$corner.log flow/eco2_report.tcl > /dev/null \
+	      || { tail -5 $(ECO2_DIR)/reports/timing_$${level}_$$corner.log; exit 1; }; \
+	    grep -E '^(leaf|path) ' $(ECO2_DIR)/reports/timing_$${level}_$$corner.log | sed "s/^/$$level: /"; \
+	  done; \
+	done

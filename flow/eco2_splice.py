@@ -130,6 +130,9 @@ for line in open(args.taps):
         block += "\n      + ROUTED " + new_wiring
     blocks[key] = block + " ;\n"
     spliced += 1
+    added = kept if kind == "tap" else statements(new_wiring)
+    length = sum(wire[3] - wire[1] + wire[4] - wire[2] for wire in map(segment, added) if wire)
+    print(f"new wire of {name}: {length / 1000:.3f} um")
 
 # TERMINAL ORDER
 pins = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS\n", head, re.M | re.S)
