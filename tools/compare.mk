@@ -96,3 +96,93 @@ lp-compare-fails: $(LP_DESIGN) $(ECO1_DESIGN) $(LP_COMPARE_TOP) $(LP_COMPARE_REN
 	  echo "lp-compare-fails: $$((number - missed)) of $$number runs found the difference in" \
 	    "$$(( $$(date +%s) - start )) s"; \
 	  test $$number -gt 0 && test $$missed -eq 0
+
+# SIDE-BY-SIDE SIMULATION OF THE COMPACT DERIVATIVE AND ECO 2
+# The derivative's RTL (the build's copy, as the derivative's design description lists it) and ECO 2's patched copy
+# run in one simulation of ECO 2's bench, from the same reset and stimulus. eco/compare_top_eco2.sv takes the place of
+# hayward_bru with both renamed copies (compact_, eco2_), gives ECO 2's outputs to the bench and compares every other
+# output, and out_tdata but for bit 31, which ECO 2 defines and the derivative drives low. The runs are the bench's
+# runs from ECO 2's design description and ECO2_COMPARE_MORE, judged as in lp-compare.
+ECO2_COMPARE_DIR ?= $(ECO2_DIR)/compare
+ECO2_COMPARE_BAD_DIR ?= $(ECO2_DIR)/compare_bad
+ECO2_COMPARE_TOP = eco/compare_top_eco2.sv
+ECO2_COMPARE_MORE ?= '+test=tile_parity +seed=201' '+test=tile_start +seed=202' '+test=stalls +seed=203' \
+  '+test=resets +seed=204' '+test=framing +seed=205' '+test=lead +seed=206'
+
+# $(call eco2_compare_prepare,DIR,ECO2_RTL): the renamed copies of the derivative's RTL and of ECO2_RTL under DIR, and
+# the simulator's file list DIR/sim.f with the models, both copies, the wrapper and ECO 2's bench.
+define eco2_compare_prepare
+rm -rf $(1)/compact $(1)/eco2 $(1)/run*.log $(1)/run*.rc && \
+python3 $(LP_COMPARE_RENAME) compact_ $(1)/compact $$($(LP_COMPARE_READ) $(COMPACT_DESIGN) files) > $(1)/rename.log && \
+python3 $(LP_COMPARE_RENAME) eco2_ $(1)/eco2 $(2) >> $(1)/rename.log && \
+printf '%s\n' $(SIM_MODELS) > $(1)/sim.f && \
+cat $(1)/compact/files.f $(1)/eco2/files.f >> $(1)/sim.f && \
+printf '%s\n' $(ECO2_COMPARE_TOP) $$($(LP_COMPARE_READ) $(ECO2_DESIGN) bench) >> $(1)/sim.f
+endef
+
+# $(call eco2_compare_run,DIR): every line of DIR/runs.txt on DIR/sim.f, LP_COMPARE_JOBS at a time with
+# LP_COMPARE_THREADS threads each, each run's log in DIR/runN.log and its exit status in DIR/runN.rc.
+define eco2_compare_run
+top=$$($(LP_COMPARE_READ) $(ECO2_DESIGN) top); \
+seq 1 $$(wc -l < $(1)/runs.txt) | xargs -P $(LP_COMPARE_JOBS) -I@ sh -c \
+  'run=$$(sed -n @p $(1)/runs.txt); seed=$$(echo "$$run" | sed -n "s/.*+seed=\([0-9]*\).*/\1/p"); \
+   $(SIM) -f $(1)/sim.f --top '"$$top"' --seed $${seed:-1} $(LP_COMPARE_FLAGS) $$run $(LP_COMPARE_PERIOD) \
+     > $(1)/run@.log 2>&1; echo $$? > $(1)/run@.rc'
+endef
+
+.PHONY: eco2-compare eco2-compare-fails
+
+eco2-compare: $(COMPACT_DESIGN) $(ECO2_DESIGN) $(ECO2_COMPARE_TOP) $(LP_COMPARE_RENAME)
+	@mkdir -p $(ECO2_COMPARE_DIR)
+	@$(call eco2_compare_prepare,$(ECO2_COMPARE_DIR),$$($(LP_COMPARE_READ) $(ECO2_DESIGN) files))
+	@{ python3 -c "import json; [print(r) for r in json.load(open('$(ECO2_DESIGN)'))['bench']['plusargs']]"; \
+	  printf '%s\n' $(ECO2_COMPARE_MORE); } | sed '/^ *$$/d' > $(ECO2_COMPARE_DIR)/runs.txt
+	@start=$$(date +%s); $(call eco2_compare_run,$(ECO2_COMPARE_DIR)); \
+	  failed=0; number=0; clk_total=0; ring_total=0; \
+	  while read -r run; do \
+	    number=$$((number + 1)); log=$(ECO2_COMPARE_DIR)/run$$number.log; \
+	    difference=$$(grep -m1 '^COMPARE DIFFERENCE' $$log); \
+	    counts=$$(sed -n 's/^COMPARE PASS \([0-9]*\) clk cycles and \([0-9]*\) ring_clk cycles compared.*/\1 \2/p' $$log); \
+	    clk=$${counts% *}; ring=$${counts#* }; \
+	    if [ -n "$$difference" ]; then echo "FAIL $$run: $$difference ($$log)"; failed=$$((failed + 1)); \
+	    elif [ "$$(cat $(ECO2_COMPARE_DIR)/run$$number.rc)" != 0 ] \
+	      || [ "$$(grep '^BENCH' $$log | tail -1)" != "BENCH PASS" ]; then \
+	      echo "FAIL $$run: the bench did not pass ($$log)"; failed=$$((failed + 1)); \
+	    elif [ -z "$$counts" ] || [ "$$clk" -eq 0 ] || [ "$$ring" -eq 0 ]; then \
+	      echo "FAIL $$run: no cycle compared ($$log)"; failed=$$((failed + 1)); \
+	    else echo "PASS $$run: $$clk clk and $$ring ring_clk cycles compared"; \
+	      clk_total=$$((clk_total + clk)); ring_total=$$((ring_total + ring)); fi; \
+	  done < $(ECO2_COMPARE_DIR)/runs.txt; \
+	  echo "eco2-compare: $$number runs, $$((number - failed)) the same, $$clk_total clk and $$ring_total ring_clk" \
+	    "cycles compared in $$(( $$(date +%s) - start )) s"; \
+	  test $$number -gt 0 && test $$failed -eq 0
+
+# A DIFFERENCE NEXT TO THE PARITY MUST SHOW
+# A scratch copy of ECO 2's RTL in which out_tdata[30] carries the parity's term in place of the start-of-tile flag
+# goes through the same comparison on short runs, each of which must end on a port difference, so the comparison is
+# seen to leave out no more than bit 31. A copy in which the line is not found, or a run that ends otherwise, fails.
+ECO2_COMPARE_BAD_LINE = s/start_q & out_tvalid, out_data_q}/tile_parity_q \& out_tvalid, out_data_q}/
+ECO2_COMPARE_BAD_RUNS ?= '+test=weights +seed=8' '+test=tile_parity +seed=13'
+
+eco2-compare-fails: $(COMPACT_DESIGN) $(ECO2_DESIGN) $(ECO2_COMPARE_TOP) $(LP_COMPARE_RENAME)
+	@rm -rf $(ECO2_COMPARE_BAD_DIR)/src && mkdir -p $(ECO2_COMPARE_BAD_DIR)/src
+	@cp -r $(ECO2_SRC)/rtl $(ECO2_COMPARE_BAD_DIR)/src/
+	@sed -i '$(ECO2_COMPARE_BAD_LINE)' $(ECO2_COMPARE_BAD_DIR)/src/rtl/bru_out_fifo.sv
+	@changed=$$(diff $(ECO2_SRC)/rtl/bru_out_fifo.sv $(ECO2_COMPARE_BAD_DIR)/src/rtl/bru_out_fifo.sv | grep -c '^>'); \
+	  test "$$changed" -eq 1 || { echo "FAIL eco2-compare-fails: $$changed lines of bru_out_fifo.sv changed, not one"; \
+	  exit 1; }
+	@$(call eco2_compare_prepare,$(ECO2_COMPARE_BAD_DIR),$$($(LP_COMPARE_READ) $(ECO2_DESIGN) files \
+	  | sed 's|$(ECO2_SRC)/|$(ECO2_COMPARE_BAD_DIR)/src/|g'))
+	@printf '%s\n' $(ECO2_COMPARE_BAD_RUNS) | sed '/^ *$$/d' > $(ECO2_COMPARE_BAD_DIR)/runs.txt
+	@start=$$(date +%s); $(call eco2_compare_run,$(ECO2_COMPARE_BAD_DIR)); \
+	  missed=0; number=0; \
+	  while read -r run; do \
+	    number=$$((number + 1)); log=$(ECO2_COMPARE_BAD_DIR)/run$$number.log; \
+	    difference=$$(grep -m1 '^COMPARE DIFFERENCE port [a-z_]*[][0-9:]*,' $$log); \
+	    if [ -n "$$difference" ]; then echo "$$run: $$difference"; \
+	    else echo "FAIL eco2-compare-fails: $$run ended without a port difference ($$log: $$(tail -1 $$log))"; \
+	      missed=$$((missed + 1)); fi; \
+	  done < $(ECO2_COMPARE_BAD_DIR)/runs.txt; \
+	  echo "eco2-compare-fails: $$((number - missed)) of $$number runs found the difference in" \
+	    "$$(( $$(date +%s) - start )) s"; \
+	  test $$number -gt 0 && test $$missed -eq 0
