@@ -122,6 +122,10 @@ committed = "views/eco2/hayward_bru_*.sdc"
 built = "build/eco2/views/release/hayward_bru_*.sdc"
 
 [[rebuilt]]
+committed = "views/eco2/hayward_bru_slices.csv"
+built = "build/eco2/views/release/hayward_bru_slices.csv"
+
+[[rebuilt]]
 committed = "views/eco2/hayward_bru_spares.csv"
 built = "build/eco2/views/release/hayward_bru_spares.csv"
 
@@ -141,3 +145,23 @@ built = "build/eco2/views/handoff_tables.rst"
 [[rebuilt]]
 committed = "views/compact/hayward_bru.lef"
 built = "build/eco2/views/release/hayward_bru.lef"
+
+# FAULTS
+# Each is a patch of ECO 2's RTL patch, which make applies to the copy, and the bench must fail on it.
+[[fault]]
+name = "parity_cleared_by_halt"
+patch = "tests/faults/eco2_parity_cleared_by_halt.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "parity_counts_untaken_last"
+patch = "tests/faults/eco2_parity_untaken_last.patch"
+build = "make eco2-src"
+fails = "bench"
+
+[[fault]]
+name = "parity_high_without_valid"
+patch = "tests/faults/eco2_parity_without_valid.patch"
+build = "make eco2-src"
+fails = "bench"
