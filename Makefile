@@ -53,7 +53,8 @@ signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp
 	$(MAKE) --no-print-directory lp-checks lp-xcheck lp-check-power || status=1; \
 	$(MAKE) --no-print-directory compact-checks compact-check-pins compact-check-spares \
 	  COMPACT_SPARE_DB=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb || status=1; \
-	$(MAKE) --no-print-directory eco2-checks eco2-check-spares eco2-check-spares-fails eco2-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco2-checks eco2-check-spares eco2-check-spares-fails eco2-check-wiring \
+	  eco2-check-wiring-fails eco2-xcheck || status=1; \
 	exit $$status
 
 # RELEASE

@@ -41,11 +41,15 @@ foreach pin $sinks {
 set skew [expr {$latest - $earliest}]
 
 # SPARE FLOPS
-# Their clock pins are tied, so no clock reaches them and they are not sinks. They are counted apart.
+# A free one has its clock pin tied, so no clock reaches it and it is no sink. Free ones are counted apart; one that a
+# fix put on a clock net is a sink like any other register.
 set spare_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    incr spare_flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [$clock getSigType] ne "CLOCK"} {
+      incr spare_flops
+    }
   }
 }
 

@@ -12,11 +12,17 @@ puts $file [join $arguments]
 close $file
 puts [join $arguments]
 
-# Spare flops stay off the chains and are counted apart.
+# Spare flops stay off the chains. Free ones (clock pin tied) are counted apart, and one that a fix put on a clock
+# net is named, since it is a working register that no chain loads or reads.
 set spare_flops 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    incr spare_flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [$clock getSigType] ne "CLOCK"} {
+      incr spare_flops
+    } else {
+      puts "non-scan register on [$clock getName]: [$inst getName]"
+    }
   }
 }
 if {$spare_flops} {

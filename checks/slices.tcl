@@ -71,11 +71,16 @@ foreach previous [lrange $placed 0 end-1] next [lrange $placed 1 end] {
 }
 
 # SPARE FLOPS
-# They stand in no slice and are counted apart.
+# They stand in no slice. Free ones (clock pin tied) are counted apart, and one that a fix uses is named.
 set spare_flops 0
 foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]] && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-    incr spare_flops
+    set clock [[$inst findITerm CLK] getNet]
+    if {$clock eq "NULL" || [$clock getSigType] ne "CLOCK"} {
+      incr spare_flops
+    } else {
+      puts "spare flop in use, in no slice: [$inst getName]"
+    }
   }
 }
 

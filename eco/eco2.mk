@@ -59,11 +59,10 @@ $(ECO2_FLOW)/eco2.odb: $(ECO2_FLOW)/eco2.sum
 	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2.log flow/eco2.tcl > /dev/null || { tail -20 $(@D)/logs/eco2.log; exit 1; }
 	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2_route.log flow/eco2_route.tcl > /dev/null \
 	  || { tail -20 $(@D)/logs/eco2_route.log; exit 1; }
-	python3 flow/eco2_splice.py $(@D)/eco2_patched.def $(@D)/eco2_scratch.def $(@D)/eco2_taps.txt \
-	  $(@D)/eco2_terminals.txt $(@D)/eco2_spliced.def
+	python3 flow/eco2_splice.py $(@D)/eco2_patched.def $(@D)/eco2_scratch.def $(@D)/eco2_taps.txt $(@D)/eco2_wiring.txt
 	$(ECO2_ENV) $(PNR) -log $(@D)/logs/eco2_finish.log flow/eco2_finish.tcl > /dev/null \
 	  || { tail -20 $(@D)/logs/eco2_finish.log; exit 1; }
-	@grep -E '^(tap |spare cells|port pin|window|access to|nets held|router rule)' $(@D)/logs/eco2*.log | sed 's/^[^:]*://'
+	@grep -E '^(tap |spare cells|port pin|removed wiring|window|access to|nets held|new wiring|router rule)' $(@D)/logs/eco2*.log | sed 's/^[^:]*://'
 
 $(ECO2_FLOW)/eco2.def: $(ECO2_FLOW)/eco2.odb
 	@test -f $@
@@ -190,3 +189,22 @@ eco2-timing: $(ECO2_FLOW)/eco2.odb
 	    grep -E '^(leaf|path) ' $(ECO2_DIR)/reports/timing_$${level}_$$corner.log | sed "s/^/$$level: /"; \
 	  done; \
 	done
+
+# WIRING KEPT
+# Every net of the compact derivative's layout keeps every wire and via in ECO 2's, but the island's tie net, routed
+# again whole, and the port bit's old tie net, left open. The second target removes one wire of an untouched net (the
+# leaf's neighbour clknet_leaf_32) from a copy of ECO 2's DEF, and passes only when the check then fails on that net.
+ECO2_UNTOUCHED_NET = clknet_leaf_32_clk_trunk_15843
+
+.PHONY: eco2-check-wiring eco2-check-wiring-fails
+eco2-check-wiring: $(ECO2_FLOW)/eco2.def
+	@python3 checks/eco_wiring.py $(COMPACT_DIR)/flow/$(COMPACT_FINAL).def $(ECO2_FLOW)/eco2.def $(ECO2_FLOW)/eco2_taps.txt
+
+eco2-check-wiring-fails: $(ECO2_FLOW)/eco2.def
+	@mkdir -p $(ECO2_DIR)/checks
+	@python3 tests/cases/eco_wiring/drop_wire.py $(ECO2_FLOW)/eco2.def $(ECO2_UNTOUCHED_NET) $(ECO2_DIR)/checks/dropped_wire.def
+	@python3 checks/eco_wiring.py $(COMPACT_DIR)/flow/$(COMPACT_FINAL).def $(ECO2_DIR)/checks/dropped_wire.def \
+	  $(ECO2_FLOW)/eco2_taps.txt > $(ECO2_DIR)/checks/dropped_wire.log; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^net $(ECO2_UNTOUCHED_NET) lost 1 ' $(ECO2_DIR)/checks/dropped_wire.log; then \
+	    echo "wiring check did not fail on the removed wire (exit $$status)"; exit 1; fi; \
+	  grep '^net ' $(ECO2_DIR)/checks/dropped_wire.log | sed 's/^/wiring check fails: /'

@@ -255,10 +255,31 @@ $tie_net setDoNotTouch 1
 # WIRING OF CHANGED NETS
 # The island's tie net has lost pins and is routed again whole. The port bit's old tie has lost its only load, so
 # its wire goes and the tie is left open.
+# Removed wiring must lie in the layers that the ECO may change.
+set top_level [[[[ord::get_db] getTech] findLayer [lindex $eco_layers 1]] getRoutingLevel]
 foreach net [list $tie_net $port_tie_net] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  set layers {}
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+      set layer [$via getTopLayer]
+      set name [$via getName]
+    } else {
+      set layer [$shape getTechLayer]
+      set name [$layer getName]
+    }
+    if {[$layer getRoutingLevel] > $top_level} {
+      error "[$net getName] has wiring on $name, above [lindex $eco_layers 1], which the ECO must not change"
+    }
+    dict incr layers $name
   }
+  puts "removed wiring of [$net getName]: $layers"
+  odb::dbWire_destroy $wire
 }
 
 # TAP LIST
@@ -289,30 +310,6 @@ dict for {key net_before} $before {
     [expr {double($y) / $dbu}] $pin $net_before [expr {$net eq "NULL" ? "" : [$net getName]}]]
 }
 close $changes
-
-# DONT_TOUCH MARKS
-# A DEF carries no dont_touch, so the marks left after the edit are listed for the layout read back from it.
-set marks [open $eco_dir/eco2_dont_touch.txt w]
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    puts $marks "inst [$inst getName]"
-  }
-}
-foreach net [$block getNets] {
-  if {[$net isDoNotTouch]} {
-    puts $marks "net [$net getName]"
-  }
-}
-close $marks
-
-# TERMINAL ORDER
-# The DEF writer puts the supply pins first. The layout read back from the spliced DEF takes the start database's
-# order, so that its abstract lists the pins as the compact derivative's does.
-set order [open $eco_dir/eco2_terminals.txt w]
-foreach bterm [$block getBTerms] {
-  puts $order [$bterm getName]
-}
-close $order
 
 write_db $eco_dir/eco2_patched.odb
 write_def $eco_dir/eco2_patched.def

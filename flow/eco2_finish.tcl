@@ -1,33 +1,89 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
-  read_lef $platform/lef/$macro.lef
-}
 set eco_dir $::env(ECO_DIR)
-read_def $eco_dir/eco2_spliced.def
+read_db $eco_dir/eco2_patched.odb
 set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
 
-# DONT_TOUCH MARKS
-set marks [open $eco_dir/eco2_dont_touch.txt]
-set marked 0
-while {[gets $marks line] >= 0} {
-  lassign $line kind name
-  if {$kind eq "inst"} {
-    set object [$block findInst $name]
+# NEW WIRING
+# Each net's new statements, in the DEF's routing syntax, are encoded into the patched layout: a tapped net's wire is
+# appended to, and a new or rerouted net gets a wire of its own. Every other wire stays as the start layout has it.
+proc encode {net kind parts} {
+  global block tech
+  set wire [$net getWire]
+  set encoder [odb::dbWireEncoder]
+  if {$kind eq "tap"} {
+    if {$wire eq "NULL"} {
+      error "tapped net [$net getName] has no wire"
+    }
+    $encoder append $wire
   } else {
-    set object [$block findNet $name]
+    if {$wire ne "NULL"} {
+      error "net [$net getName] still has a wire"
+    }
+    $encoder begin [odb::dbWire_create $net]
   }
-  if {$object eq "NULL"} {
-    error "$kind $name of the dont_touch list is not in the layout"
+  foreach part $parts {
+    set tokens [regsub -all {[()]} $part " "]
+    set layer [$tech findLayer [lindex $tokens 0]]
+    if {$layer eq "NULL"} {
+      error "unknown layer in: $part"
+    }
+    $encoder newPath $layer ROUTED
+    set x ""
+    set y ""
+    set rest [lrange $tokens 1 end]
+    while {[llength $rest]} {
+      set token [lindex $rest 0]
+      if {$token eq "RECT"} {
+        $encoder addRect {*}[lrange $rest 1 4]
+        set rest [lrange $rest 5 end]
+      } elseif {[string is integer -strict $token] || $token eq "*"} {
+        if {$token ne "*"} {
+          set x $token
+        }
+        if {[lindex $rest 1] ne "*"} {
+          set y [lindex $rest 1]
+        }
+        $encoder addPoint $x $y
+        set rest [lrange $rest 2 end]
+      } else {
+        set via [$tech findVia $token]
+        if {$via eq "NULL"} {
+          error "unknown via in: $part"
+        }
+        $encoder addTechVia $via
+        set rest [lrange $rest 1 end]
+      }
+    }
   }
-  $object setDoNotTouch 1
-  incr marked
+  $encoder end
 }
-close $marks
-puts "dont_touch restored on $marked objects"
+
+set wiring [open $eco_dir/eco2_wiring.txt]
+set net ""
+set parts {}
+set encoded 0
+while {[gets $wiring line] >= 0} {
+  if {[string match "net *" $line]} {
+    if {$net ne ""} {
+      encode $net $kind $parts
+      incr encoded
+    }
+    lassign $line - name kind
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "net $name of the wiring list is not in the layout"
+    }
+    set parts {}
+  } else {
+    lappend parts [string trim $line]
+  }
+}
+if {$net ne ""} {
+  encode $net $kind $parts
+  incr encoded
+}
+close $wiring
+puts "new wiring encoded on $encoded nets"
 
 write_db $eco_dir/eco2.odb
 write_def $eco_dir/eco2.def

@@ -75,8 +75,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("patched")
 parser.add_argument("scratch")
 parser.add_argument("taps")
-parser.add_argument("terminals", help="the start database's terminal order, one name a line")
-parser.add_argument("out")
+parser.add_argument("out", help="the new wiring, a net line and its statements, for the final step")
 args = parser.parse_args()
 
 patched_text = open(args.patched).read()
@@ -84,71 +83,48 @@ scratch_text = open(args.scratch).read()
 if vias(patched_text) != vias(scratch_text):
     sys.exit("the router made vias that the patched DEF does not define")
 
-head, blocks, order, tail = sections(patched_text)
+_, blocks, _, _ = sections(patched_text)
 _, scratch_blocks, _, _ = sections(scratch_text)
 
-spliced = 0
+nets = 0
 dropped = 0
-for line in open(args.taps):
-    kind, name = line.split()[:2]
-    if kind == "open":
-        continue
-    if kind not in ("tap", "new", "whole"):
-        sys.exit(f"unknown line in the tap list: {line.strip()}")
-    key = name
-    if key not in blocks or key not in scratch_blocks:
-        sys.exit(f"net {name} is missing from a DEF")
-    new_wiring = routing(scratch_blocks[key])
-    if new_wiring is None:
-        sys.exit(f"the router left {name} unrouted")
-    block = blocks[key].rstrip()
-    if not block.endswith(";"):
-        sys.exit(f"net {name} does not end its block")
-    block = block[:-1].rstrip()
-    old_wiring = routing(blocks[key])
-
-    # A tapped net keeps every wire and via that it had and gains the new ones.
-    # New wire pieces that the router laid along the old wire, where it ends on it, are dropped: the old wire is there.
-    if kind == "tap":
-        if old_wiring is None:
-            sys.exit(f"tapped net {name} has no wiring to keep")
-        olds = [wire for wire in map(segment, statements(old_wiring)) if wire]
-        kept = []
-        for part in statements(new_wiring):
-            wire = segment(part)
-            if wire is None:
-                kept.append(part)
-                continue
-            pieces = uncovered(wire, olds)
-            if pieces != [part]:
-                dropped += 1
-            kept.extend(pieces)
-        block += "".join("\n      NEW " + part for part in kept)
-    else:
-        if old_wiring is not None:
-            sys.exit(f"net {name} still has wiring")
-        block += "\n      + ROUTED " + new_wiring
-    blocks[key] = block + " ;\n"
-    spliced += 1
-    added = kept if kind == "tap" else statements(new_wiring)
-    length = sum(wire[3] - wire[1] + wire[4] - wire[2] for wire in map(segment, added) if wire)
-    print(f"new wire of {name}: {length / 1000:.3f} um")
-
-# TERMINAL ORDER
-pins = re.search(r"^PINS (\d+) ;\n(.*?)^END PINS\n", head, re.M | re.S)
-if not pins:
-    sys.exit("no PINS section")
-entries = {}
-for match in re.finditer(r"^    - (\S+) .*?;\n(?=    - |\Z)", pins.group(2), re.M | re.S):
-    entries[match.group(1)] = match.group(0)
-terminal_order = [line.strip() for line in open(args.terminals) if line.strip()]
-if sorted(terminal_order) != sorted(entries):
-    sys.exit("the terminal order names other pins than the patched DEF")
-head = head[:pins.start(2)] + "".join(entries[name] for name in terminal_order) + head[pins.end(2):]
-
 with open(args.out, "w") as out:
-    out.write(head)
-    for name in order:
-        out.write(blocks[name])
-    out.write(tail)
-print(f"spliced the wiring of {spliced} nets into {args.out}, {dropped} pieces along old wires dropped")
+    for line in open(args.taps):
+        kind, name = line.split()[:2]
+        if kind == "open":
+            continue
+        if kind not in ("tap", "new", "whole"):
+            sys.exit(f"unknown line in the tap list: {line.strip()}")
+        if name not in blocks or name not in scratch_blocks:
+            sys.exit(f"net {name} is missing from a DEF")
+        new_wiring = routing(scratch_blocks[name])
+        if new_wiring is None:
+            sys.exit(f"the router left {name} unrouted")
+        old_wiring = routing(blocks[name])
+
+        # A tapped net keeps every wire and via that it had. New pieces that the router laid along the old wire,
+        # where it ends on it, are dropped or cut: the old wire is there.
+        if kind == "tap":
+            if old_wiring is None:
+                sys.exit(f"tapped net {name} has no wiring to keep")
+            olds = [wire for wire in map(segment, statements(old_wiring)) if wire]
+            added = []
+            for part in statements(new_wiring):
+                wire = segment(part)
+                if wire is None:
+                    added.append(part)
+                    continue
+                pieces = uncovered(wire, olds)
+                if pieces != [part]:
+                    dropped += 1
+                added.extend(pieces)
+        else:
+            if old_wiring is not None:
+                sys.exit(f"net {name} still has wiring")
+            added = statements(new_wiring)
+        length = sum(wire[3] - wire[1] + wire[4] - wire[2] for wire in map(segment, added) if wire)
+        print(f"new wire of {name}: {length / 1000:.3f} um")
+        out.write(f"net {name} {kind}\n")
+        out.write("".join(f"  {part}\n" for part in added))
+        nets += 1
+print(f"new wiring of {nets} nets in {args.out}, {dropped} pieces along old wires dropped or cut")
