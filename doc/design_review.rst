@@ -581,3 +581,121 @@ at global route, and ``compact layout`` is the final one.
 The reader found the outline's arithmetic, the macro areas and places, the hold room at every macro's inputs, the
 pins' clearances from the macros, the layer pins' rows and the clock and IR expectations consistent. It could not
 check the ring and scan pins' order against release 1.0's positions, which the plan does not give.
+
+ECO 2
+-----
+
+ECO 2's plan section was reviewed by one reader who had only the requirements in ``doc/``, the interface
+specification and that section (Y1 to Y8). The first three rows are the faults found in ECO 2's first plan, named by
+their case. Each fix is in the plan's section "ECO 2: tile parity, metal-only, on the compact derivative", the ECO's
+scripts or its bench. The run ``eco2 trial`` judged the first layout, and ``eco2 sign-off`` is the final one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - tapped nets routed whole
+     - The register's clock joins a ``clk`` leaf and its inputs tap ``taken``, ``last``, ``run`` and ``valid``. The
+       first draft routed every net whose pins change whole, as ECO 1's stage did. The leaf's wiring runs on M6 and
+       M7, so its M5 to M7 wires and V4 to V6 stacks are drawn again: the held upper masks change, ``[frozen]``
+       ``layers`` fails and the leaf's delay moves.
+     - high
+     - Every existing net keeps its wiring. Each new connection to an existing net is routed alone, from the new pin
+       to a piece of that net's own M2 to M4 wire, and spliced in; only the new nets and the island's tie net are
+       routed whole.
+     - sign-off ``frozen`` (``base_layers``, ``layers`` V4 to M7); the mask table (M2 to M4 and V1 to V3 changed);
+       the tapped leaf's slew and arrival spread before and after (``make eco2-timing``)
+   * - parity cleared by the halt
+     - Output tiles 0 to 4 are taken, guide tile 6 misses its ``tlast`` and the block halts. Software restarts both
+       sources at tile 5, the oldest whose ``out_tlast`` beat was not taken. The draft cleared the parity on the
+       halt's flush, so tile 5 carries bit 31 low and every later tile until a core reset has the opposite parity to
+       its index, while bit 30 shows no cut tile.
+     - high
+     - The core reset alone clears the parity, and every taken beat with ``out_tlast`` toggles it, the beat taken in
+       the cycle after the halt's edge included. The interface specification relates it to ``TILES[0]``, which
+       leaves that beat out.
+     - the bench's ``test=tile_parity`` (this case, and the last beat taken 1 to 3 edges after the halt's beat); the
+       planted fault ``parity_cleared_by_halt``, which the bench catches
+   * - spare check on used spares
+     - After the ECO the used spares have inputs off their tie net, connected outputs and a clocked flop, so the
+       project's spare check fails on them and ``make signoff`` stops. Marking the used cells in the spare table's
+       script would also rewrite the compact derivative's table, which its sign-off compares as a rebuilt view.
+     - medium
+     - The ECO writes its own spare table with a column of the net that each used spare drives (setting
+       ``SPARE_CHANGES``, whose default leaves the compact derivative's table as it was), and the spare check takes
+       the ECO's change list: each used spare's pins against it, every other spare as before, and every free spare
+       gate still ``dont_touch``.
+     - ``make eco2-check-spares``; ``make eco2-check-spares-fails`` (``spare_7_inv_1`` left off the list: three
+       faults); the compact derivative's ``rebuilt`` spare table unchanged
+   * - Y1
+     - The register's SE and SI stay tied, so no chain loads or reads it. In a capture pattern with ``out_valid_q`` and
+       the reset synchronizer at 1, ``out_tdata[31]`` shows the register's state, set by the last shift clock's
+       capture, where the compact derivative's patterns expect the tie's 0. A good die could fail such a pattern, and
+       the faults of the cone are not tested.
+     - medium
+     - None in the layout: stitching the register in metal would break a chain link of the released chains. The plan
+       and the integration notes state that a pattern set for ECO 2 treats it as a non-scan flop and masks
+       ``out_tdata[31]`` in capture, and that its cone is not covered by scan. The scan check names it.
+     - ``make eco2-checks`` (scan: ``non-scan register ... spare_7_sdfh_1``, 8 chains of 979 to 981 flops shifted
+       clean); no pattern set exists (listed under the limits)
+   * - Y2
+     - The island's tie net, routed again whole, and the port bit's old tie net, which loses its wire, give up wiring
+       on layers that the plan did not name. A removed M1 jog or a V4 hop would change a held mask.
+     - medium
+     - The stage lists the layers of every removed wire and stops if one lies above M4 (removed: M2 to M4 and V1 to V3
+       of ``spare_7_tie``, M2 and V1 of ``net5730``).
+     - the stage log; sign-off ``frozen`` (``layers`` V4 to M7); the mask table (M1 and V4 up the same)
+   * - Y3
+     - Only nets near the island were said to be held while the scratch session routes, but ``eco2_bit31_n`` runs 37 um
+       to the inverter at x = 156.4 um; unheld wiring in that corridor would look free to the router.
+     - medium
+     - The held window is 6 um beyond every new pin, tap and the inverter, so it holds the whole corridor, and the
+       final layout gets the router's rule check and the wiring check over the whole die.
+     - ``make eco2`` (rule check 0, wiring check 0 over the die); sign-off ``drc``, ``lvs``
+   * - Y4
+     - With two halts, each with an ``out_tlast`` beat taken in the cycle after the halt's edge, the parity counts two
+       beats more than ``TILES`` and ``TILES[0]`` equals bit 31 again, so "differ by one until the next core reset"
+       is wrong.
+     - low
+     - The interface specification gives bit 31 as ``TILES[0]`` XOR the parity of the number of such beats since the
+       core reset.
+     - the bench's model keeps the parity of the beats that ``TILES`` left out, and ``test=tile_parity`` compares
+       bit 31 with ``TILES[0]`` through it (one such beat in the run, so a second halt-cycle beat is not exercised)
+   * - Y5
+     - A status read returns a sample up to 12 ``ring_clk`` cycles (about 66 ``clk`` cycles) old. A read that leaves
+       between tile ``n - 1``'s last beat and tile ``n``'s first beat can return a sample from before that last beat.
+     - medium
+     - The specification ties the relation to the sample: a read qualifies only if it leaves at least 12 ``ring_clk``
+       cycles after the last beat and before tile ``n``'s first beat is taken.
+     - the bench reads ``STATUS`` only while the output is quiet
+   * - Y6
+     - After a core reset in the middle of tile 5, the sources restart at tile 5 and its first beat carries bit 31
+       low. A sink that keeps counting flags a dropped tile, and the port shows a core reset and a halt alike.
+     - medium
+     - The specification says that a core reset clears the parity and that software must clear the sink's tile
+       count with every core reset.
+     - the bench's core-reset cases in ``test=tile_parity`` (bit 31 low after each)
+   * - Y7
+     - The hold argument named only the port and the register as start points, and skipped the paths from
+       ``out_last_q``, ``out_valid_q`` and the reset synchronizer on other leaves, and the register's own loop.
+     - low
+     - The plan takes hold over every path into D at FF and keeps the island's buffer free for a hold fix.
+     - ``make eco2-timing`` (worst hold into D at FF over all paths, from ``out_tready``); sign-off ``slack``
+   * - Y8
+     - The compact derivative's spare table and the checks that count spare flops apart would still show the used
+       spares as free, and a later fix could pick ``spare_7_nand2_1``.
+     - low
+     - ECO 2's own spare table marks each used spare with the net it drives (the compact derivative's stays as
+       released, row "spare check on used spares"). The clock, slice and scan checks count only free spare flops
+       apart and name the one in use.
+     - ``views/eco2/hayward_bru_spares.csv`` under sign-off ``rebuilt``; ``make eco2-checks`` (49 free spare flops)
+
+The reader also worked through and found holding: the cone's truth table (the one row that differs, reset with
+``taken`` and ``last`` high, cannot occur since ``taken`` holds the reset), the reset alone, a ring reset alone, the
+halt and the beat after its edge, a waiting beat, ``out_tvalid`` low, the port bit's polarity through the tie-high,
+inverter and buffer, the net count, the island's place, the clock stub's effect and the output net's slew.

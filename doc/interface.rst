@@ -109,10 +109,17 @@ Tile parity (ECO 2)
    change while ``out_tvalid`` is high and ``out_tready`` low, it is low whenever ``out_tvalid`` is low, and a beat
    that a halt or a core reset withdraws before it is taken does not count.
 
-   Relation to ``STATUS.TILES``: ``TILES`` counts the same taken ``out_tlast`` beats, modulo 256, except the one beat
-   with ``out_tlast`` that may be taken in the cycle after a halt's edge, which ``TILES`` leaves out. Until such a
-   beat, bit 31 of the first beat of a tile equals ``TILES[0]`` read before that tile's first beat is taken; after
-   it, the two differ by one, until the next core reset clears both. A ring reset changes neither.
+   Relation to ``STATUS.TILES``: ``TILES`` counts the same taken ``out_tlast`` beats, modulo 256, except a beat with
+   ``out_tlast`` taken in the cycle after a halt's edge, which ``TILES`` leaves out. Bit 31 therefore equals
+   ``TILES[0]`` of a status sample taken between the taken ``out_tlast`` beat of tile ``n - 1`` and the first taken
+   beat of tile ``n``, XOR the parity of the number of such halt-cycle beats since the core reset. Since a status
+   read returns a sample up to 12 ``ring_clk`` cycles old, a read qualifies only if it leaves the block at least 12
+   ``ring_clk`` cycles after that ``out_tlast`` beat was taken and the sink has taken no beat of tile ``n`` by then.
+   A core reset clears both; a ring reset changes neither.
+
+   A core reset clears the parity, so the first tile after it carries bit 31 low whatever its index in the frame.
+   The port shows a core reset and a halt alike (a beat with bit 30 that follows no ``out_tlast``), so software must
+   clear the sink's own tile count with every core reset, as it restarts the sources.
 
 Pairing and the guide lead
 --------------------------

@@ -667,3 +667,105 @@ Result
    ``u_wmem1``'s across the MAC channel, which makes its clock pin the latest sink. Without the cap, islands in
    release 2.1's outline moved the tree enough to put six gates on one net, over the clock-path slew limit (run
    record ``compact layouts``).
+
+ECO 2: tile parity, metal-only, on the compact derivative
+---------------------------------------------------------
+
+ECO 2 (``hayward_bru_eco2``, release 2.3) defines ``out_tdata[31]`` as the parity of the output tile's index (see
+the interface specification, "Tile parity (ECO 2)"). The compact derivative's base layers are made, so the change is
+made in the metal layers of its routed layout: no cell is added, removed, moved or resized, and the spare cells carry
+the new register and its gates. The die, the limits and every implementation target are the derivative's.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+One register, ``tile_parity_q`` in ``bru_out_fifo``, beside ECO 1's ``start_q``, on free-running ``clk`` (the
+clock-gating patch gates only the FIFO's storage entries). The core reset clears it, a halt's flush does not, and a
+taken beat with ``out_last_q`` toggles it. The port bit is ``tile_parity_q & out_tvalid``. The patch (``eco/``) is
+applied to a copy of the derivative's RTL, model and bench, and its synthesis is the ECO's reference netlist.
+
+Cone on the spares
+~~~~~~~~~~~~~~~~~~
+
+The spare flop (SDFHx1) has only QN, so the cone is written on the inverted state. ``taken`` already holds the reset
+(``out_tvalid`` is low in reset), so the next state needs the reset only where the parity is high:
+
+======================  ==============================================  ======================
+net                     function                                        cell
+======================  ==============================================  ======================
+``eco2_taken_last_n``   NAND2(taken, last)                              ``spare_7_nand2_1``
+``eco2_taken_last``     INV(taken_last_n)                               ``spare_7_inv_1``
+``eco2_parity_n``       QN of the register                              ``spare_7_sdfh_1``
+``eco2_parity``         INV(parity_n)                                   ``spare_7_inv_2``
+``eco2_run_parity_n``   NAND2(run, parity)                              ``spare_7_nand2_2``
+``eco2_parity_next``    OAI22(run_parity_n, taken_last, parity,         ``spare_7_oai22_1``
+                        taken_last_n)
+``eco2_bit31_n``        AOI22(parity, valid, tie, tie)                  ``spare_7_aoi22_1``
+======================  ==============================================  ======================
+
+With the reset (``run`` low) the OAI22's first term is 1 and ``taken_last`` is 0, so the next state is 0. Out of
+reset it is ``parity`` XOR ``taken_last``. The register's SE and SI stay on the island's tie, so it is on no scan
+chain in either mode. ``out_tdata[31]`` is driven by a tie-high, an inverter and the port buffer; the inverter's input
+leaves the tie and takes ``eco2_bit31_n``. The sign-off equivalence check proves the result equal to the synthesized
+ECO netlist.
+
+Island 7 (origin 121.392, 4.320 um) is taken, not islands 9 and 18 by the port. It lies between the FIFO's control
+registers and holds every tap within 6 um: the AND that makes ``taken`` (0.8 um away), the reset's ``run`` net (its M3
+wire passes the island), ``last`` (the inverter after ``out_last_q``), ``valid`` (the AND of ``out_valid_q`` and
+``run``) and a leaf of free-running ``clk``. The nearest reset net to islands 9 and 18 is 30 um away. Only the port
+bit's new net crosses to the driver at x = 156.4 um (37 um). The island's NOR2s, BUF and tie stay free, and 49 spare
+flops remain in the other islands.
+
+Clock, taps and routing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The register's clock pin leaves its tie and joins ``clknet_leaf_31_clk_trunk_15843``, the leaf of the output FIFO's
+pointers, at its M2 wire above ``write_pointer[0]``'s clock pin, 5.8 um away. The leaf runs on M6 and M7 above, which
+stay as they are. Its 24 sinks spread by 1.0 ps at SS, so one more load of about 1 fF moves the leaf's arrival by
+about 1 ps and its slew by a few ps, within the 70 ps limit.
+
+Every existing net keeps its wires and vias. The stage routes the new connections in a scratch session of their own,
+from the patched layout's DEF: every net with wiring in a window 6 um beyond all the new pins, taps and the port
+bit's inverter (x 115 to 162 um and y up to 12 um, which holds the 37 um path to the inverter) is held as fixed wiring,
+a tapped net keeps only its new pins and a pin shape laid on its own M2 to M4 wire nearest them, nets outside the
+window are dropped, and the router works in M2 to M4 only. The new wiring is then encoded into the patched database
+itself: a tapped net's wire gains the new pieces (pieces that lie along its old wire are dropped or cut), and the new
+nets and the island's tie net, which lost pins, take theirs whole. The port bit's old tie net loses its wire (M2 and
+V1), and that tie is left open; the island's tie net loses wiring in M2 to M4 and V1 to V3, and the stage stops if a
+removed wire lies above M4. Thirteen nets gain or take wiring and one loses it, and a check of the final DEF against
+the start's proves that every other net keeps every statement of its wiring. The router's rule check and the wiring
+check run over the whole die on the final layout.
+
+Masks and timing
+~~~~~~~~~~~~~~~~
+
+We expect M2 to M4 and V1 to V3 to change, and M1 and everything from V4 up to stay, which ``[frozen]`` ``layers``
+holds in sign-off and the mask table in the hand-off views lists layer by layer. The new paths have the port budgets
+of 410 ps: ``out_tready`` to the register's D through ``taken`` and three gates, and the register to
+``out_tdata[31]`` through two gates, the 37 um wire, the inverter and the port buffer. We expect over +100 ps at SS
+on both. Today the worst output path is ``out_tdata[30]``'s at +173.0 ps and ``out_tready``'s worst path +86.4 ps. Hold into the register at FF is taken over every path into
+D: from ``out_tready`` (whose minimum input delay is 0), from ``out_valid_q``, ``out_last_q`` and the reset
+synchronizer on other leaves, and the register's own loop. The least of these must stay above the flow's 10 ps
+margin, and the island's buffer stays free for a hold fix. The worst setup (+28.0 ps, MAC pair adder) and hold paths
+are not touched.
+
+Scan
+~~~~
+
+The register is a working register that no chain loads or reads: its SE and SI stay tied and it keeps no scan
+connection in either mode, so the chains keep their lengths. In shift it captures its cone like any register, and in
+a capture pattern ``out_tdata[31]`` follows its state. Patterns made for the compact derivative expect that bit at 0;
+a pattern set for ECO 2 must treat the register as a non-scan flop and mask ``out_tdata[31]`` in capture, and the
+faults of its cone are not covered by scan. The scan check names the register.
+
+Result
+   ECO 2 meets every target of the derivative on its layout (run ``eco2 sign-off``): no cell added, removed, resized
+   or moved, the ports, pins, outline, base layers and V4 to M7 as they were, and only M2, M3, M4, V1, V2 and V3
+   changed. Setup is +28.0 ps at SS and hold +25.6 ps at SS and +10.3 ps at FF, the derivative's own paths; insertion
+   278.3 ps, skew 47.7 ps and clock-path slew 61.0 ps at SS are the derivative's to 0.1 ps. The tapped leaf's slew went
+   from 42.4 to 45.2 ps and its arrival spread from 1.0 to 1.3 ps at SS. Into the register, setup is +184.8 ps at SS
+   and hold +35.2 ps at FF. At ``out_tdata[31]``, hold is +100.5 ps at FF and setup +68.8 ps at SS, below the
+   expectation: the latest arrival is ``out_tvalid``'s, launched by the reset synchronizer, and it crosses the 37 um
+   wire from island 7 to the inverter behind the AOI22. The port is now the block's worst output, still within its
+   410 ps budget. Putting the AND beside the inverter instead (island 9's NAND2, with ``out_tvalid`` taken at its port
+   buffer and the register's output carried across) would move the long wire off that path.

@@ -1,6 +1,41 @@
 Hayward-BRU releases
 ====================
 
+Release 2.3
+-----------
+
+Release 2.3 adds ECO 2, ``hayward_bru_eco2``: the tile parity in ``out_tdata[31]`` on the compact derivative, made in
+its metal layers only through the spare cells of island 7. It is commit ``COMMIT``, tagged ``v2.3``. Releases 1.0,
+1.1, 2.0, 2.1 and 2.2 are unchanged in it: ``make`` still rebuilds their final DEFs byte for byte, and their views are
+as released. ECO 2's own sign-off gave ``SIGNOFF PASS`` with its record written (run ``eco2 sign-off``,
+``runs/33_eco2_signoff.rst``), and ``make release`` from a clean checkout of ``COMMIT`` with an empty build folder
+gave ``SIGNOFF PASS`` under the release bars on the six configurations (run ``release 2.3``,
+``runs/34_release_2_3.rst``).
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``out_tdata[31]`` carries the tile parity (interface specification, "Tile parity (ECO 2)"). Every other port,
+  register and cycle count is the compact derivative's.
+* The abstract is the compact derivative's, byte for byte: ``views/eco2/hayward_bru.lef`` equals
+  ``views/compact/hayward_bru.lef``.
+* The timing models have a new arc from ``clk`` to ``out_tdata[31]`` (``views/eco2/``), within the output budget of
+  410 ps at SS and FF.
+* The masks to make again are M2, M3, M4, V1, V2 and V3 (``views/eco2/hayward_bru_masks.csv``); the base layers, M1
+  and V4 to M9 are the compact derivative's.
+* ``views/eco2/hayward_bru_changes.csv`` lists each used spare's pins and nets, and
+  ``views/eco2/hayward_bru_spares.csv`` marks the used spares with the net that each drives.
+
+What 2.3 holds
+~~~~~~~~~~~~~~
+
+Beside everything that release 2.2 holds: ECO 2's RTL, model and bench patches and make rules (``eco/``), its
+planted faults (``tests/faults/``), its settings (``flow/settings_eco2.tcl``) and stage (``flow/eco2.tcl``,
+``flow/eco2_route.tcl``, ``flow/eco2_splice.py``, ``flow/eco2_finish.tcl``), the mask table, picture and timing
+report scripts, the spare table's and the spare check's change-list setting (whose default leaves the compact
+derivative's as they were), the side-by-side simulation of the compact derivative's and ECO 2's RTL, its sign-off
+configuration ``signoff/hayward_bru_eco2.toml`` with the locked limits, and its views in ``views/eco2/``.
+
 Release 2.2
 -----------
 

@@ -192,6 +192,30 @@ derivative carries the same RTL.
 each macro's ``ce`` and each register bank's load condition is high. On the build's copy it gives the same table as on
 release 1.1's.
 
+ECO 2
+-----
+
+ECO 2's bench is the compact derivative's with a patch (``eco/eco2_bench.patch``, applied by make to the ECO's copy).
+Its model keeps the tile parity, and the bench compares ``out_tdata[31]`` with it on every presented beat, checks that
+bits 31 and 30 are low whenever ``out_tvalid`` is low, and compares bit 31 of a tile's first beat with
+``STATUS.TILES[0]`` read while the output is quiet, allowing for the beat that ``TILES`` leaves out. The run
+``test=tile_parity`` (in place of the second ``test=resets`` run, since the sign-off command takes twelve runs) has
+one-beat and short tiles under random stalls, stalls of 2,000 and 3,000 cycles on a beat with and without
+``out_tlast`` in tiles of both parities, a halt that withdraws a waiting last beat, the waiting last beat released 1, 2,
+3 and 4 edges after the beat that missed its ``tlast`` (taken on the first three, withdrawn on the fourth, and left
+out of ``TILES`` only on the third), a halt after tiles 0 to 4 with the restart at tile 5 (bit 31 high), a ring reset
+and core resets mid-tile and under a waiting last beat with the parity high. The ECO's sign-off lists three planted
+faults, each a patch of the RTL patch, and the bench fails on each: the parity cleared by a halt's flush, the parity
+toggled by a last beat that is not taken, and bit 31 without ``out_tvalid``. Coverage is 99.3% of lines and 98.4% of
+branches, and 28 of 30 drawn mutants and 20 of 20 in control logic are caught. No drawn mutant fell in the parity
+register, so its logic rests on the checks and the planted faults.
+
+``make eco2-compare`` (in CI) runs the compact derivative's RTL and ECO 2's side by side under ECO 2's bench from the
+same reset and stimulus, and compares every output but ``out_tdata[31]`` with ``!==`` at every edge of its clock:
+over the bench's twelve runs and six more seeds (tile_parity, tile_start, stalls, resets, framing and lead) it
+compared 4,724,035 ``clk`` and 859,496 ``ring_clk`` cycles and found no difference. ``make eco2-compare-fails`` drives
+``out_tdata[30]`` from the parity in a scratch copy, and both of its runs end on a difference at ``out_tdata``.
+
 What is not simulated
 ---------------------
 

@@ -170,9 +170,11 @@ eco2-picture: $(ECO2_FLOW)/eco2.def flow/picture_dump.tcl flow/eco2_picture.py
 
 # TIMING OF THE ECO'S PATHS
 # After the sign-off runs of the compact derivative and of ECO 2: the tapped leaf's slew and arrival spread before
-# and after, and the new paths' setup and hold at SS and FF, with the sign-off runs' parasitics and constraints.
+# and after at SS and FF, with the runs' parasitics and constraints, and the sign-off run's own worst slacks at the
+# new register's D and at out_tdata[31] in every corner.
 ECO2_LEAF = $$(awk '$$1 == "tap" && $$3 ~ /\/CLK$$/ {print $$2}' $(ECO2_FLOW)/eco2_taps.txt)
 ECO2_REGISTER = $$(awk -F, '$$2 ~ /^SDF/ {print $$1; exit}' $(ECO2_FLOW)/eco2_changes.csv)
+ECO2_TIMING = build/signoff/hayward_bru_eco2/timing/func
 
 .PHONY: eco2-timing
 eco2-timing: $(ECO2_FLOW)/eco2.odb
@@ -180,14 +182,19 @@ eco2-timing: $(ECO2_FLOW)/eco2.odb
 	@for corner in ss ff; do \
 	  upper=$$(echo $$corner | tr a-z A-Z); \
 	  for level in compact eco2; do \
-	    if [ $$level = eco2 ]; then db=$(ECO2_FLOW)/eco2.odb; extra="REPORT_REGISTER=$(ECO2_REGISTER) REPORT_PORT=out_tdata[31]"; \
-	    else db=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb; extra=; fi; \
-	    env REPORT_CORNER=$$corner REPORT_DB=$$db REPORT_PARASITICS=build/signoff/hayward_bru_$$level/parasitics \
-	      REPORT_SDC=build/signoff/hayward_bru_eco2/timing/func/$$upper/effective.sdc REPORT_LEAF=$(ECO2_LEAF) $$extra \
+	    if [ $$level = eco2 ]; then db=$(ECO2_FLOW)/eco2.odb; else db=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb; fi; \
+	    REPORT_CORNER=$$corner REPORT_DB=$$db REPORT_PARASITICS=build/signoff/hayward_bru_$$level/parasitics \
+	      REPORT_SDC=$(ECO2_TIMING)/$$upper/effective.sdc REPORT_LEAF=$(ECO2_LEAF) \
 	      $(PNR) -log $(ECO2_DIR)/reports/timing_$${level}_$$corner.log flow/eco2_report.tcl > /dev/null \
 	      || { tail -5 $(ECO2_DIR)/reports/timing_$${level}_$$corner.log; exit 1; }; \
-	    grep -E '^(leaf|path) ' $(ECO2_DIR)/reports/timing_$${level}_$$corner.log | sed "s/^/$$level: /"; \
+	    grep -E '^leaf ' $(ECO2_DIR)/reports/timing_$${level}_$$corner.log | sed "s/^/$$level: /"; \
 	  done; \
+	done
+	@register=$(ECO2_REGISTER); for corner in SS TT FF; do \
+	  test -f $(ECO2_TIMING)/$$corner/sta.tsv || { echo "no sign-off timing at $$corner"; exit 1; }; \
+	  awk -F'\t' -v corner=$$corner -v pin="$$register/D" '$$1 == "slack" && ($$6 == pin || $$6 == "out_tdata[31]") \
+	    {printf "eco2: %s %s at %s: slack %.1f ps, from %s\n", $$6, $$3, corner, $$5 * 1000, $$7}' \
+	    $(ECO2_TIMING)/$$corner/sta.tsv; \
 	done
 
 # WIRING KEPT

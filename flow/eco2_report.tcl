@@ -29,23 +29,3 @@ foreach corner $corners {
   puts [format "leaf %s %s: sinks %d, slew max %.1f ps, arrival %.1f to %.1f ps, spread %.1f ps" \
     [$leaf getName] $corner [expr {[llength [$leaf getITerms]] - 1}] $worst_slew $early $late [expr {$late - $early}]]
 }
-
-# NEW PATHS
-# Into the parity register and out to the port bit, setup and hold, with the sign-off run's own constraints.
-if {[info exists ::env(REPORT_REGISTER)]} {
-  set register $::env(REPORT_REGISTER)
-  set corner [lindex $corners 0]
-  foreach delay {max min} {
-    foreach {from to} [list "" $register/D $register/CLK $::env(REPORT_PORT)] {
-      set arguments [list -path_delay $delay -corner $corner -to $to]
-      if {$from ne ""} {
-        lappend arguments -from $from
-      }
-      set path [lindex [find_timing_paths {*}$arguments] 0]
-      puts [format "path %s to %s, %s at %s: slack %.1f ps, from %s" [expr {$from eq "" ? "any" : $from}] $to \
-        [expr {$delay eq "max" ? "setup" : "hold"}] $corner [expr {[get_property $path slack] * 1000.0}] \
-        [get_full_name [get_property $path startpoint]]]
-      report_checks {*}$arguments -format full_clock_expanded -digits 4
-    }
-  }
-}

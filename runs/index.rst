@@ -380,3 +380,24 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,207.5
      - ``31_release_2_2.rst``
+   * - eco2 trial
+     - ``a267db0``
+     - ECO 2's metal-only stage on the compact derivative's routed layout; ``--only frozen,equiv,structure,timing`` passed; decided island 7, the pin shape on the tapped net's own wire, the splice's cut of pieces along old wires and the final step's encoding into the patched database
+     - +28.0
+     - 0
+     - +10.3
+     - n/a (no global route)
+     - 0 (whole die)
+     - 6,207.5
+     - ``32_eco2_layouts.rst``
+   * - eco2 sign-off
+     - ``be76b68``
+     - ECO 2's whole sign-off with its record written, SIGNOFF PASS (31 passed), and the project's checks on its layout
+     - +28.0
+     - 0
+     - +10.3
+     - n/a (no global route)
+     - 0 (whole die)
+     - 6,207.5
+     - ``33_eco2_signoff.rst``
+

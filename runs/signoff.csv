@@ -60,6 +60,22 @@ hayward_bru_eco1,setup_slack_ns,0.031782
 hayward_bru_eco1,synth_cells,35967
 hayward_bru_eco1,timed_endpoints,33234
 hayward_bru_eco1,wire_length_um,261730
+hayward_bru_eco2,bench_lockstep_tile_cycles,37720
+hayward_bru_eco2,bench_tile_cycles,21057
+hayward_bru_eco2,cell_area_um2,6207.48
+hayward_bru_eco2,core_area_um2,18235
+hayward_bru_eco2,die_area_um2,18830.3
+hayward_bru_eco2,excepted_endpoints,206
+hayward_bru_eco2,exceptions,13
+hayward_bru_eco2,hold_slack_ns,0.010261
+hayward_bru_eco2,max_delays_ns,0.909
+hayward_bru_eco2,period_ns,0.909
+hayward_bru_eco2,power_mw,33.7327
+hayward_bru_eco2,setup_slack_ns,0.027983
+hayward_bru_eco2,std_cell_power_mw,11.91
+hayward_bru_eco2,synth_cells,31154
+hayward_bru_eco2,timed_endpoints,33386
+hayward_bru_eco2,wire_length_um,250664
 hayward_bru_lp,bench_lockstep_tile_cycles,37720
 hayward_bru_lp,bench_tile_cycles,21057
 hayward_bru_lp,cell_area_um2,6237.79

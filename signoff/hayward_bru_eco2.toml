@@ -17,12 +17,13 @@ gds = "build/eco2/flow/eco2.gds"
 [frozen]
 start = "build/compact/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7"]
+layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "ECO 2 is made in M1 to M4 and V1 to V3 through the spare cells, on base layers that are already made"
 
 # ECO TARGETS
-# A metal-only change adds, removes, resizes and moves no cell. nets_rerouted is bounded by the plan's count of new
-# and tapped nets.
+# A metal-only change adds, removes, resizes and moves no cell. nets_rerouted is bounded by the plan's count: the
+# seven new nets, the five tapped nets and the island's tie net, which gain or take wiring, and the port bit's old
+# tie net, which loses it.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -38,6 +39,10 @@ max = 0
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14
 
 # ELECTRICAL LIMITS
 # The block's own data-path slew and fanout limits, which the SDCs of both modes set (the plan's electrical limits).

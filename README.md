@@ -10,7 +10,8 @@ so that the SoC floorplan takes it unchanged. Release 2.1 adds the low-power bui
 function at 1.1 GHz with clock gates in front of the SRAMs and of the register banks that load seldom, laid out anew
 in release 1.0's outline and pins. Release 2.2 adds the compact derivative `hayward_bru_compact`: release 2.1's
 function in a die of 80% of release 1.0's, with release 1.0's ports in the same order on each edge and islands of
-spare cells for a metal-only fix.
+spare cells for a metal-only fix. Release 2.3 adds ECO 2 `hayward_bru_eco2`: the tile parity in `out_tdata[31]`, made
+in the compact derivative's metal layers only through its spare cells.
 
 ![Placement by unit](doc/images/placement_units.png)
 
@@ -256,6 +257,44 @@ The floorplan that was judged at global route is in `runs/28_compact_floorplan.r
 stitching, the spares and the SRAM gates' feed in `runs/29_compact_layouts.rst`, and the before-and-after table
 against release 2.1 with the worst paths by unit in `runs/30_compact_signoff.rst`.
 
+## ECO 2: tile parity, metal-only
+
+`hayward_bru_eco2` is ECO 2 on the compact derivative: `out_tdata[31]`, zero since release 1.0, carries the parity of
+the output tile's index (see `doc/interface.rst`, "Tile parity (ECO 2)"), so that a sink that numbers tiles itself sees
+a dropped or doubled tile at the next tile's first beat. The derivative's base layers are made, so the change is made
+in its metal layers only: one register and six gates on the spare cells of island 7, beside the output FIFO's control
+registers, with no cell added, removed, moved or resized. The patch of the RTL, model and bench is in `eco/`; the
+stage (`make eco2`) maps the register's cone onto the spares, routes the new connections alone in M2 to M4 against the
+held wiring and splices them into the routed layout, so every existing net keeps its wires and vias. M2 to M4 and V1
+to V3 change; M1 and everything from V4 up do not. The plan's section "ECO 2: tile parity, metal-only, on the compact
+derivative" gives the cone, the spares, the taps and the routing, and `doc/design_review.rst` its review.
+
+![ECO 2: used spares and new wiring](doc/images/eco2_spares.png)
+
+The used spares (red, island 7 at the left; free spares in pink) and the new wire
+pieces by layer (M2 blue, M3 green, M4 red) over the compact derivative's placement, drawn by `make eco2-picture` from
+both final layouts. The long M4 net runs to the port bit's inverter at the right.
+
+Figures are from the run `eco2 sign-off` (ECO 2's sign-off with its record written) and the project's own checks and
+`make eco2-timing` on the same layout.
+
+| target (the specification's) | limit | ECO 2 | checked by |
+|---|---|---|---|
+| cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | sign-off `frozen`, `goals` |
+| ports, pin shapes, pin order, outline, base layers, V4 and up | unchanged | unchanged | sign-off `frozen` |
+| masks changed | M1 to M4, V1 to V3 at most | M2, M3, M4, V1, V2, V3 | `views/eco2/hayward_bru_masks.csv` |
+| abstract | equal to the compact derivative's | equal byte for byte | sign-off `rebuilt` |
+| nets rerouted | the plan's 14 | 14 (13 gained or took wiring, 1 lost it) | sign-off `frozen` |
+| new paths, setup at SS | slack >= 0 | +184.8 ps into the register (from `out_tready`); +68.8 ps at `out_tdata[31]` (from the reset synchronizer through `out_tvalid`) | sign-off `slack`, `make eco2-timing` |
+| new paths, hold at FF | slack >= 0 | +35.2 ps into the register, +100.5 ps at `out_tdata[31]` | sign-off `slack`, `make eco2-timing` |
+| `out_tready` port, setup / hold at SS | 410 ps budget | +86.8 / +100.0 ps (compact derivative: +86.4 / +119.6 ps) | sign-off `slack` |
+| core clock, setup at SS | 909 ps, slack >= 0 | +28.0 ps (the compact derivative's path) | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | +25.6 ps at SS, +10.3 ps at FF | sign-off `slack` |
+| tapped leaf, slew and arrival spread at SS | 70 ps slew | 45.2 ps (was 42.4), spread 1.3 ps (was 1.0) | `make eco2-timing` |
+| new connections, length | none | 0.2 to 5.8 um each at the taps and in the island; 37.1 um to the port bit's inverter | stage log |
+| router's rule check and wiring check, whole die | 0 | 0 and 0 | `make eco2` |
+| spares used and left | none | 7 used (1 flop, 6 gates) in island 7; 543 free, 49 flops | `make eco2-check-spares` |
+
 ## Release 2.2
 
 Release 2.2 adds the compact derivative to releases 1.0, 1.1, 2.0 and 2.1, which it leaves as they are. It is
@@ -391,8 +430,19 @@ leaves `rtl/` as frozen.
   slew at SS (61.0 ps) leaves 9 ps to the limit: `u_wmem0`'s gate shares a tree net with `u_wmem1`'s across the MAC
   channel, since the tree has 17 ungated leaves with 5 feeds for 8 SRAM gates. Its worst hold at FF (+10.3 ps) is a
   scan link at a chain cut between two clock branches.
-- The compact derivative's spare cells have not been used in a trial fix, so no run shows a metal-only change through
-  them. Every cell is within 12.1 um of an island in a straight line; the worst Manhattan distance is 17.2 um.
+- The compact derivative's spare cells are first used by ECO 2. Every cell is within 12.1 um of an island in a
+  straight line; the worst Manhattan distance is 17.2 um.
+- ECO 2's parity register is a spare flop on no scan chain, so a pattern set must treat it as a non-scan flop and
+  mask `out_tdata[31]` in capture, and its cone's faults are not covered by scan. No pattern set exists.
+- ECO 2's new connections were routed by the router in a scratch session with the other nets held as fixed wiring and
+  the tapped nets cut down to their new pins and a pin shape on their own wire; the faults that session reports (the
+  tapped nets' old pins against their wiring) exist only there. The final layout's rule and wiring checks run over
+  the whole die (0 and 0); the sign-off command's DRC windows of run `eco2 sign-off` held only part of the new metal
+  (98% of the new M4, 38 to 67% of the other new layers, `runs/33_eco2_signoff.rst`).
+- ECO 2's bench took the place of the second `test=resets` run with its `test=tile_parity` run, since the sign-off
+  command takes twelve runs; the resets test keeps its first run. No drawn mutant fell in the parity register, so
+  its logic rests on the bench's checks and the three planted faults. The model's count of halt-cycle beats is
+  exercised with one such beat.
 - The compact derivative meets its own starting utilization (64.6%, the plan's range 62.5 to 66.5%), not the
   requirements' 53%, which no core inside the locked die of 18,870 um2 can give.
 - The low-power build's worst setup path (+23.9 ps, the requantizer's product) launches behind one stage gate and is
@@ -424,12 +474,17 @@ flow through placement with the same checks, its early run, the equivalence of i
 standard-cell power check on bad reports and the proof behind its new surviving mutant, the side-by-side simulation
 of release 1.1's and the build's RTL with its failing case, and for the compact derivative its flow through global
 placement with the constraint, floorplan, pin and spare checks (the last two with their failing cases), its early
-run and the equivalence of its placed netlist with its RTL. Its last line counts the steps that passed and failed.
+run and the equivalence of its placed netlist with its RTL, and for ECO 2 its bench, coverage, mutants and
+four-state check on the patched copy and the side-by-side simulation of the compact derivative's and ECO 2's RTL
+with its failing case. Its last line counts the steps that passed and failed.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, the ECO, the 1.2 GHz grade, the
-low-power build and the compact derivative, and runs the whole sign-off on all five configurations and the project's
-own checks on all five layouts, the build's standard-cell power check and the derivative's pin and spare checks among
-them; `make release` does the same with the sign-off command's release bars. The `compact-` targets (`make
+`make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, ECO 1, the 1.2 GHz grade, the
+low-power build, the compact derivative and ECO 2, and runs the whole sign-off on all six configurations and the
+project's own checks on all six layouts, the build's standard-cell power check, the derivative's pin and spare checks
+and ECO 2's spare and wiring checks with their failing cases among them; `make release` does the same with the
+sign-off command's release bars. The `eco2-` targets (`make eco2`, `eco2-gds`, `eco2-views`, `eco2-checks`,
+`eco2-check-spares`, `eco2-check-wiring`, `eco2-picture`, `eco2-timing`, `eco2-release-views`) build, check, draw and
+time ECO 2 in `build/eco2/`. The `compact-` targets (`make
 compact-gds`, `compact-views`, `compact-checks`, `compact-check-pins`, `compact-check-spares`, `compact-picture`,
 `compact-release-views`) do the same for the derivative in `build/compact/`. `make lp-gds`, `make lp-views`, `make lp-checks`, `make lp-picture` and `make lp-release-views` do for
 the low-power build in `build/lp/` what the `1g2-` targets do for the grade; `make lp-start` measures release 1.1's
@@ -458,13 +513,14 @@ OpenROAD and KLayout draw the pictures, and KLayout merges the GDS. The README's
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the testbench, the reference model, and simulation models of the macros and the clock gate cell |
 | `constraints/` | constraints for functional mode, scan shift and the layout flow, for 909 ps, the 1.2 GHz grade, the low-power build and the compact derivative |
-| `flow/` | the layout stages, from floorplan to the final database, the ECO stages, the hand-off views, the power estimate, and the ordered pin step, the spare islands, and the grade's, the low-power build's and the compact derivative's settings and make rules |
+| `flow/` | the layout stages, from floorplan to the final database, the ECO stages (ECO 2's metal-only stage, routing step and wiring splice among them), the hand-off views, the power estimate, and the ordered pin step, the spare islands, and the grade's, the low-power build's, the compact derivative's and ECO 2's settings and make rules |
 | `lp/` | the low-power build's clock-gating patch, the duty monitor, the power breakdown by unit, the gate-enable report and the side-by-side simulation of release 1.1's and the build's RTL |
-| `eco/` | the ECO's patches to the RTL, model and bench, and its make rules |
+| `eco/` | ECO 1's and ECO 2's patches to the RTL, model and bench, ECO 2's side-by-side top, and their make rules |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configurations of release 1.0, ECO 1, the 1.2 GHz grade, the low-power build and the compact derivative, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0, ECO 1, the 1.2 GHz grade, the low-power build, the compact derivative and ECO 2, and the specification's limits |
 | `doc/` | the plan, the interface specification, the design review, the verification and integration notes, the release notes |
-| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), those of ECO 1 in `views/eco1/`, those of the 1.2 GHz grade in `views/1g2/` and those of the low-power build in `views/lp/` and those of the compact derivative in `views/compact/` |
-| `tests/cases/` | the proof harnesses behind the surviving mutants, bad reports for the standard-cell power check, and the scripts that make the failing cases of the pin and spare checks and the side-by-side simulation |
+| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), those of ECO 1 in `views/eco1/`, those of the 1.2 GHz grade in `views/1g2/` and those of the low-power build in `views/lp/` and those of the compact derivative in `views/compact/` and those of ECO 2 in `views/eco2/` |
+| `tests/cases/` | the proof harnesses behind the surviving mutants, bad reports for the standard-cell power check, and the scripts that make the failing cases of the pin, spare and wiring checks and the side-by-side simulation |
+| `tests/faults/` | ECO 2's planted faults, which its sign-off configuration lists |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
