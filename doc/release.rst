@@ -5,12 +5,9 @@ Release 2.3
 -----------
 
 Release 2.3 adds ECO 2, ``hayward_bru_eco2``: the tile parity in ``out_tdata[31]`` on the compact derivative, made in
-its metal layers only through the spare cells of island 7. It is commit ``COMMIT``, tagged ``v2.3``. Releases 1.0,
-1.1, 2.0, 2.1 and 2.2 are unchanged in it: ``make`` still rebuilds their final DEFs byte for byte, and their views are
-as released. ECO 2's own sign-off gave ``SIGNOFF PASS`` with its record written (run ``eco2 sign-off``,
-``runs/33_eco2_signoff.rst``), and ``make release`` from a clean checkout of ``COMMIT`` with an empty build folder
-gave ``SIGNOFF PASS`` under the release bars on the six configurations (run ``release 2.3``,
-``runs/34_release_2_3.rst``).
+its metal layers only through the spare cells of island 7. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are unchanged in it:
+``make`` still rebuilds their final DEFs byte for byte, and their views are as released. ECO 2's own sign-off gave
+``SIGNOFF PASS`` with its record written (run ``eco2 sign-off``, ``runs/33_eco2_signoff.rst``).
 
 What changes for the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
