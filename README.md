@@ -265,7 +265,7 @@ a dropped or doubled tile at the next tile's first beat. The derivative's base l
 in its metal layers only: one register and six gates on the spare cells of island 7, beside the output FIFO's control
 registers, with no cell added, removed, moved or resized. The patch of the RTL, model and bench is in `eco/`; the
 stage (`make eco2`) maps the register's cone onto the spares, routes the new connections alone in M2 to M4 against the
-held wiring and splices them into the routed layout, so every existing net keeps its wires and vias. M2 to M4 and V1
+held wiring and encodes them into the routed layout, so every existing net keeps its wires and vias. M2 to M4 and V1
 to V3 change; M1 and everything from V4 up do not. The plan's section "ECO 2: tile parity, metal-only, on the compact
 derivative" gives the cone, the spares, the taps and the routing, and `doc/design_review.rst` its review.
 
@@ -284,7 +284,7 @@ Figures are from the run `eco2 sign-off` (ECO 2's sign-off with its record writt
 | ports, pin shapes, pin order, outline, base layers, V4 and up | unchanged | unchanged | sign-off `frozen` |
 | masks changed | M1 to M4, V1 to V3 at most | M2, M3, M4, V1, V2, V3 | `views/eco2/hayward_bru_masks.csv` |
 | abstract | equal to the compact derivative's | equal byte for byte | sign-off `rebuilt` |
-| nets rerouted | the plan's 14 | 14 (13 gained or took wiring, 1 lost it) | sign-off `frozen` |
+| nets rerouted | the plan's 14 | 14 (13 gained or took wiring, 1 lost it) | sign-off `goals`; `make eco2-check-wiring` (every other net keeps every wire and via) |
 | new paths, setup at SS | slack >= 0 | +184.8 ps into the register (from `out_tready`); +68.8 ps at `out_tdata[31]` (from the reset synchronizer through `out_tvalid`) | sign-off `slack`, `make eco2-timing` |
 | new paths, hold at FF | slack >= 0 | +35.2 ps into the register, +100.5 ps at `out_tdata[31]` | sign-off `slack`, `make eco2-timing` |
 | `out_tready` port, setup / hold at SS | 410 ps budget | +86.8 / +100.0 ps (compact derivative: +86.4 / +119.6 ps) | sign-off `slack` |
@@ -293,6 +293,15 @@ Figures are from the run `eco2 sign-off` (ECO 2's sign-off with its record writt
 | tapped leaf, slew and arrival spread at SS | 70 ps slew | 45.2 ps (was 42.4), spread 1.3 ps (was 1.0) | `make eco2-timing` |
 | new connections, length | none | 0.2 to 5.8 um each at the taps and in the island; 37.1 um to the port bit's inverter | stage log |
 | router's rule check and wiring check, whole die | 0 | 0 and 0 | `make eco2` |
+| die area | <= 18,870 um2 | 18,830.3 um2, the derivative's | sign-off `goals` |
+| power on the workload, TT / standard cells | <= 47.0 / 12.6 mW | 33.73 / 11.91 mW (derivative: 33.73 / 11.91) | sign-off `power`, `goals` |
+| scan shift, setup / hold | slack >= 0 | +815.7 / +10.3 ps | sign-off `slack` |
+| port budgets (455, 364, 410 ps; ring 2.0 ns) | as the limits file | met, `out_tdata[31]`'s new arc included | sign-off `slack`; `make eco2-views` |
+| core clock insertion / skew at SS, every sink | <= 350 / 80 ps | 278.3 / 47.7 ps, the new register included | `make eco2-checks` (clock) |
+| clock-path slew, both modes, SS/TT/FF | <= 70 ps | 61.0 / 47.4 / 41.7 ps | `make eco2-checks` (clock slew) |
+| SLVT share, signal layers, IR drop | <= 28%, M1 to M7, <= 2% | 10.1%, M7, 0.58% | `make eco2-checks`; sign-off `routing`, `ir` |
+| eight scan chains within 5%, slices within 1 um | 5%, 1 um | 979 to 981 flops (0.2%) shifted clean; 0.000 um | `make eco2-checks` (scan, slices) |
+| sign-off DRC windows over the new metal | none | 2 of 41 windows: 98% of the new M4, 38 to 67% of the other layers | `runs/drc_window_cover.py` |
 | spares used and left | none | 7 used (1 flop, 6 gates) in island 7; 543 free, 49 flops | `make eco2-check-spares` |
 
 ## Release 2.2
