@@ -703,8 +703,8 @@ net                     function                                        cell
 ``eco2_bit31_n``        AOI22(parity, valid, tie, tie)                  ``spare_7_aoi22_1``
 ======================  ==============================================  ======================
 
-With the reset (``run`` low) the OAI22's first term is 1 and ``taken_last`` is 0, so the next state is 0. Out of
-reset it is ``parity`` XOR ``taken_last``. The register's SE and SI stay on the island's tie, so it is on no scan
+With the reset (``run`` low) ``run_parity_n`` and ``taken_last_n`` are both 1, so both ORs of the OAI22 are 1 and
+the next state is 0. Out of reset it is ``parity`` XOR ``taken_last``. The register's SE and SI stay on the island's tie, so it is on no scan
 chain in either mode. ``out_tdata[31]`` is driven by a tie-high, an inverter and the port buffer; the inverter's input
 leaves the tie and takes ``eco2_bit31_n``. The sign-off equivalence check proves the result equal to the synthesized
 ECO netlist.
@@ -743,8 +743,8 @@ We expect M2 to M4 and V1 to V3 to change, and M1 and everything from V4 up to s
 holds in sign-off and the mask table in the hand-off views lists layer by layer. The new paths have the port budgets
 of 410 ps: ``out_tready`` to the register's D through ``taken`` and three gates, and the register to
 ``out_tdata[31]`` through two gates, the 37 um wire, the inverter and the port buffer. We expect over +100 ps at SS
-on both. Today the worst output path is ``out_tdata[30]``'s at +173.0 ps and ``out_tready``'s worst path +86.4 ps. Hold into the register at FF is taken over every path into
-D: from ``out_tready`` (whose minimum input delay is 0), from ``out_valid_q``, ``out_last_q`` and the reset
+on both. Today the worst output path is ``out_tdata[30]``'s at +173.0 ps and ``out_tready``'s worst path +86.4 ps.
+Hold into the register at FF is taken over every path into D: from ``out_tready`` (whose minimum input delay is 0), from ``out_valid_q``, ``out_last_q`` and the reset
 synchronizer on other leaves, and the register's own loop. The least of these must stay above the flow's 10 ps
 margin, and the island's buffer stays free for a hold fix. The worst setup (+28.0 ps, MAC pair adder) and hold paths
 are not touched.
@@ -760,8 +760,8 @@ faults of its cone are not covered by scan. The scan check names the register.
 
 Result
    ECO 2 meets every target of the derivative on its layout (run ``eco2 sign-off``): no cell added, removed, resized
-   or moved, the ports, pins, outline, base layers and V4 to M7 as they were, and only M2, M3, M4, V1, V2 and V3
-   changed. Setup is +28.0 ps at SS and hold +25.6 ps at SS and +10.3 ps at FF, the derivative's own paths; insertion
+   or moved, the ports, pins, outline, base layers and V4 to M9 as they were (V7 to M9 in run ``eco2 frozen``), and only
+   M2, M3, M4, V1, V2 and V3 changed. Setup is +28.0 ps at SS and hold +25.6 ps at SS and +10.3 ps at FF, the derivative's own paths; insertion
    278.3 ps, skew 47.7 ps and clock-path slew 61.0 ps at SS are the derivative's to 0.1 ps. The tapped leaf's slew went
    from 42.4 to 45.2 ps and its arrival spread from 1.0 to 1.3 ps at SS. Into the register, setup is +184.8 ps at SS
    and hold +35.2 ps at FF. At ``out_tdata[31]``, hold is +100.5 ps at FF and setup +68.8 ps at SS, below the
