@@ -115,6 +115,8 @@ The sign-off command's DRC ran its deck on 41 of the die's 204 windows (``--seed
 Two of them (32 and 35) hold new metal of the ECO: by area, 98.3% of the new M4, 66.0% of the new M2 and 37.8% of the
 new M3, and 50 to 67% of the new vias. So the sign-off windows covered the changed nets in part, not whole. The
 router's rule check on the final layout covers the whole die and found 0 violations, and the wiring check 0 faults.
+Its stricter reading, which it reports and does not count, finds 2,457 staggered line ends against the compact
+derivative's 2,456 and the same 625 cuts at tight line ends.
 ``runs/drc_window_cover.py`` computes the share: the new metal (the ECO's GDS less the compact derivative's, layer
 by layer) against the shapes of each window's GDS.
 
