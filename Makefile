@@ -106,7 +106,7 @@ TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-funct
   1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
   lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails compact-place-check compact-check-floorplan \
   compact-check-pins compact-check-pins-fails compact-check-spares compact-check-spares-fails compact-early compact-equiv \
-  eco2-function eco2-xcheck eco2-compare eco2-compare-fails
+  eco2-bench eco2-compare eco2-compare-fails
 
 test:
 	@passed=0; failed=0; \

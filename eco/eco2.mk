@@ -144,10 +144,15 @@ eco2-xcheck: $(ECO2_DESIGN)
 	  SIM_DIR=$(ECO2_DIR)/sim
 
 # SIGN-OFF OF THE ECO
-# CI runs the patched copy's bench, coverage and mutants, and the planted faults.
-.PHONY: eco2-function
+# CI runs the patched copy's bench; its coverage, mutants and planted faults run in the whole sign-off, and
+# eco2-function runs them alone.
+.PHONY: eco2-bench eco2-function
+eco2-bench: $(ECO2_DESIGN)
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench -j $(JOBS) --out $(ECO2_DIR)/signoff-bench
+
 eco2-function: $(ECO2_DESIGN)
-	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(ECO2_DIR)/signoff-function
+	$(SIGNOFF) run $(ECO2_CONFIG) --only lock,design,bench,coverage,mutants,faults -j $(JOBS) \
+	  --out $(ECO2_DIR)/signoff-function
 
 # PICTURE OF THE ECO
 # The used spares and the ECO's new wire pieces over the compact derivative's placement, from both final DEFs.

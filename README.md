@@ -20,15 +20,15 @@ The picture is drawn from the final layout by `make picture`, which also draws t
 them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge, the blender's layer slices at the
 west pins.
 
-The block is signed off in all five configurations: release 1.0's layout, the ECO's layout, the 1.2 GHz grade's
-layout and the low-power build's layout in release 1.0's frozen outline each end in `SIGNOFF PASS` in the whole
-`make signoff` of the run `full sign-off 2.1` (a clean checkout of commit `2e2d7f4`, see `runs/index.rst`), the
-compact derivative's layout ends in `SIGNOFF PASS` in its run `compact layout`, and the project's own checks pass on
-all five. The run `release 2.2`, `make release` from a clean checkout of commit `4ad18f3`, gave `SIGNOFF PASS` on all
-five under the release bars (section Release 2.2). `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core
-(176.85 x 133.38 um die), and the compact derivative's at a 158.166 x 115.29 um core (160.326 x 117.45 um die). The
+The block is signed off in all six configurations: release 1.0's layout, ECO 1's, the 1.2 GHz grade's and the
+low-power build's in release 1.0's frozen outline, the compact derivative's and ECO 2's on it each end in
+`SIGNOFF PASS` in the run `release 2.3`, `make release` from a clean checkout of commit `8692a0c` under the release
+bars (section Release 2.3), with every record written by an earlier run compared and unchanged, and the project's own
+checks pass on all six. `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core (176.85 x
+133.38 um die), and the compact derivative's and ECO 2's at a 158.166 x 115.29 um core (160.326 x 117.45 um die). The
 hand-off views are released in `views/` (release 1.0), `views/eco1/` (ECO 1), `views/1g2/` (the grade), `views/lp/`
-(the low-power build) and `views/compact/` (the compact derivative); see the release sections and `doc/release.rst`.
+(the low-power build), `views/compact/` (the compact derivative) and `views/eco2/` (ECO 2); see the release sections
+and `doc/release.rst`.
 
 ## Targets and results
 
@@ -304,6 +304,23 @@ Figures are from the run `eco2 sign-off` (ECO 2's sign-off with its record writt
 | sign-off DRC windows over the new metal | none | 2 of 41 windows: 98% of the new M4, 38 to 67% of the other layers | `runs/drc_window_cover.py` |
 | spares used and left | none | 7 used (1 flop, 6 gates) in island 7; 543 free, 49 flops | `make eco2-check-spares` |
 
+## Release 2.3
+
+Release 2.3 adds ECO 2 to releases 1.0, 1.1, 2.0, 2.1 and 2.2, which it leaves as they are. It is commit `8692a0c`,
+tagged `v2.3` (the commit is named here, in `doc/release.rst` and in `runs/34_release_2_3.rst`, because tags may not
+travel with the repository). What ECO 2 changes for the top level is in `doc/integration.rst` and `doc/release.rst`.
+
+- Closed: every check of the sign-off command on all six configurations and every project check on the six
+  layouts. `signoff/pending` is empty.
+- Open: nothing in the sign-off. The known limits are listed under Limits of these results below.
+- `make release` from a clean checkout of `8692a0c`, with an empty build folder, rebuilt the six levels and gave
+  `SIGNOFF PASS` under the release bars on all six (30, 31, 31, 31, 31 and 32 checks passed), with every record
+  compared and unchanged (ECO 2's written by the run `eco2 sign-off`), the final DEFs of releases 1.0 to 2.2 byte for
+  byte those of release 2.2, and every project check passing, in 175 minutes at 8 threads (run `release 2.3`,
+  `runs/34_release_2_3.rst`).
+- CI (`.ci/run`, which runs `make test`) in a fresh clone of `8692a0c` with an empty HOME, beside the release run:
+  34 passed, 0 failed, in 20.5 minutes; CI_README.
+
 ## Release 2.2
 
 Release 2.2 adds the compact derivative to releases 1.0, 1.1, 2.0 and 2.1, which it leaves as they are. It is
@@ -483,9 +500,9 @@ flow through placement with the same checks, its early run, the equivalence of i
 standard-cell power check on bad reports and the proof behind its new surviving mutant, the side-by-side simulation
 of release 1.1's and the build's RTL with its failing case, and for the compact derivative its flow through global
 placement with the constraint, floorplan, pin and spare checks (the last two with their failing cases), its early
-run and the equivalence of its placed netlist with its RTL, and for ECO 2 its bench, coverage, mutants and
-four-state check on the patched copy and the side-by-side simulation of the compact derivative's and ECO 2's RTL
-with its failing case. Its last line counts the steps that passed and failed.
+run and the equivalence of its placed netlist with its RTL, and for ECO 2 its bench on the patched copy and the
+side-by-side simulation of the compact derivative's and ECO 2's RTL with its failing case (ECO 2's coverage, mutants,
+planted faults and four-state check run in `make signoff`, and `make eco2-function` runs the first three alone). Its last line counts the steps that passed and failed.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, ECO 1, the 1.2 GHz grade, the
 low-power build, the compact derivative and ECO 2, and runs the whole sign-off on all six configurations and the
