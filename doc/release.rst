@@ -6,8 +6,11 @@ Release 2.3
 
 Release 2.3 adds ECO 2, ``hayward_bru_eco2``: the tile parity in ``out_tdata[31]`` on the compact derivative, made in
 its metal layers only through the spare cells of island 7. Releases 1.0, 1.1, 2.0, 2.1 and 2.2 are unchanged in it:
-``make`` still rebuilds their final DEFs byte for byte, and their views are as released. ECO 2's own sign-off gave
-``SIGNOFF PASS`` with its record written (run ``eco2 sign-off``, ``runs/33_eco2_signoff.rst``).
+``make`` still rebuilds their final DEFs byte for byte, and their views are as released. It is commit ``8692a0c``,
+tagged ``v2.3``. ECO 2's own sign-off gave ``SIGNOFF PASS`` with its record written (run ``eco2 sign-off``,
+``runs/33_eco2_signoff.rst``), and ``make release`` from a clean checkout of ``8692a0c`` with an empty build folder
+gave ``SIGNOFF PASS`` under the release bars on the six configurations, every record compared and unchanged, and
+every project check passing (run ``release 2.3``, ``runs/34_release_2_3.rst``, 175 minutes at 8 threads).
 
 What changes for the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

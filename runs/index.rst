@@ -400,4 +400,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0 (whole die)
      - 6,207.5
      - ``33_eco2_signoff.rst``
-
+   * - release 2.3
+     - ``8692a0c``
+     - clean checkout, ``make release`` of release 1.0, ECO 1, the grade, the low-power build, the compact derivative and ECO 2, all six SIGNOFF PASS under the release bars, every record compared and unchanged
+     - +28.0
+     - 0
+     - +10.3
+     - 57 first pass, 18 gcell edges at one track after repair (the compact derivative's); none for ECO 2
+     - 0
+     - 6,207.5
+     - ``34_release_2_3.rst``

@@ -319,7 +319,10 @@ travel with the repository). What ECO 2 changes for the top level is in `doc/int
   byte those of release 2.2, and every project check passing, in 175 minutes at 8 threads (run `release 2.3`,
   `runs/34_release_2_3.rst`).
 - CI (`.ci/run`, which runs `make test`) in a fresh clone of `8692a0c` with an empty HOME, beside the release run:
-  34 passed, 0 failed, in 20.5 minutes; CI_README.
+  34 passed, 0 failed, in 20.5 minutes, and 22.2 minutes alone on the documents that followed. Commit `e942f7e` then
+  left ECO 2's coverage, mutants and four-state check to `make signoff`, which changes no step of the release:
+  `.ci/run` in a fresh clone of `e942f7e` with nothing else running gave 33 passed, 0 failed, in 18.3 minutes
+  (run `release 2.3`).
 
 ## Release 2.2
 
