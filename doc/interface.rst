@@ -174,7 +174,8 @@ Weight words
    tap. Its address is ``base + (g * NI + j) * T + t``, with ``g`` the output group, ``j`` the input group, ``NI``
    the layer's input groups (1, 1, 3, 1), ``T`` its taps (9, 9, 9, 1) and ``base`` 0, 18, 54 and 108. Bits
    ``64c + 8k + 7 : 64c + 8k`` hold the weight from input channel ``8j + k`` to output channel ``4g + c``. Words 0 to 63
-   are stored in ``u_wmem0`` and 64 to 127 in ``u_wmem1``. Words 109 to 127 can be written and are never read.
+   are stored in ``u_wmem0`` and 64 to 127 in ``u_wmem1``. Words 109 to 127 can be written and are never read. The
+   two-bank derivative holds two such sets of words, one a bank, in ``u_wmem`` (see Weight banks).
 
 Accumulator
    The sum is formed in 24-bit two's complement. With INT8 inputs it cannot overflow (at most 27 x 8 x 16,384).
@@ -266,7 +267,8 @@ Packet edge cases are settled as follows.
   wrapped.
 * A packet ends at its first idle word, even before ``N`` data words. Valid words after the ``N``-th are ignored up to
   the next idle word.
-* A status read replaces only its first data word. With ``N = 0`` nothing is replaced. Every data word of a control
+* A status read replaces only its first data word, and in the two-bank derivative its first two when ``N`` is 2 or
+  more (see Weight banks). With ``N = 0`` nothing is replaced. Every data word of a control
   write is written to ``CTRL``, so the last one wins.
 * After a ring reset the block takes no header until it has seen an idle word, so it never takes a data word of a
   passing packet for a header.
@@ -276,8 +278,9 @@ Packet edge cases are settled as follows.
 The address word and every data word of a write packet for this block cross to ``clk`` through an eight-entry
 asynchronous FIFO with Gray-coded pointers. Each entry is ``{kind[1:0], address flag, word[15:0]}``, with kind 1 for a
 weight write, 2 for a parameter write and 3 for a control write. The core side takes one word a cycle and
-assembles weight words and parameter entries. A weight word is written into ``u_wmem0`` or ``u_wmem1`` within 8
-``clk`` cycles of its last ring word reaching the core, and a parameter entry within 2 cycles.
+assembles weight words and parameter entries. A weight word is written into ``u_wmem0`` or ``u_wmem1`` (``u_wmem`` in
+the two-bank derivative) within 8 ``clk`` cycles of its last ring word reaching the core, and a parameter entry
+within 2 cycles.
 
 Registers
 ---------
@@ -289,6 +292,8 @@ bit    name            function
 =====  ==============  ============================================================================================
 0      ``ENABLE``      The streams may start new tiles, and the network may start ``L1``, only while it is high.
 1      ``CLEAR``       Writing 1 clears the sticky flags of ``STATUS``. Reads as 0.
+2      ``WBANK``       Two-bank derivative only: the bank of weights and parameters that the next tile reads (see
+                       Weight banks). Other releases ignore the bit.
 =====  ==============  ============================================================================================
 
 ``STATUS`` (copy in the ring domain)
@@ -333,6 +338,100 @@ parameter table: ring write and          A write takes effect on the next cycle.
 requantizer read                         entry in the same cycle gets the old or the new value, which is free.
 =======================================  ==========================================================================
 
+Weight banks (two-bank derivative)
+----------------------------------
+
+The two-bank derivative (``hayward_bru_wbank``, release 3.0) holds two complete networks, each of 109 weight words
+and 36 parameter entries, in two banks. The weights of both banks are in one memory, ``u_wmem``, where word ``w`` of
+bank ``b`` is word ``128b + w``. The parameter table holds two sets of 36 entries, one a bank. Software loads the
+next network into the bank that no tile reads while tiles stream, and switches banks with one control write, so a
+network change needs no halt and drops no tile. Everything else is as in release 2.3, the tile parity in
+``out_tdata[31]`` included.
+
+Bank of a tile
+   The network samples ``CTRL.WBANK`` in the cycle in which a tile's ``L1`` starts and holds that bank until the
+   tile's ``L4`` has written its last map word. Every weight word and parameter entry that the tile reads comes from
+   that bank, whatever is written to ``CTRL`` meanwhile.
+
+   ``L1`` starts in a cycle in which ``ENABLE`` is already high, so a control write that sets ``ENABLE`` and
+   ``WBANK`` together starts the next tile on the new bank. A control write whose new value reaches ``CTRL`` on the
+   edge that ends the cycle in which ``L1`` starts is not seen by that tile: the tile reads the bank that ``CTRL``
+   held before the write, and the next tile reads the new one. Either way a tile reads one bank only.
+
+   A halt clears ``ENABLE`` and keeps ``WBANK``. The tile that the sources send again after the restart is a new tile
+   to the network, and it reads the bank that ``CTRL.WBANK`` holds when its ``L1`` starts, which is the bank selected
+   at the restart. A core reset clears ``CTRL`` (``ENABLE`` and ``WBANK``), ``NET_BANK`` and both parameter sets.
+   ``u_wmem`` keeps the weights of both banks. Software therefore writes both parameter sets again and ``WBANK``
+   before it sets ``ENABLE``.
+
+Packets
+   ``address[7]`` of a weight or parameter packet is its bank.
+
+   * A weight write writes word ``address[6:0] + m`` of bank ``address[7]``. A word of 128 or more is ignored, so a
+     packet never runs over from bank 0 into bank 1.
+   * A parameter write writes entry ``address[5:0] + m`` of bank ``address[7]``. An entry of 36 or more is ignored.
+     Address bit 6 is not read.
+   * Release 2.3 and earlier did not read address bit 7. Software that set it (for example by writing weights from
+     address ``0x80``) writes bank 1 on the derivative. Software that keeps the bit clear and leaves ``WBANK`` low
+     sees release 2.3's behaviour.
+
+   Writes keep their ring order through the crossing FIFO, and a control word is taken from the FIFO only after every
+   weight word and parameter entry ahead of it has been written. A control write that follows a load therefore takes
+   effect no earlier than the load's last write.
+
+``STATUS1``
+   A status read with ``N`` of 2 or more returns ``STATUS`` in its first data word and ``STATUS1`` in its second.
+   Data words after the second pass unchanged, and a read with ``N`` of 1 returns ``STATUS`` alone, as in release
+   2.3. Other releases pass the second data word unchanged.
+
+   =====  ==============  ==========================================================================================
+   bit    name            function
+   =====  ==============  ==========================================================================================
+   0      ``WBANK``       ``CTRL.WBANK``
+   1      ``NET_BANK``    the bank of the tile that the network runs or last ran, 0 after a core reset
+   15:2   none            zero
+   =====  ==============  ==========================================================================================
+
+   ``STATUS1`` is sampled in the same core cycle as ``STATUS``, so it has the same age: at most 12 ``ring_clk``
+   cycles when its word leaves the block. While the core is in reset it reads as zero. ``NET_BANK`` changes in the
+   cycle in which ``L1`` starts, and a halt leaves it as it is. The network runs one tile at a time and a tile's
+   ``L1`` starts only after the previous tile's ``L4`` has ended, so once a read returns ``NET_BANK`` equal to ``b``,
+   no tile reads the other bank until software selects it again and a later tile starts.
+
+Shared resources
+   ==========================================  =====================================================================
+   resource and requesters                     outcome
+   ==========================================  =====================================================================
+   weight port: ring write into the bank that  The network leaves a one-cycle gap for the write. The tile's result
+   the tile in the network reads, and the      changes from some tap on, in an order that is free, as in release 2.3.
+   network read
+   weight port: ring write into the other      The network leaves a one-cycle gap for the write. No tile's result
+   bank, and the network read                  changes.
+   parameter table: ring write into the set    A write takes effect on the next cycle. A requantizer lane that reads
+   of the tile in the network, and the         the entry in the same cycle gets the old or the new value, which is
+   requantizer read                            free.
+   parameter table: ring write into the        No tile's result changes.
+   other set, and the requantizer read
+   ==========================================  =====================================================================
+
+   The bank in use is ``NET_BANK`` while a tile is in the network. Between tiles no bank is in use, and the next
+   tile's bank is decided when its ``L1`` starts.
+
+Network change while tiles stream
+   Network A runs in bank ``b``, so ``STATUS1`` reads ``WBANK = NET_BANK = b``.
+
+   #. Write the 109 weight words and 36 parameter entries of network B into bank ``1 - b`` (address bit 7 equal to
+      ``1 - b``). Tiles keep streaming on network A. Each weight word costs the network one cycle, about 109 cycles a
+      load, and parameter entries cost none.
+   #. Write ``CTRL`` with ``ENABLE`` = 1 and ``WBANK`` = ``1 - b``. A control write writes every bit of ``CTRL``, so
+      ``ENABLE`` must be set in it. The tile in the network finishes on network A, and every tile whose ``L1``
+      starts after the write takes effect runs network B.
+   #. Read ``STATUS1`` until ``NET_BANK`` = ``1 - b``. From then on bank ``b`` is idle and may be loaded with the next
+      network.
+
+   Loading the bank in use, or switching before a load has ended, gives a tile whose result mixes two networks in an
+   order that is free. The sink sees no change in framing, and every tile is kept.
+
 Resets
 ------
 
@@ -343,7 +442,8 @@ Core reset (``rst_n``)
    From the third ``clk`` edge after ``rst_n`` falls, which clears the output, no stream accepts or presents a beat:
    ``guide_tready``, ``layer_tready`` and ``out_tvalid`` are low. The network, the streams, the map and feature full
    flags, the blender, the output FIFO with any beat waiting at the output, a layer beat held after an early ``tlast``,
-   ``CTRL`` and the parameter table are cleared. The weight memory keeps its contents. Words for this block that the
+   ``CTRL`` and the parameter table (both sets in the two-bank derivative) are cleared. The weight memory keeps its
+   contents. Words for this block that the
    ring delivers while the core is in reset are dropped and set ``RING_DROPPED``. After the reset ``ENABLE`` is low, so
    no stream starts a tile until software sets it. The sources must then restart at the same tile. ``rst_n`` must stay
    low for at least 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer.
