@@ -13,7 +13,7 @@ EQUIV_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(E
 EQUIV_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_CELL_LIBS = $(foreach vt,LVT RVT SLVT,INVBUF_$(vt)_SS_nldm_220122.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
   AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)
-EQUIV_MACROS = fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32
+EQUIV_MACROS ?= fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32
 EQUIV_LIBS = $(addprefix $(EQUIV_LIB_DIR)/asap7sc7p5t_,$(EQUIV_CELL_LIBS)) $(EQUIV_MACROS:%=$(EQUIV_LIB_DIR)/%.lib)
 comma := ,
 EQUIV_LIST = [$(subst $(eval) ,$(comma) ,$(EQUIV_LIBS:%='%'))]

@@ -13,7 +13,11 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_[subst $group]
   }
 }
+# SYNTH_MACROS names a derivative's own set.
 set macros {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+if {[info exists ::env(SYNTH_MACROS)] && $::env(SYNTH_MACROS) ne ""} {
+  set macros $::env(SYNTH_MACROS)
+}
 foreach macro $macros {
   read_liberty $platform/lib/NLDM/$macro.lib
 }

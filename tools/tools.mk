@@ -22,11 +22,11 @@ synth: $(SYNTH_NETLIST)
 
 $(SYNTH_DIR)/synth.sum: $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl FORCE
 	@mkdir -p $(@D)
-	@{ echo '$(SYNTH) $(SYNTH_SDC) $(RTL_FILES)'; sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; } > $@.new
+	@{ echo '$(SYNTH) $(SYNTH_SDC) $(RTL_FILES)$(if $(SYNTH_MACROS), macros $(SYNTH_MACROS))'; sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/synth.sum
-	$(SYNTH) $@ $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	SYNTH_MACROS="$(SYNTH_MACROS)" $(SYNTH) $@ $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(SYNTH_DIR)/synth.log
 
 .PHONY: FORCE
