@@ -59,7 +59,7 @@ $(CHECK_DIR)/cells.v: $(SCAN_LIBS)
 
 $(CHECK_DIR)/scan_shift: checks/scan_shift_tb.sv $(VIEW_DIR)/hayward_bru.v $(CHECK_DIR)/cells.v
 	$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module scan_shift_tb -j $(THREADS) \
-	  --Mdir $(CHECK_DIR)/scan_obj -o ../scan_shift $^ tb/cells/ICGx1_ASAP7_75t_R.sv tb/macros/*.sv \
+	  --Mdir $(CHECK_DIR)/scan_obj -o ../scan_shift $^ $(SIM_MODELS) \
 	  > $(CHECK_DIR)/scan_verilate.log 2>&1 || { tail -20 $(CHECK_DIR)/scan_verilate.log; exit 1; }
 
 check-scan: $(CHECK_DIR)/scan_shift $(FINAL_DB)

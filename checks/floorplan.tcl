@@ -51,7 +51,12 @@ proc overlaps {a b} {
   return [expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}]
 }
 
-set planned {u_feat0 MY u_feat1 R0 u_wmem1 MY u_wmem0 R0 u_skip R0 u_level2 R0 u_map0 MY u_map1 R0}
+# A layout with its own macro places lists them in its settings.
+if {[info exists macro_orientations]} {
+  set planned $macro_orientations
+} else {
+  set planned {u_feat0 MY u_feat1 R0 u_wmem1 MY u_wmem0 R0 u_skip R0 u_level2 R0 u_map0 MY u_map1 R0}
+}
 set halo [expr {int($macro_halo * $dbu) - 1}]
 set macro_faults 0
 set macros {}

@@ -34,7 +34,7 @@ gds: $(FLOW_DIR)/6_final.gds
 # The cell layouts come from the kit's GDS. The SRAMs have an abstract only and stay empty.
 GDS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) GDS_ALLOW_EMPTY='fakeram.*' \
   LEF_FILES="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-    $(foreach macro,fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(PLATFORM_DIR)/lef/$(macro).lef)" \
+    $(foreach macro,$(or $(FLOW_MACROS),fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32),$(PLATFORM_DIR)/lef/$(macro).lef)" \
   CELL_GDS="$(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)"
 
 $(eval $(call content_sum,$(FLOW_DIR)/6_final.gds.sum,$(FLOW_DIR)/6_final.def flow/merge_gds.py))

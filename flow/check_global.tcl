@@ -143,6 +143,9 @@ foreach inst [$block getInsts] {
 }
 puts "unconnected_supplies $unconnected"
 
-if {[llength $unmatched] || $findings || $illegal || $unconnected || [llength $macro_insts] != 8} {
+if {![info exists macro_count]} {
+  set macro_count 8
+}
+if {[llength $unmatched] || $findings || $illegal || $unconnected || [llength $macro_insts] != $macro_count} {
   error "the globally placed design fails its checks"
 }

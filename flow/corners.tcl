@@ -1,5 +1,9 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set macros {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+# FLOW_MACROS names a derivative's own set.
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+  set macros $::env(FLOW_MACROS)
+}
 
 # TIMING VIEWS BY CORNER
 # The caller names the corners (ss, tt, ff). The macros have a typical view only, which stands in at every corner.

@@ -214,18 +214,25 @@ foreach name $macro_pins {
   set best_place {}
   set best_distance 1e18
   set limit [expr {[dict exists $macro_gates $name] ? $feed_cap : 0}]
-  dict for {leaf place} $leaves {
-    lassign $place net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$limit > 0 && [llength [lsearch -all -exact $taken_feeds [[gate_feed $net] getName]]] >= $limit} continue
-    if {$distance < $best_distance} {
-      set best $net
-      set best_place [list $leaf_x $leaf_y]
-      set best_distance $distance
+  # Once every feed carries the cap, the cap rises by one for this gate, and the slew checks judge the result.
+  while {$best eq ""} {
+    dict for {leaf place} $leaves {
+      lassign $place net leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$limit > 0 && [llength [lsearch -all -exact $taken_feeds [[gate_feed $net] getName]]] >= $limit} continue
+      if {$distance < $best_distance} {
+        set best $net
+        set best_place [list $leaf_x $leaf_y]
+        set best_distance $distance
+      }
     }
-  }
-  if {$best eq ""} {
-    error "no leaf of clk can feed the clock pin $name"
+    if {$best eq "" && ($limit == 0 || $limit > [llength $macro_pins])} {
+      error "no leaf of clk can feed the clock pin $name"
+    }
+    if {$best eq ""} {
+      incr limit
+      puts "every feed carries [expr {$limit - 1}] macro gates, so $name takes a feed with [expr {$limit - 1}]"
+    }
   }
   set buffer_x [expr {($x + [lindex $best_place 0]) / 2.0 / $dbu}]
   set buffer_y [expr {($y + [lindex $best_place 1]) / 2.0 / $dbu}]

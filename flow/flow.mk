@@ -2,6 +2,9 @@
 FLOW_DIR ?= build/flow
 FLOW_SDC ?= constraints/hayward_bru_flow.sdc
 FLOW_SETTINGS ?= flow/settings.tcl
+# A derivative with its own macro set names it here, for the layout scripts, which read the kit's views by name.
+FLOW_MACROS ?=
+export FLOW_MACROS
 FLOW_COMMON = $(FLOW_SETTINGS) flow/views.tcl $(FLOW_SDC)
 FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(FLOW_SDC) SYNTH_NETLIST=$(SYNTH_NETLIST)
 
@@ -17,7 +20,9 @@ $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 endef
 
 # FLOORPLAN
-$(eval $(call stage,1_1_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl flow/scan_twin.tcl flow/abstract_pins.tcl \
+# A layout with its own macro places names their script here and in its settings (macro_placement).
+MACRO_SCRIPT ?= flow/macro_rows.tcl
+$(eval $(call stage,1_1_floorplan,$(SYNTH_NETLIST) flow/floorplan.tcl $(MACRO_SCRIPT) flow/scan_twin.tcl flow/abstract_pins.tcl \
   flow/ordered_pins.tcl views/hayward_bru.lef,flow/floorplan.tcl))
 $(eval $(call stage,1_2_pdn,$(FLOW_DIR)/1_1_floorplan.odb flow/pdn.tcl,flow/pdn.tcl))
 $(eval $(call stage,1_3_scan,$(FLOW_DIR)/1_2_pdn.odb flow/scan_swap.tcl flow/scan_twin.tcl,flow/scan_swap.tcl))

@@ -19,10 +19,18 @@ foreach inst [$block getInsts] {
     set macro_inst([lindex [split [$inst getName] ./] 0]) $inst
   }
 }
-set west [expr {[[$macro_inst(u_wmem1) getBBox] xMax] / double($dbu) + $macro_halo}]
-set east [expr {[[$macro_inst(u_wmem0) getBBox] xMin] / double($dbu) - $macro_halo}]
-set low [expr {[[[$macro_inst(u_wmem0) findITerm {rd_out[0]}] getBBox] yMin] / double($dbu)}]
-set high [expr {[[[$macro_inst(u_wmem0) findITerm {rd_out[255]}] getBBox] yMax] / double($dbu)}]
+if {![info exists mac_read_macro]} {
+  set mac_read_macro u_wmem0
+  set mac_facing_macro u_wmem1
+}
+set east [expr {[[$macro_inst($mac_read_macro) getBBox] xMin] / double($dbu) - $macro_halo}]
+if {$mac_facing_macro ne ""} {
+  set west [expr {[[$macro_inst($mac_facing_macro) getBBox] xMax] / double($dbu) + $macro_halo}]
+} else {
+  set west [expr {$east + $macro_halo - $mac_channel}]
+}
+set low [expr {[[[$macro_inst($mac_read_macro) findITerm {rd_out[0]}] getBBox] yMin] / double($dbu)}]
+set high [expr {[[[$macro_inst($mac_read_macro) findITerm {rd_out[255]}] getBBox] yMax] / double($dbu)}]
 set screens {}
 lappend screens [create_blockage -region [list $west [expr {$low - $mac_band_margin}] $east [expr {$high + $mac_band_margin}]] \
   -max_density [expr {round(100 * $mac_band_density)}]]
@@ -60,6 +68,27 @@ foreach wrapper [lsort [array names macro_inst]] {
   lappend screens [create_blockage -region [list $x0 $low $x1 $high] -max_density [expr {round(100 * $hold_room_density)}]]
   puts [format "hold room: %s, %d inputs, %.1f um2 in %.2f x %.2f um on its %s edge" $wrapper $inputs $room $depth \
     [expr {$high - $low}] $edge]
+}
+
+# UNIT FENCES
+# A unit that must sit by its pins, away from where the placer would pull it, gets a fence: the rows between a
+# macro's south edge and the core's south edge, from the macro's west edge to the core's east edge.
+if {[info exists unit_fences]} {
+  set core [$block getCoreArea]
+  foreach {prefix wrapper} $unit_fences {
+    set macro_box [$macro_inst($wrapper) getBBox]
+    set fence [odb::dbRegion_create $block fence_[string map {. _} [string trimright $prefix .]]]
+    odb::dbBox_create $fence [$macro_box xMin] [$core yMin] [$core xMax] \
+      [expr {[$macro_box yMin] - round($macro_halo * $dbu)}]
+    set members 0
+    foreach inst [$block getInsts] {
+      if {[string match $prefix* [$inst getName]] && ![$inst isFixed]} {
+        $fence addInst $inst
+        incr members
+      }
+    }
+    puts [format "fence: %s, %d cells below %s" $prefix $members $wrapper]
+  }
 }
 
 # GLOBAL PLACEMENT

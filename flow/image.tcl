@@ -3,7 +3,11 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach macro {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
+set macros {fakeram7_64x256 fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+if {[info exists ::env(FLOW_MACROS)] && $::env(FLOW_MACROS) ne ""} {
+  set macros $::env(FLOW_MACROS)
+}
+foreach macro $macros {
   read_lef $platform/lef/$macro.lef
 }
 read_def $::env(IMAGE_DEF)

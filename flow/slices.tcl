@@ -86,12 +86,22 @@ for {set sample 0} {$sample < 12} {incr sample} {
 # MAC COLUMNS
 # Column c reads bits 64c to 64c+63 of both weight macros, whose read-data pins face each other across the MAC
 # channel at the same heights. Its registers fill the rows beside those pins in bit order, from the channel's
-# middle outwards, and a row that two columns' pins share goes to the lower column.
-set west [[$macro_inst(u_wmem1) getBBox] xMax]
-set east [[$macro_inst(u_wmem0) getBBox] xMin]
-set middle [expr {($west + $east) / 2}]
-set band_bottom [[[$macro_inst(u_wmem0) findITerm "rd_out\[0\]"] getBBox] yMin]
-set band_top [[[$macro_inst(u_wmem0) findITerm "rd_out\[255\]"] getBBox] yMax]
+# middle outwards, and a row that two columns' pins share goes to the lower column. A single weight macro has no
+# partner across the channel, so its slices stand against its pin edge in a channel of mac_channel um.
+if {![info exists mac_read_macro]} {
+  set mac_read_macro u_wmem0
+  set mac_facing_macro u_wmem1
+}
+set east [[$macro_inst($mac_read_macro) getBBox] xMin]
+if {$mac_facing_macro ne ""} {
+  set west [[$macro_inst($mac_facing_macro) getBBox] xMax]
+  set middle [expr {($west + $east) / 2}]
+} else {
+  set west [expr {$east - round($mac_channel * $dbu)}]
+  set middle $east
+}
+set band_bottom [[[$macro_inst($mac_read_macro) findITerm "rd_out\[0\]"] getBBox] yMin]
+set band_top [[[$macro_inst($mac_read_macro) findITerm "rd_out\[255\]"] getBBox] yMax]
 
 # SLOTS BETWEEN M5 STRAPS
 # Register columns stand between the core grid's M5 straps. A flop under a strap's via stacks has poor pin
@@ -130,8 +140,8 @@ while {$x + $flop_width <= $east - round($macro_halo * $dbu)} {
 
 set column 0
 foreach prefix $mac_columns {
-  set low [[$macro_inst(u_wmem0) findITerm "rd_out\[[expr {64 * $column}]\]"] getBBox]
-  set high [[$macro_inst(u_wmem0) findITerm "rd_out\[[expr {64 * $column + 63}]\]"] getBBox]
+  set low [[$macro_inst($mac_read_macro) findITerm "rd_out\[[expr {64 * $column}]\]"] getBBox]
+  set high [[$macro_inst($mac_read_macro) findITerm "rd_out\[[expr {64 * $column + 63}]\]"] getBBox]
   set bottom [row_at [$low yMin]]
   if {$column > 0 && $bottom <= $top} {
     set bottom [expr {$top + $row_height}]
