@@ -20,6 +20,7 @@ include flow/grade_1g2.mk
 include flow/lp.mk
 include flow/compact.mk
 include eco/eco2.mk
+include flow/wbank.mk
 include tools/duty.mk
 include tools/equiv.mk
 include tools/power.mk
