@@ -699,3 +699,166 @@ The reader also worked through and found holding: the cone's truth table (the on
 ``taken`` and ``last`` high, cannot occur since ``taken`` holds the reset), the reset alone, a ring reset alone, the
 halt and the beat after its edge, a waiting beat, ``out_tvalid`` low, the port bit's polarity through the tie-high,
 inverter and buffer, the net count, the island's place, the clock stub's effect and the output net's slew.
+
+Two-bank weight derivative
+--------------------------
+
+The derivative's plan section was reviewed by one reader who had only the requirements in ``doc/``, the interface
+specification with its section "Weight banks (two-bank derivative)", that plan section and the new macro's abstract
+and timing model (B1 to B16). The first four rows are the faults found in the derivative's first plan, named by
+their case. Each fix is in the plan's section "Two-bank weight derivative at 1.1 GHz", the interface specification,
+the derivative's RTL patch or its bench patch. The run ``wbank first floorplan`` judged the floorplan, and ``wbank
+sign-off`` is the final layout's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - network change with one parameter table
+     - Software changes from network A to network B. B's weights go into bank 1 while tiles stream, but the first
+       draft kept one parameter table: B's biases, scales and shifts written before the switch change the tile that
+       still runs A's weights, and written after it the first bank-1 tile runs with A's. No ring write can be aimed at
+       the gap between ``L4`` and the next ``L1``, so a clean change would still need ``ENABLE`` low.
+     - high
+     - Each bank holds a whole network: two parameter sets of 36 entries, written by the packet's bank and read by
+       the tile's sampled bank, clock-gated by entry. Keeping the parameters in the macro's free words was set aside,
+       since the macro has no write mask.
+     - the bench's network change while tiles stream, A's and B's weights and parameters differing, every tile
+       checked against the model of its own bank; the planted fault ``parameters_from_ctrl``
+   * - bank bit carried from the word sum
+     - ``WBANK`` = 1 and ``NET_BANK`` = 1. Software loads bank 0 with five weight words from address 0x7C. The draft's
+       word ``address[7:0] + m`` makes the fifth word 0x80, which is bank 1's word 0, ``L1``'s first taps, so the
+       running tile and every later one change. Release 2.3 ignored that word.
+     - high
+     - The bank is ``address[7]``, held apart from the count, and the word ``address[6:0] + m`` (the entry
+       ``address[5:0] + m``) within it. Words of 128 or more and entries of 36 or more are ignored, as in release 2.3.
+     - the bench's address limits (two words at 0x7F and 0xFF, two entries at 0x23 and 0xA3); the planted fault
+       ``word_sum_into_bank``
+   * - macro power booked low
+     - The draft booked 6.0 mW for the 256x256 macro. The requirements' own figures scale higher: 128 more rows cost
+       0.0125 mW a bit of width, so the 64x256's 3.0 mW with 192 more rows gives 7.8 mW, and widening the 256x64
+       gives 6.8 mW. The low figure would go into the power analysis and the drop at the macro.
+     - medium
+     - The limits take 7.8 mW, and the plan, the run records and the README mark it as an estimate with its
+       derivation.
+     - sign-off ``power`` and ``ir`` with the locked ``macro_mw``
+   * - floorplan check from the final utilization
+     - The draft gave about 53% at the floorplan from release 2.1's final cell area. Release 2.1 read 51.4% at its
+       floorplan, so a check set from the draft's figure could fail a correct floorplan.
+     - low
+     - The plan gives the floorplan's figure (52.6% from the netlist, 53.0% with taps as the check counts) and the
+       final one apart, and the check's range (50% to 55%) is set from the first.
+     - ``make wbank-check-floorplan`` on the first floorplan
+   * - B1
+     - Standard-cell power: release 2.1's 12.03 mW plus the plan's 0.6 mW for the new placement and the second
+       parameter set is 12.63 mW, over the derivative's limit of 12.6 mW, while the text said about 12.4 mW.
+     - high
+     - The plan now gives the estimate item by item with its uncertainty, and names the measured figure. The limit is
+       locked and stays.
+     - sign-off ``goals`` (``std_cell_power_mw``) on the workload
+   * - B2
+     - Software loads B into bank 1 and switches. Tile ``n`` still runs on bank 0, so a read returns ``NET_BANK`` = 0,
+       and tile ``n+1`` then starts on bank 1. The first wording ("once a read returns ``NET_BANK`` equal to ``b``, no
+       tile reads the other bank until software selects it again") let software write bank 1 while it was in use.
+     - medium
+     - The specification states the rule on ``WBANK`` and ``NET_BANK`` read together, with no later control write
+       that selects the other bank.
+     - the bench's network change (the status reads while a switch is pending)
+   * - B3
+     - After a core reset ``NET_BANK`` reads 0 before any tile has run. Software restores A in bank 1, switches to bank
+       0 and polls ``NET_BANK`` alone: a sample taken before the first tile reads 0, and software loads bank 1 while
+       that tile reads it.
+     - medium
+     - The network change ends on a read in which ``WBANK`` and ``NET_BANK`` both equal the new bank.
+     - the bench's core reset in mid-load and the restore after it
+   * - B4
+     - A halt with ``WBANK`` = 1. The restart written as for release 2.3 (``ENABLE`` and ``CLEAR``, ``0x0003``) sets
+       ``WBANK`` to 0, and the restarted tiles run on the other bank without a flag.
+     - medium
+     - The specification says that every control write writes every bit of ``CTRL`` and that software sends its
+       selected bank in each, the restart and ``CLEAR`` writes included.
+     - the bench's halt with ``WBANK`` = 1 and the restart
+   * - B5
+     - A core reset in mid-load: the last words of a load still in the crossing FIFO are lost without
+       ``RING_DROPPED``, word 108 is never written, and a later switch runs every tile on a stale ``L4`` word.
+     - medium
+     - The specification says a load under way at a core reset is incomplete, and gives the rule by which software
+       knows a load has completed.
+     - the bench's core reset in mid-load (both banks keep what was written)
+   * - B6
+     - A ring reset in mid-load cuts a packet and empties the FIFO, and it clears ``RING_DROPPED`` too, so no status
+       bit shows that words of bank 1 are stale.
+     - medium
+     - The specification says that software repeats a load that a ring reset may have cut. No flag was added.
+     - the bench's ring reset in mid-load
+   * - B7
+     - A status read in the first ring cycles after a ring reset is answered from the cleared copy, so ``STATUS1``
+       reads ``WBANK`` = ``NET_BANK`` = 0 and passes the network change's last step too early.
+     - medium
+     - The specification gives the window (10 ``ring_clk`` cycles after ``ring_rst_n`` rises) in which status reads
+       can return zero, and software reads status only after it.
+     - none in the bench beyond the ring reset cases; the window was derived from the RTL by reading
+   * - B8
+     - ``STATUS1`` leaves one word after ``STATUS``, so at the specification's 12 ``ring_clk`` bound for ``STATUS`` it
+       is 13 old; and read from the copy as it stands, a refresh between the two words would give two samples.
+     - low
+     - The ring stop holds ``STATUS1`` from the sample that the read's first word took, and the specification gives 13
+       ``ring_clk`` cycles.
+     - the bench's status reads with ``N`` of 2 and 3 against the model
+   * - B9
+     - A halt and a control write of ``ENABLE`` and ``WBANK`` = 1 in the same cycle: whether ``WBANK`` takes the value
+       was open.
+     - low
+     - The specification says the halt clears ``ENABLE`` and ``WBANK`` takes the written value.
+     - by reading the RTL (the two registers have separate enables); not aimed at by the bench
+   * - B10
+     - The cycle in which ``L1`` starts was not defined, and if the first read were issued in it, word 0 could come
+       from the previous tile's bank.
+     - low
+     - The specification defines ``L1``'s start as the edge on which the network leaves idle, with the first read on
+       the new bank. The tile's bank register is outside the halt's clear.
+     - the bench's control write in the cycle in which ``L1`` starts; the planted fault ``bank_every_cycle``
+   * - B11
+     - A model cannot tell which tile first runs network B, since the ring is asynchronous to ``clk``.
+     - low
+     - The specification says a switch takes effect at a tile boundary at or after the write, in order, each tile on
+       one bank, and the bench accepts the first tile on the new bank anywhere in that window.
+     - the bench's network change and bank-switch workload
+   * - B12
+     - A control write of two words holds the first value for a few cycles, and a tile can start on it.
+     - low
+     - The specification says each word acts in turn and that software sends ``N`` = 1.
+     - by reading; not aimed at by the bench
+   * - B13
+     - The command table still gave the status read as ``N`` = 1 alone, and the weight port's row said weights are
+       loaded with ``ENABLE`` low.
+     - low
+     - Both rows now point to the derivative's section.
+     - by reading
+   * - B14
+     - The drop at ``u_wmem`` was given as near 1% without a derivation. Scaling release 2.1's 0.62% by 7.8 / 3.0
+       gives about 1.6%.
+     - low
+     - The plan derives the figure from the higher current into one macro and names the measured drop.
+     - sign-off ``ir``
+   * - B15
+     - The area text mixed figures with and without taps, and whether release 2.1's final area held spares.
+     - low
+     - The plan gives one basis for each figure.
+     - by reading
+   * - B16
+     - "Release 1.1's RTL with ECO 1's patch" applies ECO 1 twice, since release 1.1 is release 1.0 with ECO 1.
+     - low
+     - The plan names the released RTL (release 1.0's) with ECO 1's, the clock-gating and ECO 2's patches.
+     - by reading
+
+The reader also worked through and found holding: the macro's size and pin bands against its abstract, the places
+and channels, the read-data band at mid-height, the ``clk`` pin 274.5 um from the clock pin by Manhattan distance,
+the areas and both utilization figures, the power derivation of 7.8 mW and 6.8 mW, the macro's timing against the
+plan, 1,656 flops a parameter set, the address limits, status reads with ``N`` of 0 to 3, a whole load of 1,768 ring
+cycles fitting in one tile period, and a halt with a pending switch restarting on the new bank.

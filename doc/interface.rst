@@ -256,7 +256,8 @@ command    name            data
            write           15:0; then relu in bit 15, shift in bits 12:8 and bias bits 23:16 in bits 7:0; then scale.
                            Entries 36 and above are ignored.
 ``0x3``    control write   ``N = 1``. The data word is written to ``CTRL``.
-``0x4``    status read     ``N = 1``. The data word is a placeholder, which leaves the block as ``STATUS``.
+``0x4``    status read     ``N = 1``. The data word is a placeholder, which leaves the block as ``STATUS``. The
+                           two-bank derivative also answers ``N`` = 2 (see Weight banks).
 other      none            forwarded and otherwise ignored
 =========  ==============  ====================================================================================
 
@@ -328,7 +329,8 @@ resource and requesters                  outcome
 =======================================  ==========================================================================
 weight port: ring weight write and       The network leaves a one-cycle gap for the write. A write that lands while
 network read                             a tile runs changes that tile's result from some tap on, in an order that
-                                         is free. Weights are loaded with ``ENABLE`` low for a defined result.
+                                         is free. Weights are loaded with ``ENABLE`` low for a defined result,
+                                         except in the two-bank derivative (see Weight banks).
 ``u_feat0``: guide write and ``L1``      Never in the same cycle. The full flag gives the port to ``L1`` from the last
 read                                     guide beat of a tile until ``L1``'s last read, and to the guide stream
                                          otherwise.
@@ -349,20 +351,42 @@ network change needs no halt and drops no tile. Everything else is as in release
 ``out_tdata[31]`` included.
 
 Bank of a tile
-   The network samples ``CTRL.WBANK`` in the cycle in which a tile's ``L1`` starts and holds that bank until the
-   tile's ``L4`` has written its last map word. Every weight word and parameter entry that the tile reads comes from
-   that bank, whatever is written to ``CTRL`` meanwhile.
+   ``L1`` starts on the ``clk`` edge on which the network leaves idle for a new tile, which needs ``ENABLE`` high and
+   a guide tile in ``u_feat0`` in the cycle before the edge. On that edge the network takes the value of
+   ``CTRL.WBANK`` of that cycle as the tile's bank and holds it until the tile's ``L4`` has written its last map word.
+   Every weight word and parameter entry that the tile reads, its first included, comes from that bank, whatever is
+   written to ``CTRL`` meanwhile.
 
-   ``L1`` starts in a cycle in which ``ENABLE`` is already high, so a control write that sets ``ENABLE`` and
-   ``WBANK`` together starts the next tile on the new bank. A control write whose new value reaches ``CTRL`` on the
-   edge that ends the cycle in which ``L1`` starts is not seen by that tile: the tile reads the bank that ``CTRL``
-   held before the write, and the next tile reads the new one. Either way a tile reads one bank only.
+   ``ENABLE`` must already be high in the cycle before ``L1`` starts, so a control write that sets ``ENABLE`` and
+   ``WBANK`` together starts the next tile on the new bank. A control write that reaches ``CTRL`` on the same edge on
+   which ``L1`` starts is not seen by that tile: the tile reads the bank that ``CTRL`` held before the write, and the
+   next tile reads the new one. Either way a tile reads one bank only, and a switch takes effect at a tile boundary at
+   or after the edge on which the write reaches ``CTRL``. The ring is asynchronous to ``clk``, so software cannot aim
+   a write at a given tile, and a model must accept the first tile on the new bank being any tile whose ``L1`` starts
+   after that edge, in order: once a tile has run on the new bank, every later tile does until the next switch.
+
+   Every data word of a control write is written to ``CTRL`` in turn, each on its own edge, so a packet of two words
+   holds the first value for a few cycles and a tile can start on it. Software sends control writes with ``N`` = 1.
+   A halt in the same cycle as a control write clears ``ENABLE`` and leaves ``WBANK`` with the written value.
 
    A halt clears ``ENABLE`` and keeps ``WBANK``. The tile that the sources send again after the restart is a new tile
    to the network, and it reads the bank that ``CTRL.WBANK`` holds when its ``L1`` starts, which is the bank selected
-   at the restart. A core reset clears ``CTRL`` (``ENABLE`` and ``WBANK``), ``NET_BANK`` and both parameter sets.
-   ``u_wmem`` keeps the weights of both banks. Software therefore writes both parameter sets again and ``WBANK``
-   before it sets ``ENABLE``.
+   at the restart. Every control write writes every bit of ``CTRL``, the ``CLEAR`` and restart writes included, so
+   software keeps a copy of the bank it selected and sends it in every control write: a restart written as for
+   release 2.3 (``ENABLE`` and ``CLEAR``, ``0x0003``) selects bank 0.
+
+   A core reset clears ``CTRL`` (``ENABLE`` and ``WBANK``), ``NET_BANK`` and both parameter sets. ``u_wmem`` keeps
+   the words that were written to it. Software therefore writes both parameter sets again and ``WBANK`` before it sets
+   ``ENABLE``. A load that was under way at the reset is incomplete: its words still in the crossing FIFO, or arriving
+   in the first ring cycles of the reset, are lost without ``RING_DROPPED`` (see Crossing FIFO), so software repeats
+   every weight load that it has not seen completed. A load counts as completed once a status read returns the
+   ``WBANK`` value of a control write that was sent after the load's last packet.
+
+   A ring reset cuts the packet that the decoder holds and empties the crossing FIFO. The words of a load that were
+   written before it stay, and the rest are lost, also without a flag, since the ring reset clears ``RING_DROPPED``.
+   Software repeats a load that a ring reset may have cut. For a few cycles after a ring reset the status copy is
+   cleared: a status read that leaves the block within 10 ``ring_clk`` cycles of ``ring_rst_n`` rising can return
+   zero in every core field of ``STATUS`` and ``STATUS1``, so software reads status only after that.
 
 Packets
    ``address[7]`` of a weight or parameter packet is its bank.
@@ -392,11 +416,16 @@ Packets
    15:2   none            zero
    =====  ==============  ==========================================================================================
 
-   ``STATUS1`` is sampled in the same core cycle as ``STATUS``, so it has the same age: at most 12 ``ring_clk``
-   cycles when its word leaves the block. While the core is in reset it reads as zero. ``NET_BANK`` changes in the
-   cycle in which ``L1`` starts, and a halt leaves it as it is. The network runs one tile at a time and a tile's
-   ``L1`` starts only after the previous tile's ``L4`` has ended, so once a read returns ``NET_BANK`` equal to ``b``,
-   no tile reads the other bank until software selects it again and a later tile starts.
+   ``STATUS1`` comes from the same core sample as the read's ``STATUS``. Its word leaves the block one ``ring_clk``
+   cycle after ``STATUS``, so its sample is at most 13 ``ring_clk`` cycles old then. While the core is in reset it
+   reads as zero. ``NET_BANK`` changes on the edge on which ``L1`` starts, and a halt leaves it as it is.
+
+   The network runs one tile at a time, and a tile's ``L1`` starts only after the previous tile's ``L4`` has ended.
+   So once a read returns ``WBANK`` and ``NET_BANK`` both equal to ``b``, the tile in the network (if any) reads bank
+   ``b``, every later tile reads bank ``b`` until ``CTRL.WBANK`` changes, and bank ``1 - b`` is idle, provided no
+   control write that selects ``1 - b`` was sent after the one whose value the read shows. ``NET_BANK`` alone does
+   not show this: while a switch is pending, ``NET_BANK`` still names the old bank and the next tile reads the new
+   one.
 
 Shared resources
    ==========================================  =====================================================================
@@ -426,8 +455,10 @@ Network change while tiles stream
    #. Write ``CTRL`` with ``ENABLE`` = 1 and ``WBANK`` = ``1 - b``. A control write writes every bit of ``CTRL``, so
       ``ENABLE`` must be set in it. The tile in the network finishes on network A, and every tile whose ``L1``
       starts after the write takes effect runs network B.
-   #. Read ``STATUS1`` until ``NET_BANK`` = ``1 - b``. From then on bank ``b`` is idle and may be loaded with the next
-      network.
+   #. Read status with ``N`` = 2 until ``STATUS1`` returns both ``WBANK`` and ``NET_BANK`` equal to ``1 - b`` in one
+      read. ``WBANK`` shows that the sample is newer than the switch, and ``NET_BANK`` that a tile has started on
+      network B. From then on bank ``b`` is idle and may be loaded with the next network. ``NET_BANK`` alone can read
+      ``1 - b`` too early, for example after a core reset, when it reads 0 before any tile has run.
 
    Loading the bank in use, or switching before a load has ended, gives a tile whose result mixes two networks in an
    order that is free. The sink sees no change in framing, and every tile is kept.

@@ -769,3 +769,151 @@ Result
    wire from island 7 to the inverter behind the AOI22. The port is now the block's worst output, still within its
    410 ps budget. Putting the AND beside the inverter instead (island 9's NAND2, with ``out_tvalid`` taken at its port
    buffer and the register's output carried across) would move the long wire off that path.
+
+Two-bank weight derivative at 1.1 GHz
+-------------------------------------
+
+The derivative ``hayward_bru_wbank`` keeps two complete networks on chip, so that software can load the next network
+while tiles stream and switch to it between two tiles with one control write (see Weight banks in the interface
+specification). It is release 2.3's function (the released RTL with ECO 1's patch, the clock-gating patch and ECO
+2's patch) with a patch of its own (``wbank/wbank_rtl.patch``), synthesized and laid out anew in release 1.0's outline
+with release 1.0's pins. ECO 2's parity register is an ordinary scan flop here. Its limits are the build's with the
+new macro's SRAM figure, the standard cells' power at most 12.6 mW, and a second throughput goal,
+``bench_switch_tile_cycles`` at most 32,768. It has its own constraints (``constraints/hayward_bru_wbank_*.sdc``,
+the build's with the new macro in the derate list), settings (``flow/settings_wbank.tcl``), macro script
+(``flow/macro_wbank.tcl``), make rules (``flow/wbank.mk``), views (``views/wbank``) and folder (``build/wbank``).
+The floorplan, slice, placement and check scripts take the macro set, the macro script and the MAC band's macro as
+settings, whose defaults leave releases 1.0 to 2.3 as they are.
+
+Memory and parameter sets
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both banks' weights are in ``u_wmem``, one ``fakeram7_256x256`` behind the wrapper ``bru_sram_256x256``, in place of
+``u_wmem0`` and ``u_wmem1``. Two 64-word macros cannot hold two sets of 109 words, and one 256-word macro takes
+2,793.0 um2 of outline against 3,112.2 um2 for the pair. The word address is ``{bank, word[6:0]}``, and 109 of each
+bank's 128 words are read. The read mux between the two old macros goes, so each MAC column takes its 64 bits of
+``rd_out`` straight into its weight register. The macro is clock-gated on its access as in the low-power build.
+
+=================  ======================  =========================================================
+pins (R0)          band on the west edge   use
+=================  ======================  =========================================================
+``rd_out[255:0]``  0.05 to 36.8 um         column ``c`` takes bits ``64c + 63 : 64c``, a 9.2 um stretch
+``wd_in[255:0]``   39.7 to 76.5 um         the assembled ring word
+address, enables   79.4 to 83.7 um         the sequencer's port, ``clk`` at 83.7 um
+=================  ======================  =========================================================
+
+The macro's Liberty gives the 64x256's typical timing (218 ps clock to data), so the column registers see the same
+read path as before, and like every macro here it has a typical view only and takes twice the cells' derate.
+
+The parameter table holds two sets of 36 entries of 46 bits (2 x 1,656 flops), written by the packet's bank and read
+by the tile's bank. Each entry keeps its own clock gate, so the second set adds about 1,656 scan flops, 36 gates and a
+2:1 select on the requantizer's read, and no hold mux. Keeping the parameters in the macro's 19 free words of each bank
+would need fewer flops, but the macro has no write mask, so every single-entry write would become a read-modify-write
+of the weight port.
+
+The tile's bank is one register in the sequencer, loaded from ``CTRL.WBANK`` when ``L1`` leaves idle and held to the
+end of ``L4``, since the next ``L1`` starts only from idle. It drives the weight address's top bit and the parameter
+select, and is ``NET_BANK`` in ``STATUS1``. The ring stop writes ``STATUS1`` over a status read's second data word from
+two more bits of the status sample.
+
+Floorplan in release 1.0's outline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die, ports, pin shapes and pin order are release 1.0's, copied from its abstract and kept by ``[frozen]``. Every
+macro's pin edge faces a channel of rows. Places are lower-left corners in die coordinates (run ``wbank first
+floorplan``).
+
+=============  ======  =====================  ===================================================================
+macro          orient  place (um)             reason
+=============  ======  =====================  ===================================================================
+``u_wmem``     R0      142.506, 48.288        flush with the north and east core edges, so its read-data band
+                                              (y 48.3 to 85.1) faces west at mid-height, toward the middle of
+                                              the die, where ``u_wmem0`` stood and further down
+``u_feat0``    MY      1.080, 90.288          as in release 1.0, above the frozen guide pins
+``u_feat1``    R0      40.176, 90.288         as in release 1.0, across the 22.4 um feature channel
+``u_skip``     MY      58.914, 90.288         where ``u_wmem1`` stood, its back two halos from ``u_feat1``'s, its
+                                              pins east toward the feature mux and the write-back
+``u_level2``   MY      58.914, 66.720         under ``u_skip``, pins east likewise
+``u_map0``     MY      75.060, 1.104          as in release 1.0, across the map channel at the south edge
+``u_map1``     R0      93.420, 1.104          as in release 1.0
+=============  ======  =====================  ===================================================================
+
+* The plan's first table had ``u_skip`` and ``u_level2`` in the north row east of ``u_feat1``. Side by side they
+  would need two pin channels in that row, so we stack them in ``u_wmem1``'s old column with both pin edges east, and
+  the rows between them and the MAC band (x 77 to 118 um) hold the feature mux, the write-back and the requantizer.
+* MAC band. The four column slices stand against ``u_wmem``'s read-data pins in a band of 24 um (``mac_channel``),
+  each column in the rows of its own 64 pins, column 0 lowest: 34 rows a column (35 for column 3), 5 register slots of
+  8 between the core grid's M5 straps. The adder trees fall west and south of the slices. The band's 55% placement
+  cap and the hold rooms at the macro inputs stay as in release 1.0.
+* Weight-word assembly and ``CTRL`` stand in the rows west of ``wd_in`` and the address pins, above the slices, so
+  the ring's write data reaches the macro without crossing the MAC band. Placement puts them there without a fence.
+* Output FIFO. Releases 1.0 to 2.1 drove the output pins (east edge, y 12.6 to 15.9 um) from a FIFO near the
+  blender, about 110 um away. Here a placement fence holds the FIFO's 556 cells in the rows below ``u_wmem`` (x 142.5
+  to 175.8 um, y 1.1 to 47.3 um), a few um from the pins, and the wire moves to the FIFO's input side, which has a
+  whole cycle.
+
+Clock and power grid
+   ``u_wmem``'s ``clk`` pin is at the north end of its west edge (x 142.5, y 132.0 um), about 270 um by Manhattan
+   distance from the ``clk`` pin at the southwest corner, as ``u_wmem0``'s was. The tree, its gated branches and the
+   macro gates are built as in the compact derivative, at most two macro gates on one tree net. We expect insertion
+   near release 2.1's 274 ps and skew near its 37 ps, under the caps of 350 ps and 80 ps. The grid is release 1.0's:
+   M5 straps over each macro's M4 rails, joined to the core grid's M6, and the SoC grid's M8 and M9. The weight
+   memory's 7.8 mW now enters at one macro against 3.0 mW at each of two. Release 2.1's worst drop was 0.62%, and
+   the same grid carrying 7.8 / 3.0 times the current into one macro's straps gives about 1.6% at ``u_wmem`` as an
+   upper estimate, against the limit of 2%. Sign-off reports the drop at the macro.
+
+Area and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+=========================================  ==============  ===================================================
+item                                       area (um2)      basis
+=========================================  ==============  ===================================================
+macros                                     5,963.1         2,793.0 + 3 x 702.2 + 361.2 + 2 x 351.1, against
+                                                           6,282.3 for release 1.0's eight
+standard cells at the floorplan            6,100.4         the derivative's netlist at scan-twin size without
+                                                           taps, release 2.1's 5,422.2 with about 700 for the
+                                                           second parameter set
+standard cells, final                      about 6,900     release 2.1's final 6,237.8 (no spares) with the
+                                                           second set and about 67 of spares
+core                                       22,922.8        52.6% at the floorplan without taps (53.0% with
+                                                           them, as the floorplan check counts), about 56% with
+                                                           the final cells
+=========================================  ==============  ===================================================
+
+The plan's first estimate was about 53% at the floorplan, (5,963 + about 5,500 + about 700) / 22,922.8, from release
+2.1's 5,500 um2 of cells at its floorplan. The floorplan check's range is set from the floorplan's own figure, 53.0%
+as the check counts it, at 50% to 55%.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+The sign-off power is the bench's workload at TT with the requirements' SRAM figures added to each macro. The
+requirements give no figure for a 256x256 macro, so the limits take 7.8 mW, scaled from their figures and marked as
+an estimate in every report: from 128x64 (1.2 mW) to 256x64 (2.0 mW), 128 more rows cost 0.0125 mW a bit of width, so
+the 64x256's 3.0 mW with 192 more rows gives 3.0 + 1.5 x 0.0125 x 256 = 7.8 mW. Scaling 256x64 by width (0.025 mW a
+bit from 256x32) gives 6.8 mW, and we take the higher figure for power and for the drop at the macro. Against release
+2.1 (33.86 mW, of which 21.83 mW in the macros and 12.03 mW in the standard cells), the macros' part rises by
+1.8 mW. The standard cells' part moves by items of both signs: the second set's 1,656 flops and 36 gates are idle
+but for their writes, so they add leakage (about 0.04 mW at release 2.1's leakage a flop) and the gates' clock pins
+(about 0.1 mW), the read mux and its select go, and the output FIFO by the pins shortens the 35 output wires of
+about 110 um but lengthens its 35 input wires by as much. We expect about 12.2 mW with an uncertainty of a few tenths,
+which leaves little room under the limit of 12.6 mW, and about 36 mW in all against 47.0 mW. The macros' figures
+rest on the SRAM model and are estimates.
+
+Expected timing
+~~~~~~~~~~~~~~~
+
+=========================================  ==================================================================
+path class                                 expectation at SS
+=========================================  ==================================================================
+weight read into the column registers      as release 2.1: the same macro timing and the registers at the pins,
+                                           without the read mux (one gate less)
+MAC pair adder and accumulator             as release 2.1, about +20 ps, the block's worst in every release
+requantizer with the parameter select      one more 2:1 select in front of the multiplier, from a register
+                                           that is stable through a tile; a few ps less than release 2.1
+column 3's slice at the top of the band    its activation broadcast comes from the feature mux north-west of
+                                           the band, about 40 um, within the cycle
+``u_wmem`` clock pin                       insertion near 275 ps, the latest macro sink with the map pair
+output ports                               better than release 2.1's, since the FIFO stands by the pins
+ring and scan                              unchanged, 2.0 ns budgets
+=========================================  ==================================================================
