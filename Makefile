@@ -28,19 +28,20 @@ include tools/compare.mk
 
 # SIGN-OFF
 # The whole sign-off command on release 1.0's final layout, on ECO 1's, on the 1.2 GHz grade's, on the low-power
-# build's, on the compact derivative's and on ECO 2's, then the project's own checks on all six, which the command
-# does not make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or --record, and
-# ECO1_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, COMPACT_SIGNOFF_ARGS and ECO2_SIGNOFF_ARGS those of one
-# level's run alone.
+# build's, on the compact derivative's, on ECO 2's and on the two-bank derivative's, then the project's own checks on
+# all seven, which the command does not make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or
+# --record, and ECO1_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, COMPACT_SIGNOFF_ARGS, ECO2_SIGNOFF_ARGS and
+# WBANK_SIGNOFF_ARGS those of one level's run alone.
 SIGNOFF_ARGS ?=
 ECO1_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+WBANK_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views compact-views eco2-views \
-  $(ECO2_SYNTH) $(ECO2_DESIGN)
+  $(ECO2_SYNTH) $(ECO2_DESIGN) wbank-views $(WBANK_DESIGN)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
@@ -48,6 +49,7 @@ signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp
 	$(SIGNOFF) run $(LP_CONFIG) -j $(JOBS) $(LP_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(JOBS) $(COMPACT_SIGNOFF_ARGS) || status=1; \
 	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) $(ECO2_SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run $(WBANK_CONFIG) -j $(JOBS) $(WBANK_SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-checks eco1-xcheck || status=1; \
 	$(MAKE) --no-print-directory 1g2-checks 1g2-xcheck || status=1; \
@@ -56,6 +58,8 @@ signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp
 	  COMPACT_SPARE_DB=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb || status=1; \
 	$(MAKE) --no-print-directory eco2-checks eco2-check-spares eco2-check-spares-fails eco2-check-wiring \
 	  eco2-check-wiring-fails eco2-xcheck || status=1; \
+	$(MAKE) --no-print-directory wbank-checks wbank-check-lef-pins wbank-check-spares wbank-check-spares-fails wbank-xcheck \
+	  WBANK_SPARE_DB=$(WBANK_DIR)/flow/$(WBANK_FINAL).odb || status=1; \
 	exit $$status
 
 # RELEASE
@@ -107,7 +111,8 @@ TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-funct
   1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
   lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails compact-place-check compact-check-floorplan \
   compact-check-pins compact-check-pins-fails compact-check-spares compact-check-spares-fails compact-early compact-equiv \
-  eco2-bench eco2-compare eco2-compare-fails
+  eco2-bench eco2-compare eco2-compare-fails wbank-bench wbank-place-check wbank-check-floorplan wbank-early \
+  wbank-equiv wbank-compare wbank-compare-fails wbank-check-lef-pins wbank-check-lef-pins-fails
 
 test:
 	@passed=0; failed=0; \

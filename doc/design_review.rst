@@ -768,7 +768,8 @@ sign-off`` is the final layout's.
      - medium
      - The specification states the rule on ``WBANK`` and ``NET_BANK`` read together, with no later control write
        that selects the other bank.
-     - the bench's network change (the status reads while a switch is pending)
+     - the bench's network change (the status reads while a switch is pending); the planted fault
+       ``net_bank_at_control_write``
    * - B3
      - After a core reset ``NET_BANK`` reads 0 before any tile has run. Software restores A in bank 1, switches to bank
        0 and polls ``NET_BANK`` alone: a sample taken before the first tile reads 0, and software loads bank 1 while

@@ -111,11 +111,50 @@ wbank-check-spares: $(WBANK_DESIGN)
 	  $(PNR) -log $(WBANK_DIR)/checks/spares.log checks/spares.tcl > /dev/null; \
 	  status=$$?; $(CHECK_LOG) $(WBANK_DIR)/checks/spares.log; exit $$status
 
+# The spare check on three spoiled copies of the placed database (an island deleted, an island's AOI22 deleted, a
+# spare output connected), as for the compact derivative: it must pass on the good one and fail on each bad one with
+# the fault that the spoiling script names.
+WBANK_SPARE_BAD = $(WBANK_DIR)/checks/spares_bad
+
+.PHONY: wbank-check-spares-fails
+wbank-check-spares-fails: $(WBANK_DESIGN)
+	@$(WBANK_MAKE) $(WBANK_DIR)/flow/2_place.odb
+	@mkdir -p $(WBANK_SPARE_BAD)
+	@FLOW_SETTINGS=$(WBANK_SETTINGS) CHECK_DB=$(WBANK_DIR)/flow/2_place.odb $(PNR) -log $(WBANK_SPARE_BAD)/good.log \
+	  checks/spares.tcl > /dev/null || { $(CHECK_LOG) $(WBANK_SPARE_BAD)/good.log; \
+	  echo "spare check fails on the placed database"; exit 1; }
+	@for case in island aoi22 output; do \
+	  GOOD_DB=$(WBANK_DIR)/flow/2_place.odb BAD_CASE=$$case BAD_DB=$(WBANK_SPARE_BAD)/$$case.odb \
+	    $(PNR) -log $(WBANK_SPARE_BAD)/$$case.log tests/cases/spares/bad_database.tcl > /dev/null || \
+	    { tail -5 $(WBANK_SPARE_BAD)/$$case.log; exit 1; }; \
+	  expected=$$(sed -n 's/^expect //p' $(WBANK_SPARE_BAD)/$$case.log); \
+	  FLOW_SETTINGS=$(WBANK_SETTINGS) CHECK_DB=$(WBANK_SPARE_BAD)/$$case.odb \
+	    $(PNR) -log $(WBANK_SPARE_BAD)/check_$$case.log checks/spares.tcl > /dev/null; status=$$?; \
+	  if [ $$status -ne 1 ] || [ -z "$$expected" ] || ! grep -qxF "$$expected" $(WBANK_SPARE_BAD)/check_$$case.log; then \
+	    echo "spare check did not fail on $$case as expected (exit $$status, expected: $$expected)"; exit 1; fi; \
+	  echo "spare check fails on $$case: $$expected"; \
+	done
+
+# SAME PINS AS RELEASE 1.0
+# The released abstract's signal pins (name, direction, layer and shapes) and size against release 1.0's. The second
+# target passes only when the same comparison fails on the compact derivative's abstract, whose pins moved.
+.PHONY: wbank-check-lef-pins wbank-check-lef-pins-fails
+wbank-check-lef-pins:
+	@mkdir -p $(WBANK_DIR)
+	@python3 checks/lef_pins.py views/hayward_bru.lef views/wbank/hayward_bru.lef > $(WBANK_DIR)/lef_pins.log; \
+	  status=$$?; tail -1 $(WBANK_DIR)/lef_pins.log; exit $$status
+
+wbank-check-lef-pins-fails:
+	@mkdir -p $(WBANK_DIR)
+	@if python3 checks/lef_pins.py views/hayward_bru.lef views/compact/hayward_bru.lef > $(WBANK_DIR)/lef_pins_bad.log; then \
+	  echo "the pin comparison passed on the compact derivative's abstract"; exit 1; fi; \
+	  tail -1 $(WBANK_DIR)/lef_pins_bad.log
+
 # PICTURES
 .PHONY: wbank-picture
 wbank-picture: wbank-gds
 	@mkdir -p doc/images $(WBANK_DIR)/flow/logs
-	IMAGE_DEF=$(WBANK_DIR)/flow/$(WBANK_FINAL).def IMAGE_DUMP=$(WBANK_DIR)/flow/picture.tsv \
+	FLOW_MACROS="$(WBANK_MACROS)" IMAGE_DEF=$(WBANK_DIR)/flow/$(WBANK_FINAL).def IMAGE_DUMP=$(WBANK_DIR)/flow/picture.tsv \
 	  openroad -no_init -no_splash -exit -threads $(THREADS) flow/picture_dump.tcl > $(WBANK_DIR)/flow/logs/picture_dump.log 2>&1 \
 	  || { tail -5 $(WBANK_DIR)/flow/logs/picture_dump.log; exit 1; }
 	IMAGE_DUMP=$(WBANK_DIR)/flow/picture.tsv IMAGE_UNITS=doc/images/placement_units_wbank.png \
