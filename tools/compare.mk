@@ -207,15 +207,17 @@ WBANK_COMPARE_FLAGS = --timescale 1ns/1ps --threads $(WBANK_COMPARE_THREADS) --b
 # commands that the block ignores never carry block 0xB with command 1 to 4. The wrapper checks this on every run.
 WBANK_COMPARE_RUNS = '+test=workload +seed=1' '+test=stalls +seed=2' '+test=ring +seed=3' '+test=resets +seed=4' \
   '+test=framing +seed=5' '+test=lead +seed=6' '+test=lockstep +seed=7' '+test=weights +seed=8' \
-  '+test=extremes +seed=9' '+test=stalls +seed=10' '+test=tile_start +seed=12' '+test=tile_parity +seed=13'
+  '+test=extremes +seed=9' '+test=tile_start +seed=12' '+test=tile_parity +seed=13'
 
 # New seeds of the runs that load weights and parameters in mid-traffic or across resets, and of the halt and
-# framing runs.
+# framing runs, and the second stalls run of release 2.3's bench, whose place the bank run took.
 WBANK_COMPARE_RUNS += '+test=weights +seed=301' '+test=ring +seed=302' '+test=resets +seed=303' \
-  '+test=extremes +seed=304' '+test=tile_parity +seed=305' '+test=framing +seed=306'
+  '+test=extremes +seed=304' '+test=tile_parity +seed=305' '+test=framing +seed=306' '+test=stalls +seed=10'
 
 # Runs of the bench left out, each with its reason. A run of the bench in neither list fails the target.
-WBANK_COMPARE_EXCLUDED =
+# test=banks writes both banks (address bit 7), switches CTRL.WBANK and reads STATUS1 (N of 2 and 3), where the
+# derivative differs from release 2.3 by its specification.
+WBANK_COMPARE_EXCLUDED = '+test=banks +seed=11'
 
 # $(call wbank_compare_prepare,DIR,DERIVATIVE_RTL): the renamed copies of release 2.3's RTL and of DERIVATIVE_RTL,
 # each with its own models, under DIR, and the simulator's file list DIR/sim.f with both copies, the wrapper and the
