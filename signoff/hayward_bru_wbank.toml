@@ -114,3 +114,29 @@ built = "build/wbank/views/release/hayward_bru_spares.csv"
 [[rebuilt]]
 committed = "doc/handoff_tables_wbank.rst"
 built = "build/wbank/views/handoff_tables.rst"
+
+# FAULTS
+# Each is a patch of the derivative's RTL patch, which make applies to the copy, and the bench must fail on it.
+[[fault]]
+name = "bank_every_cycle"
+patch = "tests/faults/wbank_bank_every_cycle.patch"
+build = "make wbank-src"
+fails = "bench"
+
+[[fault]]
+name = "parameters_from_ctrl"
+patch = "tests/faults/wbank_params_from_ctrl.patch"
+build = "make wbank-src"
+fails = "bench"
+
+[[fault]]
+name = "word_sum_into_bank"
+patch = "tests/faults/wbank_word_carry.patch"
+build = "make wbank-src"
+fails = "bench"
+
+[[fault]]
+name = "net_bank_at_control_write"
+patch = "tests/faults/wbank_net_bank_at_write.patch"
+build = "make wbank-src"
+fails = "bench"
