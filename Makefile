@@ -40,16 +40,16 @@ COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 WBANK_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
+# The seven runs are targets of their own, so that SIGNOFF_LANES of them can run side by side; each writes only its
+# own folder under build/signoff and plants its faults in a copy of the project. Their output is kept together by run.
+SIGNOFF_LANES ?= 1
+SIGNOFF_RUNS = signoff-run-base signoff-run-eco1 signoff-run-1g2 signoff-run-lp signoff-run-compact signoff-run-eco2 \
+  signoff-run-wbank
+
 signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views compact-views eco2-views \
   $(ECO2_SYNTH) $(ECO2_DESIGN) wbank-views $(WBANK_DESIGN)
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(GRADE_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(LP_CONFIG) -j $(JOBS) $(LP_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(JOBS) $(COMPACT_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) $(ECO2_SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(WBANK_CONFIG) -j $(JOBS) $(WBANK_SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) --output-sync=target $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
 	$(MAKE) --no-print-directory eco1-checks eco1-xcheck || status=1; \
 	$(MAKE) --no-print-directory 1g2-checks 1g2-xcheck || status=1; \
@@ -62,10 +62,36 @@ signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp
 	  WBANK_SPARE_DB=$(WBANK_DIR)/flow/$(WBANK_FINAL).odb || status=1; \
 	exit $$status
 
+.PHONY: $(SIGNOFF_RUNS)
+signoff-run-base:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) $(SIGNOFF_ARGS)
+
+signoff-run-eco1:
+	$(SIGNOFF) run $(ECO1_CONFIG) -j $(JOBS) $(ECO1_SIGNOFF_ARGS)
+
+signoff-run-1g2:
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(JOBS) $(GRADE_SIGNOFF_ARGS)
+
+signoff-run-lp:
+	$(SIGNOFF) run $(LP_CONFIG) -j $(JOBS) $(LP_SIGNOFF_ARGS)
+
+signoff-run-compact:
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(JOBS) $(COMPACT_SIGNOFF_ARGS)
+
+signoff-run-eco2:
+	$(SIGNOFF) run $(ECO2_CONFIG) -j $(JOBS) $(ECO2_SIGNOFF_ARGS)
+
+signoff-run-wbank:
+	$(SIGNOFF) run $(WBANK_CONFIG) -j $(JOBS) $(WBANK_SIGNOFF_ARGS)
+
 # RELEASE
-# The whole sign-off with the release bars, under which no item may be open, then the project's own checks.
+# The whole sign-off with the release bars, under which no item may be open, then the project's own checks. Two runs
+# go side by side at 7 threads each, which keeps seven levels within about two and a half hours on 15 cores.
+RELEASE_LANES ?= 2
+RELEASE_JOBS ?= 7
+
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release
+	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_LANES=$(RELEASE_LANES) JOBS=$(RELEASE_JOBS)
 
 # FUNCTION
 bench:
@@ -106,8 +132,11 @@ early: $(FLOW_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def --out $(EARLY_OUT)
 
 # CI
-# Each step runs even when an earlier one fails, and the last line counts them.
-TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-function eco1-xcheck proof-map-fetch \
+# Each step runs even when an earlier one fails, and the last line counts them. Coverage and mutants run here on
+# release 1.0's RTL. For the ECOs and derivatives the bench runs alone, and their coverage, mutants and planted faults,
+# the four-state runs but release 1.0's and ECO 1's, the layouts past placement and the whole sign-off command
+# are left to make signoff.
+TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-bench eco1-xcheck proof-map-fetch \
   1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
   lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails compact-place-check compact-check-floorplan \
   compact-check-pins compact-check-pins-fails compact-check-spares compact-check-spares-fails compact-early compact-equiv \

@@ -89,7 +89,12 @@ eco1-xcheck: $(ECO1_DESIGN)
 # CI runs the patched copy's bench, coverage and mutants.
 ECO1_CONFIG = signoff/$(TOP)_eco1.toml
 
-.PHONY: eco1-function
+# CI runs the patched copy's bench alone; its coverage and mutants run in the whole sign-off, and eco1-function runs
+# them alone.
+.PHONY: eco1-bench eco1-function
+eco1-bench: $(ECO1_DESIGN)
+	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench -j $(JOBS) --out $(ECO1_DIR)/signoff-bench
+
 eco1-function: $(ECO1_DESIGN)
 	$(SIGNOFF) run $(ECO1_CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(ECO1_DIR)/signoff-function
 

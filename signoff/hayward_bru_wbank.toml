@@ -36,7 +36,12 @@ name = "shift"
 sdc = ["constraints/hayward_bru_wbank_shift.sdc"]
 
 # MACROS
-# The weight memory's model comes with the derivative's RTL patch.
+# The weight memory's model comes with the derivative's RTL patch. Release 1.0's weight macro is not placed here, and
+# is listed so that the frozen check can read release 1.0's final DEF, which holds two of them.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
 [[macro]]
 name = "fakeram7_256x256"
 model = ["build/wbank/src/tb/macros/fakeram7_256x256.sv"]
