@@ -216,6 +216,74 @@ over the bench's twelve runs and six more seeds (tile_parity, tile_start, stalls
 compared 4,724,035 ``clk`` and 859,496 ``ring_clk`` cycles and found no difference. ``make eco2-compare-fails`` drives
 ``out_tdata[30]`` from the parity in a scratch copy, and both of its runs end on a difference at ``out_tdata``.
 
+Two-bank weight derivative
+--------------------------
+
+The derivative's model and bench are release 2.3's with a patch (``wbank/wbank_bench.patch``, applied by make after
+the RTL patch to the derivative's copy). The model holds 256 weight words (word ``w`` of bank ``b`` at ``128b + w``)
+and 72 parameter entries, takes the bank from address bit 7 with the word and entry counted within it, and runs each
+tile on one bank. The bench tracks ``CTRL`` as one value, so it knows the ``WBANK`` of every ``ENABLE``-high value,
+brackets each tile's ``L1`` start between its last guide beat and the first sign of it at the ports, and compares the
+tile against the model of every bank that the window allows; a tile that two banks allow must match one of them on
+every beat. ``STATUS1`` is checked on every status read of two or more words, and words after the second must pass
+unchanged.
+
+``test=banks`` takes the place of the second ``test=stalls`` run (twelve runs at most), and holds:
+
+* status reads of one, two and three words with ``WBANK`` 0 and 1 before any tile, and a control write of two words
+  with two more valid words behind it;
+* the bank-switch workload: six full tiles from independent sources, all 109 words and 36 entries of the idle bank
+  loaded while tiles stream and the bank switched every two tiles to a new random network, with words at 0x7F or
+  0xFF, entries at 0x23 or 0xA3 and entries at 0x7F or 0xFF (which write nothing) in each load, a ring reset that
+  cuts the first load, and every tile compared against its own bank; it prints ``FIGURE switch_tile_cycles``;
+* writes into the bank in use (that tile's result is free and not compared; the next tile starts on the other bank
+  with one write that sets ``ENABLE`` and ``WBANK`` together);
+* a sweep of the switch's arrival across the start of ``L1`` (bisected from -8 to +24 cycles before the tile's last
+  guide beat, then one cycle a step across the change of outcome), each step ended by a halt, so halts with
+  ``WBANK`` = 1 and restarts on bank 1 are among them;
+* a core reset in mid-load, after which ``STATUS1`` reads 0, the cut words are written again, four entries of each
+  set are left unwritten and must read as cleared, and a switch lands while a tile waits in ``L4`` for a map buffer.
+
+The other eleven runs set no address bit 7, read no second status word and run the same cycles as release 2.3's. In
+the sweep the outcome changes between leads of 5 and 6 cycles, and all 14 halting steps fell where the bench allows
+either bank (7 read the old bank and 7 the new); a probe inside the design, not part of the bench, saw two steps
+whose write reached ``CTRL`` on the edge that ends ``L1``'s start cycle, and both tiles read the old bank, as the
+specification says.
+
+The sign-off configuration lists four planted faults, each a patch of the RTL patch, and the bench fails on each in
+``test=banks``: the tile's bank taken every cycle (``STATUS1`` then shows a bank outside the sampling window), the
+parameters read by ``CTRL.WBANK`` (tile 1 differs), the word sum carried into the bank bit (tile 3 differs) and
+``NET_BANK`` taken at the control write. Coverage is 100% of lines and 99.7% of branches. Of the default mutant draw
+27 of 30 and 20 of 20 in control logic are caught. ``bru_map_fetch.sv:99`` and ``bru_sram_256x32.sv:18`` are release
+2.1's survivors, answered by ``make proof-map-fetch`` and ``make proof-sram-gate``. The third, an inverted clock at
+one parameter entry's gate, lands that entry's write half a cycle early, which shows only when a requantizer lane
+reads the entry in the same cycle, an outcome that the specification leaves free; no bench can tell it apart, and no
+proof was written for it. A second draw (seed 2) first caught 16 of 20 in control logic; tests of the map-wait state
+and of words past ``N`` brought it to 28 of 30 and 18 of 20, and the four left are in release 2.3's logic (two SRAM
+gates' reset term, the status copy refreshed more often, which the 12-cycle bound allows, and ``TILES[7]``, which
+needs 128 tiles).
+
+Weaknesses of the bench, found by its own reasoning:
+
+* the window in which a write may land runs from the packet's start to 2 ``ring_clk`` and 16 ``clk`` cycles after its
+  end, so the sweep accepts either bank on every step, and which step landed in ``L1``'s start cycle is seen only by
+  the probe;
+* the sweep's tiles show their bank through ``NET_BANK``, but for the one step run to the output;
+* a tile whose bank is written while it runs is not compared at all;
+* after a reset in mid-load every started packet is written again, so the landing of a cut packet's early words is
+  not checked, and the core reset's clear of the parameter sets is checked on four entries a set;
+* words 109 to 127 are never read, so writes there are not observable, and the 0x23 and 0xA3 entries cannot show a
+  carry into the bank bit (the 0x7F and 0xFF words do);
+* a switch at an arbitrary time while tiles stream is exercised only in the sweep, not in the workload.
+
+``make wbank-compare`` (in CI) runs release 2.3's RTL and the derivative's side by side under the derivative's bench
+from the same reset and stimulus, and compares every output, ``out_tdata[31]`` included, at every edge of its clock,
+over the eleven runs that use no bank and seven more seeds it compared 4,385,785 ``clk`` and 798,682 ``ring_clk``
+cycles and found no difference. The wrapper ends a run as excluded at the first packet that sets address bit 7, sets
+``WBANK`` or reads a second status word. ``test=banks`` is excluded for that reason.
+``make wbank-compare-fails`` moves the tile parity to a tile's first beat in a scratch copy, and both of its runs end
+on a difference at ``out_tdata``.
+
 What is not simulated
 ---------------------
 
