@@ -38,7 +38,9 @@ GRADE_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 LP_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 COMPACT_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 ECO2_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
-WBANK_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+# The two-bank derivative's run writes its own record, as its sign-off asks, except in a release, which compares
+# every level with its record.
+WBANK_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS) $(if $(filter --release,$(SIGNOFF_ARGS)),,--record)
 
 # The seven runs are targets of their own, so that SIGNOFF_LANES of them can run side by side; each writes only its
 # own folder under build/signoff and plants its faults in a copy of the project. Their output is kept together by run.

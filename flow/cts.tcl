@@ -214,11 +214,21 @@ foreach name $macro_pins {
   set best_place {}
   set best_distance 1e18
   set limit [expr {[dict exists $macro_gates $name] ? $feed_cap : 0}]
+  # A gate behind a feed buffer loads its feed with one buffer input beside the driver, so it takes the feed whose
+  # driver is nearest, with no cap.
+  set buffered [expr {[info exists macro_feed_buffer] && [dict exists $macro_gates $name]}]
+  if {$buffered} {
+    set limit 0
+  }
   # Once every feed carries the cap, the cap rises by one for this gate, and the slew checks judge the result.
   while {$best eq ""} {
     dict for {leaf place} $leaves {
       lassign $place net leaf_x leaf_y
       set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$buffered} {
+        lassign [[[[gate_feed $net] getFirstOutput] getInst] getLocation] feed_x feed_y
+        set distance [expr {abs($feed_x - $x) + abs($feed_y - $y)}]
+      }
       if {$limit > 0 && [llength [lsearch -all -exact $taken_feeds [[gate_feed $net] getName]]] >= $limit} continue
       if {$distance < $best_distance} {
         set best $net
@@ -236,6 +246,12 @@ foreach name $macro_pins {
   }
   set buffer_x [expr {($x + [lindex $best_place 0]) / 2.0 / $dbu}]
   set buffer_y [expr {($y + [lindex $best_place 1]) / 2.0 / $dbu}]
+  # With macro_feed_buffer the gate and the macro's buffer stand by the macro pin, and a buffer of that cell at the
+  # feed's driver drives the wire to the gate, so that a feed shared by far-apart macros carries no long wires.
+  if {$buffered} {
+    set buffer_x [expr {($x + 0.1 * ([lindex $best_place 0] - $x)) / $dbu}]
+    set buffer_y [expr {($y + 0.1 * ([lindex $best_place 1] - $y)) / $dbu}]
+  }
   if {[dict exists $macro_gates $name]} {
     # The gate stands in for the tree buffer above the leaf and the macro's buffer for the leaf, so the gate is fed
     # from the input net of the tree buffer that drives the leaf. It stands beside the macro's buffer, because a gate
@@ -249,6 +265,13 @@ foreach name $macro_pins {
     $gate setPlacementStatus PLACED
     [[$gate findITerm GCLK] getNet] setSigType CLOCK
     puts "$name gated by [$gate getName], fed from [$feed getName]"
+    if {[info exists macro_feed_buffer]} {
+      lassign [[[$feed getFirstOutput] getInst] getLocation] driver_x driver_y
+      insert_buffer -load_pins [get_pins [$gate getName]/CLK] -buffer_cell $macro_feed_buffer \
+        -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+        -buffer_name clkbuf_feed -net_name clknet_feed
+      [[$gate findITerm CLK] getNet] setSigType CLOCK
+    }
   } else {
     [$block findITerm $name] connect [$block findNet $best]
     puts "$name fed from $best, leaf driver [expr {$best_distance / $dbu}] um away"
