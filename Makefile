@@ -87,10 +87,10 @@ signoff-run-wbank:
 	$(SIGNOFF) run $(WBANK_CONFIG) -j $(JOBS) $(WBANK_SIGNOFF_ARGS)
 
 # RELEASE
-# The whole sign-off with the release bars, under which no item may be open, then the project's own checks. Two runs
-# go side by side at 7 threads each, which keeps seven levels within about two and a half hours on 15 cores.
-RELEASE_LANES ?= 2
-RELEASE_JOBS ?= 7
+# The whole sign-off with the release bars, under which no item may be open, then the project's own checks. Three
+# runs go side by side at 5 threads each on 15 cores, since each run has long stretches on a few threads.
+RELEASE_LANES ?= 3
+RELEASE_JOBS ?= 5
 
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_ARGS=--release SIGNOFF_LANES=$(RELEASE_LANES) JOBS=$(RELEASE_JOBS)

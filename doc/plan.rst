@@ -917,3 +917,17 @@ column 3's slice at the top of the band    its activation broadcast comes from t
 output ports                               better than release 2.1's, since the FIFO stands by the pins
 ring and scan                              unchanged, 2.0 ns budgets
 =========================================  ==================================================================
+
+Result
+   The derivative meets every target on its layout (run ``wbank sign-off``, every check of the sign-off command in run
+   ``release 3.0``): release 1.0's die, ports, pins and outline, with an abstract equal to release 1.0's; 35.70 mW on
+   the workload with 12.31 mW in the standard cells; 21,057 cycles a tile, and 21,079 while the idle bank is loaded and
+   the banks switch every two tiles; setup +31.0 ps at SS, hold +28.9 ps at SS and +10.8 ps at FF; insertion 289.5 ps
+   and skew 43.0 ps at SS with the SRAM clock pins the latest sinks; clock-path slew 57.7 ps at SS; 0.70% of static
+   drop, 0.54% at ``u_wmem``; 53.1% at the floorplan and 56.3% with the final cells. The floorplan's global route
+   overflowed on 2 tracks after the placement stage's repair, against 12 for release 2.1. Against the expected timing,
+   the weight reads and the slices kept their margins, the output ports gained about 40 ps (worst +212.7 ps), and
+   ``out_tready``'s path into the fenced FIFO's read pointer has +55.2 ps against release 2.1's +86.4 ps. The tree
+   builder left 17 ungated leaves on three feeds for seven SRAM gates, so each gate stands by its macro and is driven
+   from its feed's driver through a buffer of its own (run record ``wbank layouts``); sharing the feeds unbuffered
+   had put the clock-path slew at 86.2 ps.

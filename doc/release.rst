@@ -1,6 +1,48 @@
 Hayward-BRU releases
 ====================
 
+Release 3.0
+-----------
+
+Release 3.0 adds the two-bank weight derivative, ``hayward_bru_wbank``: release 2.3's function with the weights of
+two networks in one ``fakeram7_256x256`` and two parameter sets, so that software changes the network between two
+tiles while tiles stream, laid out anew in release 1.0's outline with release 1.0's pins. Releases 1.0, 1.1, 2.0,
+2.1, 2.2 and 2.3 are unchanged in it: ``make`` still rebuilds their final DEFs byte for byte, and their views are as
+released. It is the commit tagged ``v3.0``, which the release run's record names. The derivative's record was written
+by run ``wbank sign-off`` (``runs/37_wbank_signoff.rst``), and every check of the sign-off command on it is judged in
+the run ``release 3.0``, ``make release`` from a clean checkout of the tagged commit with an empty build folder
+(``runs/38_release_3_0.rst``).
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The abstract is release 1.0's byte for byte (``views/wbank/hayward_bru.lef`` equals ``views/hayward_bru.lef``): the
+  same die, pins and obstructions, so the SoC floorplan and its wiring to the block stay as they are.
+* The timing models, constraints, slice site table, spare table and hand-off tables are the derivative's own, in
+  ``views/wbank/`` and ``doc/handoff_tables_wbank.rst``. Clocks, port budgets and the interface timing are release
+  2.1's, and every interface arc is within its budget at SS and FF. The output FIFO stands by the output pins.
+* Software gets ``CTRL.WBANK``, address bit 7 as the bank of weight and parameter packets, and ``STATUS1`` in the
+  second data word of a status read with ``N`` of 2 or more (integration notes, section "Two-bank weight derivative
+  at 1.1 GHz"). Software that set address bit 7 before now writes bank 1.
+* Power on the workload at TT is 35.70 mW, 12.31 mW of it in the standard cells and 23.40 mW in the macros (an
+  estimate, with the weight macro's 7.8 mW scaled from the requirements' SRAM figures). The static IR drop is
+  0.70% at worst and 0.54% at ``u_wmem``.
+* The clock insertion delay is 238.9 ps at SS on average from the clock pin; with the SRAM clock pins the latest sink is ``u_skip``'s, at 289.5 ps.
+* A spare table, ``views/wbank/hayward_bru_spares.csv``, lists the 605 spare cells in 55 islands.
+
+What 3.0 holds
+~~~~~~~~~~~~~~
+
+Beside everything that release 2.3 holds: the derivative's RTL and bench patches with the macro's wrapper and model
+(``wbank/``), its planted faults (``tests/faults/wbank_*``), settings (``flow/settings_wbank.tcl``), macro places
+(``flow/macro_wbank.tcl``), constraints (``constraints/hayward_bru_wbank_*.sdc``) and make rules (``flow/wbank.mk``);
+the layout scripts' settings for the macro set, macro places, the MAC band's macro, unit fences and the macro count,
+and the tree script's rule for a full gate feed, whose defaults leave the released layouts as they were; the
+synthesis and equivalence scripts' macro set; the side-by-side simulation of release 2.3's RTL and the derivative's;
+the abstract-pin comparison with its failing twin; its sign-off configuration ``signoff/hayward_bru_wbank.toml``
+with the locked limits and a ``[frozen]`` table that keeps release 1.0's ports, pins, pin order and outline; its
+views in ``views/wbank/``; and its pictures in ``doc/images/``.
+
 Release 2.3
 -----------
 

@@ -1,9 +1,9 @@
 Two-bank derivative: layouts
 ============================
 
-Two layouts on the floorplan of run ``wbank first floorplan`` decided something before the sign-off run. Each was
+Three layouts on the floorplan of run ``wbank first floorplan`` decided something before the sign-off. Each was
 ``make wbank-gds`` and ``signoff run signoff/hayward_bru_wbank.toml --only slack,electrical[,clocks] -j 8`` into its
-own folder.
+own folder; the second also had a whole sign-off run, and the project's checks on it decided the third.
 
 First layout: shift hold on the new configuration registers
 -----------------------------------------------------------
@@ -57,4 +57,44 @@ The worst setup path now enters at ``out_tready``, whose 410 ps input delay leav
 the taken term and the read pointer's increment in the FIFO's strip below ``u_wmem``; it was +86.4 ps in release
 2.1 with the FIFO next to the blender. The output ports gained about 50 ps over release 2.1's worst (+173.0 ps at
 ``out_tdata[30]``). The widest clock slew is at ``u_wmem``'s clock pin, whose gate shares feed 12 with two others, at
-58.0 ps against the limit of 70 ps. Not run on these layouts: the whole sign-off (see run ``wbank sign-off``).
+58.0 ps against the limit of 70 ps, as the project's clock checks read it on the first layout.
+
+A whole sign-off of the second layout (``signoff run ... -j 10 --record`` in a clean checkout of ``96095ce``, 29
+minutes) then gave ``SIGNOFF PASS hayward_bru_wbank: 31 passed``, frozen 4 of 4 and faults 4 of 4, with the figures
+of the table above, 35.57 mW (12.18 mW in the standard cells) and 0.63% of drop. Its record was not kept, because
+the project's checks on the same layout failed: the clock-path slew check, which the sign-off command does not make,
+read 86.2 ps at SS against the limit of 70 ps on 9 pins, and the insertion 296.5 ps with 49.9 ps of skew. (The
+insertion, skew and slew in the table above came from the first layout's checks.)
+
+Third layout: a buffer at each gate's feed
+------------------------------------------
+
+The nine pins were the three macro gates on feed 12 and the four other sinks of that feed, and ``u_feat1``'s gate and
+clock pin::
+
+    over 85.4 ps u_wmem.u_gate.u_icg/CLK
+    over 83.9 ps u_skip.u_gate.u_icg/CLK
+    over 76.2 ps u_feat0.u_gate.u_icg/CLK
+    over 75.4 ps clkbuf_2_0__f_clk_trunk_15868/A
+    over 86.2 ps u_feat1.u_ram/clk
+
+Feed 12 is one BUFx6f at (60.8, 63.7) um whose net ran to gates at x 19, 79 and 112 um near the north edge, about
+150 um of wire, and every sink on it saw the slow edge. ``u_feat1``'s gate stood halfway between its leaf at the
+south-east and its macro pin at the north-west, with its macro buffer driving the other half. Each macro gate now
+stands beside its macro pin, takes the feed whose driver is nearest (with no cap, since a feed then carries only one
+buffer input a gate, beside its driver), and a BUFx12f at that driver drives the wire to the gate (setting
+``macro_feed_buffer``; releases 1.0 to 2.3 leave it unset). A first try kept the nearest-leaf choice and left
+``u_feat1``'s gate at 82.1 ps behind a 190 um wire from the south-east feed; the nearest driver cut that.
+
+=========================================  ====================  ====================
+figure (project checks, SS)                second layout         third layout
+=========================================  ====================  ====================
+clock-path slew SS / TT / FF               86.2 / n/a / n/a      57.7 / 48.1 / 45.0 ps
+pins over 70 ps                            9                     0
+insertion / skew                           296.5 / 49.9 ps       289.5 / 43.0 ps
+latest sink                                ``u_feat1``'s clock   ``u_skip``'s clock pin
+setup / hold after routing (flow, SS)      +5.7 / +10.6 ps       +15.4 / +10.8 ps
+hold buffers                               4,270                 3,840
+=========================================  ====================  ====================
+
+The third layout is the one signed off (run ``wbank sign-off``).

@@ -410,3 +410,53 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,207.5
      - ``34_release_2_3.rst``
+   * - wbank first floorplan
+     - ``0d3f287``
+     - placement with global route; slice script, band densities, picture, output FIFO fence
+     - -13.2 (placement)
+     - -22.5 (placement)
+     - n/a
+     - 2 after repair (3,570 first pass), against 12 for release 2.1
+     - n/a
+     - n/a
+     - ``35_wbank_floorplan.rst``
+   * - wbank first layout
+     - before ``0d3f287`` (RTL without the ``STATUS1`` hold)
+     - routed; ``signoff --only slack,electrical``: hold failed in shift on two new configuration registers
+     - +34.6
+     - 0
+     - -58.1 (shift, FF)
+     - n/a
+     - 0
+     - n/a
+     - ``36_wbank_layouts.rst``
+   * - wbank second layout
+     - ``0d3f287``
+     - routed; ``signoff --only slack,electrical,clocks`` passed, then a whole sign-off (31 passed); the project's clock-path slew check failed (86.2 ps)
+     - +24.0
+     - 0
+     - +10.5
+     - 1 track after global route's repair
+     - 0
+     - 7,044.7
+     - ``36_wbank_layouts.rst``
+   * - wbank third layout
+     - ``0e83c93``
+     - routed; project clock checks: slew 57.7 ps at SS (second layout 86.2 ps on 9 pins), insertion 289.5, skew 43.0
+     - +15.4 (flow)
+     - 0
+     - +10.8 (flow)
+     - 1 track after global route's repair
+     - 0
+     - 6,952.9
+     - ``36_wbank_layouts.rst``
+   * - wbank sign-off
+     - ``0e83c93``
+     - clean checkout, sign-off command's figure checks with ``--record`` (15 passed, frozen 4 of 4); the rest in release 3.0
+     - +31.0
+     - 0
+     - +10.8
+     - 1 track after global route's repair
+     - 0
+     - 6,952.9
+     - ``37_wbank_signoff.rst``

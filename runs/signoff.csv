@@ -91,3 +91,20 @@ hayward_bru_lp,setup_slack_ns,0.023864
 hayward_bru_lp,synth_cells,30833
 hayward_bru_lp,timed_endpoints,33386
 hayward_bru_lp,wire_length_um,250944
+hayward_bru_wbank,bench_lockstep_tile_cycles,37720
+hayward_bru_wbank,bench_switch_tile_cycles,21079
+hayward_bru_wbank,bench_tile_cycles,21057
+hayward_bru_wbank,cell_area_um2,6952.85
+hayward_bru_wbank,core_area_um2,22922.8
+hayward_bru_wbank,die_area_um2,23588.3
+hayward_bru_wbank,excepted_endpoints,218
+hayward_bru_wbank,exceptions,13
+hayward_bru_wbank,hold_slack_ns,0.010848
+hayward_bru_wbank,max_delays_ns,0.909
+hayward_bru_wbank,period_ns,0.909
+hayward_bru_wbank,power_mw,35.7049
+hayward_bru_wbank,setup_slack_ns,0.031021
+hayward_bru_wbank,std_cell_power_mw,12.309
+hayward_bru_wbank,synth_cells,32843
+hayward_bru_wbank,timed_endpoints,39594
+hayward_bru_wbank,wire_length_um,255017

@@ -11,7 +11,10 @@ function at 1.1 GHz with clock gates in front of the SRAMs and of the register b
 in release 1.0's outline and pins. Release 2.2 adds the compact derivative `hayward_bru_compact`: release 2.1's
 function in a die of 80% of release 1.0's, with release 1.0's ports in the same order on each edge and islands of
 spare cells for a metal-only fix. Release 2.3 adds ECO 2 `hayward_bru_eco2`: the tile parity in `out_tdata[31]`, made
-in the compact derivative's metal layers only through its spare cells.
+in the compact derivative's metal layers only through its spare cells. Release 3.0 adds the two-bank weight
+derivative `hayward_bru_wbank`: release 2.3's function with two whole networks on chip, one 256-word weight macro for
+both banks and two parameter sets, so that software changes the network between two tiles while tiles stream, laid out
+anew in release 1.0's outline and pins.
 
 ![Placement by unit](doc/images/placement_units.png)
 
@@ -20,14 +23,17 @@ The picture is drawn from the final layout by `make picture`, which also draws t
 them, `u_skip` and `u_level2` down the east edge, the map macros at the south edge, the blender's layer slices at the
 west pins.
 
-The block is signed off in all six configurations: release 1.0's layout, ECO 1's, the 1.2 GHz grade's and the
-low-power build's in release 1.0's frozen outline, the compact derivative's and ECO 2's on it each end in
-`SIGNOFF PASS` in the run `release 2.3`, `make release` from a clean checkout of commit `8692a0c` under the release
-bars (section Release 2.3), with every record written by an earlier run compared and unchanged, and the project's own
-checks pass on all six. `signoff/` holds no open item. The outline is frozen at a 174.69 x 131.22 um core (176.85 x
-133.38 um die), and the compact derivative's and ECO 2's at a 158.166 x 115.29 um core (160.326 x 117.45 um die). The
-hand-off views are released in `views/` (release 1.0), `views/eco1/` (ECO 1), `views/1g2/` (the grade), `views/lp/`
-(the low-power build), `views/compact/` (the compact derivative) and `views/eco2/` (ECO 2); see the release sections
+The block is signed off in all seven configurations. Release 1.0's layout, ECO 1's, the 1.2 GHz grade's and the
+low-power build's in release 1.0's frozen outline, and the compact derivative's and ECO 2's in theirs, each ended in
+`SIGNOFF PASS` under the release bars in the run `release 2.3` (section Release 2.3), and make rebuilds their final
+DEFs byte for byte with this repository's scripts. The two-bank derivative, in release 1.0's outline and pins, has its
+figures and record from the run `wbank sign-off`, the project's own checks pass on its layout, and every check of the
+sign-off command on it is judged with the other six in the run `release 3.0`, `make release` of all seven from one
+clean checkout (section Release 3.0). `signoff/` holds no open
+item. The outline is frozen at a 174.69 x 131.22 um core (176.85 x 133.38 um die), and the compact derivative's and
+ECO 2's at a 158.166 x 115.29 um core (160.326 x 117.45 um die). The hand-off views are released in `views/`
+(release 1.0), `views/eco1/` (ECO 1), `views/1g2/` (the grade), `views/lp/` (the low-power build), `views/compact/`
+(the compact derivative), `views/eco2/` (ECO 2) and `views/wbank/` (the two-bank derivative); see the release sections
 and `doc/release.rst`.
 
 ## Targets and results
@@ -304,6 +310,77 @@ Figures are from the run `eco2 sign-off` (ECO 2's sign-off with its record writt
 | sign-off DRC windows over the new metal | none | 2 of 41 windows: 98% of the new M4, 38 to 67% of the other layers | `runs/drc_window_cover.py` |
 | spares used and left | none | 7 used (1 flop, 6 gates) in island 7; 543 free, 49 flops | `make eco2-check-spares` |
 
+## Two-bank weight derivative at 1.1 GHz
+
+`hayward_bru_wbank` keeps two whole networks on chip, so that software loads the next network into the idle bank
+while tiles stream and switches to it between two tiles with one control write (see `doc/interface.rst`, "Weight banks
+(two-bank derivative)"). It is release 2.3's function with a patch of its own (`wbank/`): both banks' weights in one
+`fakeram7_256x256` (`u_wmem`) in place of `u_wmem0` and `u_wmem1`, two parameter sets of 36 entries, `CTRL.WBANK`
+sampled when a tile's `L1` starts, address bit 7 of weight and parameter packets as the bank, and `STATUS1` in a status
+read's second data word. ECO 2's parity register is an ordinary scan flop here. The block is synthesized and laid out
+anew in release 1.0's outline with release 1.0's pins: its abstract equals release 1.0's byte for byte. `u_wmem`
+stands flush with the north-east core corner with its read-data pins at mid-height, the column slices against them,
+`u_skip` and `u_level2` in `u_wmem1`'s old column, and the output FIFO fenced in the rows below `u_wmem` by the output
+pins. The plan's section "Two-bank weight derivative at 1.1 GHz" gives the memory, the floorplan with each macro's
+reason, the area, the power estimate and the expected timing, and `doc/design_review.rst` its review.
+
+![Placement by unit, two-bank derivative](doc/images/placement_units_wbank.png)
+
+The derivative's placement by unit with its spare islands, drawn by `make wbank-picture` with its clock tree
+(`doc/images/clock_tree_wbank.png`).
+
+Figures are from the run `wbank sign-off` (the sign-off command's figures with the derivative's record written, in a
+clean checkout of commit `0e83c93`) and the project's own checks on the same layout; every check of the sign-off
+command on that layout is judged in the run `release 3.0`, at SS with extracted parasitics unless the row says otherwise.
+Power is the bench's whole workload at TT; the macro figures rest on the fakeram model, and the weight macro's 7.8 mW
+is the plan's estimate scaled from the requirements' SRAM figures, so power and IR drop are estimates.
+
+| target (the specification's) | limit | two-bank derivative | checked by |
+|---|---|---|---|
+| die area, outline and pins of release 1.0 | 23,580 to 23,600 um2; unchanged | 23,588.3 um2; ports, pins, pin order and outline unchanged, abstract equal to release 1.0's | sign-off `goals`, `frozen`; `make wbank-check-lef-pins` |
+| power on the workload, TT | <= 47.0 mW | 35.70 mW (release 2.1: 33.86 mW) | sign-off `power`, `goals` |
+| standard cells' power (`power_mw` less `macro_power_mw`) | <= 12.6 mW | 12.31 mW (release 2.1: 12.03 mW) | sign-off `goals` |
+| throughput, cycles a tile | <= 32,768 | 21,057 (37,720 with lockstep sources) | bench `test=workload` |
+| throughput while the idle bank is loaded and banks switch | <= 32,768 | 21,079 (the bank-switch workload) | bench `test=banks` |
+| core clock, setup at SS | 909 ps, slack >= 0 | +31.0 ps (+258.5 ps at FF) | sign-off `slack` |
+| hold at SS and FF | slack >= 0 | +28.9 ps at SS, +10.8 ps at FF | sign-off `slack` |
+| scan shift mode, both clocks at 100 MHz from one waveform | slack >= 0 | setup +818.0 ps, hold +10.8 ps | sign-off `slack` |
+| port budgets (455, 364, 410 ps; ring 2.0 ns) | as the limits file | met; worst output `out_tdata[20]` +212.7 ps at SS (release 2.1: `out_tdata[30]` +173.0 ps) | sign-off `sdc`, `slack`, `clocks`; `make wbank-views` |
+| core clock insertion delay at SS, every sink | <= 350 ps | 289.5 ps (the latest sink is `u_skip`'s clock pin) | `make wbank-checks` (clock) |
+| core clock skew at SS, every sink | <= 80 ps | 43.0 ps | `make wbank-checks` (clock) |
+| clock-path slew, both modes, SS/TT/FF (the plan's limit) | <= 70 ps | 57.7 / 48.1 / 45.0 ps | `make wbank-checks` (clock slew) |
+| data-path slew, capacitance, fanout (the plan's limits) | 180 ps, 48 fF, 64 | met; worst data slew 119.2 ps at SS | sign-off `electrical` |
+| SLVT share of cells | <= 28% | 10.5% | `make wbank-checks` (SLVT) |
+| utilization at the floorplan and with final cells | the plan's 53% and about 56%; check range 50 to 55% | 53.1% at the floorplan; 56.3% with the final cells | `make wbank-check-floorplan`, sign-off `placement` |
+| static IR drop per rail, and at `u_wmem` | <= 2% | 0.67% (VDD), 0.70% (VSS); at `u_wmem` 0.54% and 0.53% | sign-off `ir`; `runs/macro_drop.py` |
+| eight scan chains within 5% | <= 5% | 1,183 to 1,192 flops (0.8%), all shifted clean | `make wbank-checks` (scan) |
+| bit slices within 1 um of site, in bit order | <= 1 um | 0.000 um, 0 order faults (1,088 registers) | `make wbank-checks` (slices) |
+| spare islands, every cell within 15 um | 15 um | 55 islands, 605 cells, 66.6 um2 (0.97%), 13.7 um at most | `make wbank-check-spares` |
+| signals on M1 to M7 | M7 | M7 | sign-off `routing`, `make wbank-check-floorplan` |
+| hold buffers | none | 3,840 (release 2.1: 4,883) | final layout |
+| placed cells, cell area | about 48,000 (plan) | 42,844 with 605 spares (release 2.1: 41,496); 6,952.9 um2 (6,237.8) | sign-off `placement` |
+| DRC and LVS | clean | clean (0 markers beyond the stock ones) | sign-off `drc`, `lvs` |
+| released views equal to the built ones | equal, Liberty within 1% | 9 of 9 | sign-off `rebuilt` |
+
+The floorplan judged at global route is in `runs/35_wbank_floorplan.rst`, the layouts that set the shift exceptions
+and the clock gates' feed in `runs/36_wbank_layouts.rst`, and the table against release 2.1 with the worst paths by
+unit in `runs/37_wbank_signoff.rst`.
+
+## Release 3.0
+
+Release 3.0 adds the two-bank weight derivative to releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, which it leaves as they
+are. It is the commit tagged `v3.0`; the release run's record names it (tags may not travel with the repository).
+What the derivative changes for the top level and for software is in `doc/integration.rst` and `doc/release.rst`.
+
+- Closed before the release run: the sign-off command's figure checks on the derivative with its record written (run
+  `wbank sign-off`, 15 passed) and every project check on its layout. `signoff/pending` is empty. The whole sign-off
+  of all seven levels is the release run.
+- Open: nothing in the sign-off. The known limits are listed under Limits of these results below, with the
+  derivative's.
+- `make release` from a clean checkout of the tagged commit, with an empty build folder, is the run `release 3.0`
+  (`runs/38_release_3_0.rst`): it rebuilds the seven levels and runs the sign-off under the release bars, three levels
+  side by side, then the project's checks.
+
 ## Release 2.3
 
 Release 2.3 adds ECO 2 to releases 1.0, 1.1, 2.0, 2.1 and 2.2, which it leaves as they are. It is commit `8692a0c`,
@@ -433,8 +510,8 @@ leaves `rtl/` as frozen.
   D pins of scan flops that take data across the clocks have no hold check in shift; the scan shift simulation, with
   random functional inputs during the shift, shows that they capture nothing there. Scan capture and ATPG are not
   covered.
-- The output FIFO sits about 110 um from the east output pins; the output budget holds, but the output paths carry
-  that wire.
+- In releases 1.0 to 2.3 the output FIFO sits about 110 um from the east output pins; the output budget holds, but the
+  output paths carry that wire. The two-bank derivative fences it by the pins.
 - The sign-off command's DRC runs its deck on 51 of the die's 252 windows in each run, so a run does not show that
   the ECO's few square microns were among them. Its routing check covers the whole layout.
 - One mutant (`bru_map_fetch.sv:98`) survives some runs because the sign-off command's proof of it can run out of
@@ -483,8 +560,22 @@ leaves `rtl/` as frozen.
 - The project's power estimate at global route (`make power-estimate`) reads 1.0% above the sign-off command on
   release 1.1's final layout and 3.3% above on the standard cells, because its simulator draws the bench's random data
   differently; the lever figures compare estimates with each other.
-- Placed cells are 44,102 (44,110 with ECO 1, 45,747 in the grade, 41,496 in the low-power build) against the plan's
-  estimate of about 48,000. The
+- The two-bank derivative's weight macro has no figure in the requirements: its 7.8 mW in the power analysis and the
+  drop at the macro is the plan's estimate, scaled from the requirements' SRAM figures, and the power and IR figures
+  rest on it. Its standard cells use 12.31 of their 12.6 mW.
+- The two-bank derivative's `out_tready` path into the output FIFO's read pointer, in the fenced strip below `u_wmem`,
+  has +55.2 ps at SS, against +86.4 ps in release 2.1 with the FIFO beside the blender; its worst setup path is the
+  MAC product in column 3 (+31.0 ps).
+  Its clock tree has three feeds for seven macro gates, so each gate is driven from its feed's driver through a
+  buffer of its own, and the SRAM clock pins are the latest sinks (289.5 ps at `u_skip`'s, skew 43.0 ps).
+- The two-bank derivative's bench folds every bank case into one run (`test=banks`, in place of the second stalls
+  run). It accepts either bank for a switch that may land as a tile's `L1` starts, does not compare a tile whose own
+  bank is written while it runs, checks the core reset's clear of the parameter sets on four entries a set, and cannot
+  observe writes to words 109 to 127. One mutant of its draw survives in new code, an inverted clock at one parameter
+  entry's gate, which lands that entry's write half a cycle early; it shows only in a same-cycle read, whose outcome the
+  specification leaves free, and no proof was written for it (`doc/verification.rst`).
+- Placed cells are 44,102 (44,110 with ECO 1, 45,747 in the grade, 41,496 in the low-power build, 42,844 in the
+  two-bank derivative with its spares) against the plan's estimate of about 48,000. The
   plan's figure was an estimate before the trial synthesis, and the design is neither padded nor cut to reach it.
 
 ## Using the repository
@@ -505,13 +596,23 @@ of release 1.1's and the build's RTL with its failing case, and for the compact 
 placement with the constraint, floorplan, pin and spare checks (the last two with their failing cases), its early
 run and the equivalence of its placed netlist with its RTL, and for ECO 2 its bench on the patched copy and the
 side-by-side simulation of the compact derivative's and ECO 2's RTL with its failing case (ECO 2's coverage, mutants,
-planted faults and four-state check run in `make signoff`, and `make eco2-function` runs the first three alone). Its last line counts the steps that passed and failed.
+planted faults and four-state check run in `make signoff`, and `make eco2-function` runs the first three alone), and
+for the two-bank derivative its bench on the patched copy, its synthesis and flow through placement with the
+constraint and floorplan checks, its early run, the equivalence of its placed netlist with its RTL, the side-by-side
+simulation of release 2.3's and the derivative's RTL with its failing case, and the comparison of its released
+abstract's pins with release 1.0's with its failing case. ECO 1's coverage and mutants, like the derivatives', run in
+`make signoff` (`make eco1-function` and `make wbank-function` run them alone). Its last line counts the steps that
+passed and failed.
 
 `make signoff` rebuilds everything from a clean checkout to GDS, release 1.0, ECO 1, the 1.2 GHz grade, the
-low-power build, the compact derivative and ECO 2, and runs the whole sign-off on all six configurations and the
-project's own checks on all six layouts, the build's standard-cell power check, the derivative's pin and spare checks
-and ECO 2's spare and wiring checks with their failing cases among them; `make release` does the same with the
-sign-off command's release bars. The `eco2-` targets (`make eco2`, `eco2-gds`, `eco2-views`, `eco2-checks`,
+low-power build, the compact derivative, ECO 2 and the two-bank derivative, and runs the whole sign-off on all seven
+configurations (`SIGNOFF_LANES` of them side by side, one by default) and the project's own checks on all seven
+layouts, the build's standard-cell power check, the compact derivative's pin and spare checks, ECO 2's spare and
+wiring checks and the two-bank derivative's abstract-pin and spare checks with their failing cases among them; `make
+release` does the same with the sign-off command's release bars, three levels side by side at 5 threads each. The
+`wbank-` targets (`make wbank-gds`, `wbank-views`, `wbank-checks`, `wbank-check-spares`, `wbank-check-lef-pins`,
+`wbank-picture`, `wbank-release-views`, `wbank-function`) build, check and draw the two-bank derivative in
+`build/wbank/`. The `eco2-` targets (`make eco2`, `eco2-gds`, `eco2-views`, `eco2-checks`,
 `eco2-check-spares`, `eco2-check-wiring`, `eco2-picture`, `eco2-timing`, `eco2-release-views`) build, check, draw and
 time ECO 2 in `build/eco2/`. The `compact-` targets (`make
 compact-gds`, `compact-views`, `compact-checks`, `compact-check-pins`, `compact-check-spares`, `compact-picture`,
@@ -541,15 +642,16 @@ OpenROAD and KLayout draw the pictures, and KLayout merges the GDS. The README's
 |---|---|
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the testbench, the reference model, and simulation models of the macros and the clock gate cell |
-| `constraints/` | constraints for functional mode, scan shift and the layout flow, for 909 ps, the 1.2 GHz grade, the low-power build and the compact derivative |
-| `flow/` | the layout stages, from floorplan to the final database, the ECO stages (ECO 2's metal-only stage, routing step and wiring splice among them), the hand-off views, the power estimate, and the ordered pin step, the spare islands, and the grade's, the low-power build's, the compact derivative's and ECO 2's settings and make rules |
+| `constraints/` | constraints for functional mode, scan shift and the layout flow, for 909 ps, the 1.2 GHz grade, the low-power build, the compact derivative and the two-bank derivative |
+| `flow/` | the layout stages, from floorplan to the final database, the ECO stages (ECO 2's metal-only stage, routing step and wiring splice among them), the hand-off views, the power estimate, and the ordered pin step, the spare islands, the macro places, and the grade's, the low-power build's, the compact derivative's, ECO 2's and the two-bank derivative's settings and make rules |
 | `lp/` | the low-power build's clock-gating patch, the duty monitor, the power breakdown by unit, the gate-enable report and the side-by-side simulation of release 1.1's and the build's RTL |
 | `eco/` | ECO 1's and ECO 2's patches to the RTL, model and bench, ECO 2's side-by-side top, and their make rules |
+| `wbank/` | the two-bank derivative's patches to the RTL (with the weight macro's wrapper and model), the model and the bench, and its side-by-side top |
 | `checks/` | the project's own checks of the targets that the sign-off command does not measure |
-| `signoff/` | the sign-off configurations of release 1.0, ECO 1, the 1.2 GHz grade, the low-power build, the compact derivative and ECO 2, and the specification's limits |
+| `signoff/` | the sign-off configurations of release 1.0, ECO 1, the 1.2 GHz grade, the low-power build, the compact derivative, ECO 2 and the two-bank derivative, and the specification's limits |
 | `doc/` | the plan, the interface specification, the design review, the verification and integration notes, the release notes |
-| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), those of ECO 1 in `views/eco1/`, those of the 1.2 GHz grade in `views/1g2/` and those of the low-power build in `views/lp/` and those of the compact derivative in `views/compact/` and those of ECO 2 in `views/eco2/` |
+| `views/` | the released hand-off views of release 1.0 (generated by `make views`, copied by `make release-views`), those of ECO 1 in `views/eco1/`, those of the 1.2 GHz grade in `views/1g2/` and those of the low-power build in `views/lp/` and those of the compact derivative in `views/compact/`, those of ECO 2 in `views/eco2/` and those of the two-bank derivative in `views/wbank/` |
 | `tests/cases/` | the proof harnesses behind the surviving mutants, bad reports for the standard-cell power check, and the scripts that make the failing cases of the pin, spare and wiring checks and the side-by-side simulation |
-| `tests/faults/` | ECO 2's planted faults, which its sign-off configuration lists |
+| `tests/faults/` | ECO 2's and the two-bank derivative's planted faults, which their sign-off configurations list |
 | `runs/` | the run table and the records of the runs that decided something |
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
