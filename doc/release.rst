@@ -8,10 +8,11 @@ Release 3.0 adds the two-bank weight derivative, ``hayward_bru_wbank``: release 
 two networks in one ``fakeram7_256x256`` and two parameter sets, so that software changes the network between two
 tiles while tiles stream, laid out anew in release 1.0's outline with release 1.0's pins. Releases 1.0, 1.1, 2.0,
 2.1, 2.2 and 2.3 are unchanged in it: ``make`` still rebuilds their final DEFs byte for byte, and their views are as
-released. It is the commit tagged ``v3.0``, which the release run's record names. The derivative's record was written
-by run ``wbank sign-off`` (``runs/37_wbank_signoff.rst``), and every check of the sign-off command on it is judged in
-the run ``release 3.0``, ``make release`` from a clean checkout of the tagged commit with an empty build folder
-(``runs/38_release_3_0.rst``).
+released. It is commit ``cf38185``, tagged ``v3.0``. The derivative's record was written by run ``wbank sign-off``
+(``runs/37_wbank_signoff.rst``), and ``make release`` from a clean checkout of ``cf38185`` with an empty build folder
+gave ``SIGNOFF PASS`` under the release bars on the seven configurations, every record compared and unchanged, and
+every project check passing (run ``release 3.0``, ``runs/38_release_3_0.rst``, 146 minutes, three levels side by
+side at 5 threads).
 
 What changes for the top level
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -460,3 +460,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,952.9
      - ``37_wbank_signoff.rst``
+   * - release 3.0
+     - ``cf38185``
+     - clean checkout, ``make release`` of the seven levels, three side by side: all seven SIGNOFF PASS under the release bars, every record compared and unchanged
+     - +31.0 (the two-bank derivative's)
+     - 0
+     - +10.8
+     - 1 track after global route's repair (the two-bank derivative's)
+     - 0
+     - 6,952.9
+     - ``38_release_3_0.rst``

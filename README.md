@@ -369,7 +369,8 @@ unit in `runs/37_wbank_signoff.rst`.
 ## Release 3.0
 
 Release 3.0 adds the two-bank weight derivative to releases 1.0, 1.1, 2.0, 2.1, 2.2 and 2.3, which it leaves as they
-are. It is the commit tagged `v3.0`; the release run's record names it (tags may not travel with the repository).
+are. It is commit `cf38185`, tagged `v3.0` (the commit is named here, in `doc/release.rst` and in
+`runs/38_release_3_0.rst`, because tags may not travel with the repository).
 What the derivative changes for the top level and for software is in `doc/integration.rst` and `doc/release.rst`.
 
 - Closed before the release run: the sign-off command's figure checks on the derivative with its record written (run
@@ -377,9 +378,14 @@ What the derivative changes for the top level and for software is in `doc/integr
   of all seven levels is the release run.
 - Open: nothing in the sign-off. The known limits are listed under Limits of these results below, with the
   derivative's.
-- `make release` from a clean checkout of the tagged commit, with an empty build folder, is the run `release 3.0`
-  (`runs/38_release_3_0.rst`): it rebuilds the seven levels and runs the sign-off under the release bars, three levels
-  side by side, then the project's checks.
+- `make release` from a clean checkout of `cf38185` (tagged `v3.0`), with an empty build folder, rebuilt the seven
+  levels and gave `SIGNOFF PASS` under the release bars on all seven (30, 31, 31, 31, 31, 32 and 32 checks passed),
+  three levels side by side at 5 threads, with every record compared and unchanged (the two-bank derivative's written
+  by the run `wbank sign-off`), the final DEFs of releases 1.0 to 2.3 byte for byte those of release 2.3, and every
+  project check passing, in 146 minutes (run `release 3.0`, `runs/38_release_3_0.rst`).
+- CI (`.ci/run`, which runs `make test`) in a fresh clone of `cf38185` with an empty HOME, beside the release run:
+  42 passed, 0 failed, in 16.2 minutes. ECO 1's coverage and mutants moved from CI to `make signoff` in this release
+  (`make eco1-function` runs them alone), which changes no step of the release.
 
 ## Release 2.3
 
