@@ -35,7 +35,7 @@ ECO 2: 15 of 15), the two-bank derivative's planted faults 4 of 4, goals 6 of 6 
 faults 3 of 3, and every project check passed on the seven layouts, the two-bank derivative's clock (insertion 289.5 ps, skew 43.0 ps), clock-path slew (57.7 ps at SS), scan (eight chains shifted clean), slice, abstract-pin and spare checks and the spare check's failing cases among them. ``make`` ended without an error. The two-bank derivative's figures equal those of run ``wbank sign-off``: die 23,588 um2,
 cell area 6,952.9 um2, wire 255,020 um, 35.705 mW with 12.309 mW in the standard cells, setup +31.0 ps, hold +10.8 ps,
 21,079 cycles a tile in the bank-switch workload. Its mutants left the three survivors named in the verification
-notes, and its sign-off run took 46 minutes at 5 threads beside the others.
+notes, and its sign-off run took about 50 minutes at 5 threads beside the others.
 
 The final DEFs, byte for byte the same as in the working checkout and, for the six released levels, as in run
 ``release 2.3``:
