@@ -40,9 +40,9 @@ port                dir    bits   function
 ==================  =====  =====  ===============================================================
 
 The three streams follow AXI4-Stream. A beat is transferred on a rising ``clk`` edge where ``tvalid`` and
-``tready`` are both high. The block never lowers ``out_tvalid`` or changes ``out_tdata`` and ``out_tlast`` before the
-beat is taken, except at a core reset or a halt, which both withdraw the waiting beat. It may hold ``guide_tready`` and
-``layer_tready`` low for any number of cycles.
+``tready`` are both high. Once the block raises ``out_tvalid`` it keeps it high, with ``out_tdata`` and ``out_tlast``
+unchanged, until the beat is taken, a halt included. Only a core reset withdraws a waiting beat. The block may hold
+``guide_tready`` and ``layer_tready`` low for any number of cycles.
 
 Number formats
 --------------
@@ -86,14 +86,14 @@ The block counts the beats of each input stream and realigns on ``tlast``.
 Start-of-tile flag (ECO 1)
    ``out_tdata[30]`` marks the first beat of each output tile, so that the sink can find the first pixel of a tile
    without counting beats from ``out_tlast``. Release 1.0 drives the bit low on every beat. From ECO 1 on, bit 30 of a
-   presented beat is high exactly when no beat has been taken since the output was last cleared by a core reset or a
-   halt, or since the last taken beat with ``out_tlast``. A one-beat output tile therefore carries both
-   ``out_tdata[30]`` and ``out_tlast``.
+   beat is high exactly when the beat before it carried ``out_tlast``, or when it is the first beat after a core reset
+   or the first beat built after a halt. A one-beat output tile therefore carries both ``out_tdata[30]`` and
+   ``out_tlast``.
 
    The flag belongs to the beat. It does not change while ``out_tvalid`` is high and ``out_tready`` low, however long
-   the beat waits, and it is low whenever ``out_tvalid`` is low. A beat that a halt or a core reset withdraws before
-   it is taken does not count as taken. After a halt or a core reset the sink can see a beat with bit 30 that follows
-   no ``out_tlast``: the tile before it was cut short and is incomplete.
+   the beat waits and whether or not a halt comes meanwhile, and it is low whenever ``out_tvalid`` is low. A beat that
+   waits through a halt keeps its flag, and the beat after it carries bit 30. After a halt or a core reset the sink
+   can see a beat with bit 30 that follows no ``out_tlast``: the tile before it was cut short and is incomplete.
 
 Tile parity (ECO 2)
    ``out_tdata[31]`` carries the parity of the output tile's index, so that a sink that numbers tiles on its own
@@ -104,18 +104,16 @@ Tile parity (ECO 2)
    ``n`` carries ``n`` modulo 2, counting from zero at the core reset.
 
    A halt does not clear it. Software restarts both sources at the oldest tile whose ``out_tlast`` beat the sink has
-   not taken, so the restarted tile keeps its index and its parity. A beat with ``out_tlast`` taken in the one cycle
-   after the halt's edge counts, as it does for bit 30. Like bit 30 the parity belongs to the beat: it does not
-   change while ``out_tvalid`` is high and ``out_tready`` low, it is low whenever ``out_tvalid`` is low, and a beat
-   that a halt or a core reset withdraws before it is taken does not count.
+   not taken, so the restarted tile keeps its index and its parity. A beat that waits at the output through a halt is
+   a normal beat and counts once the sink takes it. Like bit 30 the parity belongs to the beat: it does not change
+   while ``out_tvalid`` is high and ``out_tready`` low, it is low whenever ``out_tvalid`` is low, and a beat that a
+   core reset withdraws does not count.
 
-   Relation to ``STATUS.TILES``: ``TILES`` counts the same taken ``out_tlast`` beats, modulo 256, except a beat with
-   ``out_tlast`` taken in the cycle after a halt's edge, which ``TILES`` leaves out. Bit 31 therefore equals
-   ``TILES[0]`` of a status sample taken between the taken ``out_tlast`` beat of tile ``n - 1`` and the first taken
-   beat of tile ``n``, XOR the parity of the number of such halt-cycle beats since the core reset. Since a status
-   read returns a sample up to 12 ``ring_clk`` cycles old, a read qualifies only if it leaves the block at least 12
-   ``ring_clk`` cycles after that ``out_tlast`` beat was taken and the sink has taken no beat of tile ``n`` by then.
-   A core reset clears both; a ring reset changes neither.
+   Relation to ``STATUS.TILES``: ``TILES`` counts the same taken ``out_tlast`` beats, modulo 256. Bit 31 therefore
+   equals ``TILES[0]`` of a status sample taken between the taken ``out_tlast`` beat of tile ``n - 1`` and the first
+   taken beat of tile ``n``. Since a status read returns a sample up to 12 ``ring_clk`` cycles old, a read qualifies
+   only if it leaves the block at least 12 ``ring_clk`` cycles after that ``out_tlast`` beat was taken and the sink
+   has taken no beat of tile ``n`` by then. A core reset clears both; a ring reset changes neither.
 
    A core reset clears the parity, so the first tile after it carries bit 31 low whatever its index in the frame.
    The port shows a core reset and a halt alike (a beat with bit 30 that follows no ``out_tlast``), so software must
@@ -292,6 +290,7 @@ Registers
 bit    name            function
 =====  ==============  ============================================================================================
 0      ``ENABLE``      The streams may start new tiles, and the network may start ``L1``, only while it is high.
+                       A halt clears it.
 1      ``CLEAR``       Writing 1 clears the sticky flags of ``STATUS``. Reads as 0.
 2      ``WBANK``       Two-bank derivative only: the bank of weights and parameters that the next tile reads (see
                        Weight banks). Other releases ignore the bit.
@@ -309,7 +308,7 @@ bit    name                function
 4      ``LAYER_EARLY``     sticky, a layer tile ended on an early ``tlast``
 5      ``LAYER_MISSING``   sticky, a layer tile reached its count without ``tlast``
 6      ``RING_DROPPED``    sticky, ring write words for this block arrived while the core was in reset and were lost
-7      ``HALTED``          sticky, the block halted on a missing ``tlast``
+7      ``HALTED``          sticky, the block halted on a missing ``tlast``, cleared only by the restart (see Halt)
 15:8   ``TILES``           output tiles whose ``out_tlast`` beat was taken since the core reset, modulo 256
 =====  ==================  ===========================================================================================
 
@@ -317,9 +316,13 @@ bit    name                function
 tile or pixels still in the blender. The core keeps the status and the ring side keeps a copy, which a handshake
 across the two clocks refreshes every 3 to 4 ``ring_clk`` cycles. The value that a status read returns was sampled by
 the core at most 12 ``ring_clk`` cycles before the placeholder word leaves the block. While the core is in reset its
-fields read as zero. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6. ``CTRL.CLEAR``
-clears flag 6 too, on the ring side, when its control word passes. An event in the same cycle as ``CLEAR`` leaves its
-flag set, and a halt wins over a control write to ``ENABLE`` in the same cycle.
+fields read as zero. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
+
+A control word that the core takes with ``CLEAR`` = 1 clears flags 2 to 5 and 7 that are set when it reaches
+``CTRL``, including one set after the status read that software acted on. Flag 6 is cleared on the ring side when a
+control word with ``CLEAR`` = 1 passes the decoder, also one that the core then ignores in a halt. An event in the same
+cycle as the clear leaves its flag set. From a halt's edge until the restart, the core ignores every control word with
+``ENABLE`` = 1, whole (see Halt).
 
 Shared resources
 ----------------
@@ -367,13 +370,14 @@ Bank of a tile
 
    Every data word of a control write is written to ``CTRL`` in turn, each on its own edge, so a packet of two words
    holds the first value for a few cycles and a tile can start on it. Software sends control writes with ``N`` = 1.
-   A halt in the same cycle as a control write clears ``ENABLE`` and leaves ``WBANK`` with the written value.
 
-   A halt clears ``ENABLE`` and keeps ``WBANK``. The tile that the sources send again after the restart is a new tile
-   to the network, and it reads the bank that ``CTRL.WBANK`` holds when its ``L1`` starts, which is the bank selected
-   at the restart. Every control write writes every bit of ``CTRL``, the ``CLEAR`` and restart writes included, so
-   software keeps a copy of the bank it selected and sends it in every control write: a restart written as for
-   release 2.3 (``ENABLE`` and ``CLEAR``, ``0x0003``) selects bank 0.
+   A halt clears ``ENABLE`` and keeps ``WBANK``. A control write with ``ENABLE`` = 1 that reaches ``CTRL`` on the
+   halt's edge or later, before the restart, is ignored with its ``WBANK`` (see Halt), so a bank switch sent while
+   the block halts is lost. The tile that the sources send again after the restart is a new tile to the network, and
+   it reads the bank that ``CTRL.WBANK`` holds when its ``L1`` starts, which is the bank selected at the restart.
+   Every control write that the core takes writes every bit of ``CTRL``, both writes of the restart included, so
+   software keeps a copy of the bank it selected and sends it in every control write. The restart is ``0x0002`` then
+   ``0x0001`` for bank 0, and ``0x0006`` then ``0x0005`` for bank 1.
 
    A core reset clears ``CTRL`` (``ENABLE`` and ``WBANK``), ``NET_BANK`` and both parameter sets. ``u_wmem`` keeps
    the words that were written to it. Software therefore writes both parameter sets again and ``WBANK`` before it sets
@@ -497,17 +501,30 @@ Crossing FIFO
 Halt
    A missing ``tlast`` on either input stream halts the block. ``CTRL.ENABLE`` is cleared and ``HALTED`` is set. Every
    tile held in the block is discarded (``u_feat0``, the network, both map buffers, the blender and the output FIFO),
-   both input streams hold ``tready`` low, and ``out_tvalid`` is low. A layer beat held after an early ``tlast`` is
-   discarded too. Weights and parameters are kept. Software restarts both sources at the same tile, the oldest tile
-   whose ``out_tlast`` beat the sink has not taken, each from its first beat, and then sets ``ENABLE``.
+   and both input streams hold ``tready`` low. A layer beat held after an early ``tlast`` is discarded too. Weights and
+   parameters are kept. The beat that the output presents in the cycle after the halt's edge, if the sink does not
+   take it then, stays presented with its data, ``out_tlast`` and bits 30 and 31 until the sink takes it. It is a
+   normal beat: it counts in ``TILES`` and bit 31 when it carries ``out_tlast``, and the beat after it carries bit 30.
+   ``BUSY`` stays high until it is taken.
+
+   From the halt's edge the core ignores every control word with ``ENABLE`` = 1, whole, with its ``CLEAR`` and
+   ``WBANK``. Software learns of a halt only from a status read and sends control writes with ``ENABLE`` = 1 while
+   tiles stream, so none of those may restart the block or clear a flag. A control word with ``ENABLE`` = 0 is taken.
+   One with ``CLEAR`` = 1 and ``ENABLE`` = 0 clears every sticky flag, ``HALTED`` included, and ends the halt, and
+   ``ENABLE`` stays low until the next control write sets it. Software therefore writes ``CLEAR`` with ``ENABLE`` = 0
+   only to restart, after a status read that returned ``HALTED``.
+
+   Restart. Once a status read returns ``HALTED`` and ``BUSY`` = 0, so that the sink has taken any beat that waited,
+   software resets both sources and starts them at the same tile, the oldest tile whose ``out_tlast`` beat the sink
+   has not taken, each from its first beat. It writes ``CTRL`` = ``0x0002`` (``CLEAR`` with ``ENABLE`` = 0) and then
+   ``0x0001`` (``ENABLE``). Both readies stay low until the second write reaches ``CTRL``, so the sources may be
+   restarted before or after the first write.
 
    The halt acts on the second ``clk`` edge after the beat that reached the full count without ``tlast``, the edge
-   that sets ``HALTED``. In the cycle after that edge ``out_tvalid``, ``guide_tready`` and ``layer_tready`` can still
-   be high. An output beat taken then is a normal beat, with bit 30 by its place in the tile and, from ECO 2 on, bit 31
-   by its tile. An input beat accepted
-   then is discarded with the rest, so the restarted source sends it again. The next edge clears the block, and from
-   then on ``out_tvalid`` and both input readies are low. A beat with ``out_tlast`` taken in that one cycle is not
-   counted in ``TILES``.
+   that sets ``HALTED``. In the cycle after that edge ``guide_tready`` and ``layer_tready`` can still be high. An input
+   beat accepted then is discarded with the rest, so the restarted source sends it again. An output beat taken then is
+   a normal beat. The next edge clears the block. From then on both input readies are low until the restart, and no
+   new beat enters the output.
 
 Scan
 ----

@@ -208,11 +208,15 @@ module bru_blender (
 
   assign layer_tready = ready_q & !rst;
 
-  // The pixels in flight are the difference of two counters, so the late out_tready only steps its own one.
+  // The pixels in flight are the difference of two counters, so the late out_tready only steps its own one. A beat
+  // that waits at the output through a flush stays counted until the sink takes it.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       entered <= '0;
       left    <= '0;
+    end else if (flush) begin
+      entered <= 5'(out_tvalid);
+      left    <= 5'(taken);
     end else begin
       entered <= entered + 5'(in_valid);
       left    <= taken ? left + 5'd1 : left;
@@ -327,8 +331,9 @@ module bru_blender (
     .taken      (taken)
   );
 
+  // Every taken beat with out_tlast counts, also one taken in the cycle of a flush or one that waited through it.
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       tile_done <= 1'b0;
     end else begin
       tile_done <= taken & out_tlast;
@@ -336,7 +341,7 @@ module bru_blender (
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       blend_busy <= 1'b0;
     end else begin
       blend_busy <= tile_begun | (occupancy != 5'd0);

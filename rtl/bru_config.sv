@@ -49,12 +49,14 @@ module bru_config (
   logic        weight_word;
   logic        parameter_word;
   logic        control_word;
+  logic        control_taken;
   logic        weight_complete;
   logic        parameter_complete;
   logic [3:0]  word_count;
   logic [7:0]  write_addr;               // bit 7 marks a weight address past word 127
 
   logic        halt;
+  logic        halted;
   logic        clear;
   logic [4:0]  sticky;                   // {halted, layer_missing, layer_early, guide_missing, guide_early}
   logic [7:0]  tiles;
@@ -132,15 +134,20 @@ module bru_config (
   end
 
   // CONTROL AND HALT
+  // From the halt's edge until a control word with CLEAR set and ENABLE clear is taken, every control word with
+  // ENABLE set is dropped whole. Software sends such words while tiles stream and cannot know that the block has
+  // halted, so none of them may restart the block or clear HALTED.
   assign halt = guide_missing || layer_missing;
-  assign clear = control_word && entry_data[1];
+  assign halted = sticky[4];
+  assign control_taken = control_word && !(entry_data[0] && (halt || halted));
+  assign clear = control_taken && entry_data[1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
       enable <= 1'b0;
     end else if (halt) begin
       enable <= 1'b0;
-    end else if (control_word) begin
+    end else if (control_taken) begin
       enable <= entry_data[0];
     end
   end

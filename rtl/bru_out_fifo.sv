@@ -27,6 +27,7 @@ module bru_out_fifo #(
   logic                    out_valid_q;
   logic                    out_last_q;
 
+  // A halt's flush empties the storage but not the output registers, since a presented beat stays until it is taken.
   assign clear = rst | flush;
 
   // STORAGE
@@ -38,7 +39,7 @@ module bru_out_fifo #(
 
   // out_tready arrives late, so it only selects the next read pointer and the output registers' inputs.
   assign filled = (write_pointer != read_pointer);
-  assign load = filled & (!out_valid_q | out_tready);
+  assign load = filled & (!out_valid_q | out_tready) & !flush;
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -58,7 +59,7 @@ module bru_out_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       out_last_q <= 1'b0;
     end else if (load) begin
       out_last_q <= storage[read_pointer[POINTER_BITS-1:0]][30];
@@ -66,10 +67,10 @@ module bru_out_fifo #(
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
+    if (rst) begin
       out_valid_q <= 1'b0;
     end else begin
-      out_valid_q <= filled | (out_valid_q & !out_tready);
+      out_valid_q <= (filled & !flush) | (out_valid_q & !out_tready);
     end
   end
 
