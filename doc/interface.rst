@@ -72,7 +72,7 @@ The block counts the beats of each input stream and realigns on ``tlast``.
 * A tile ends at its full count (256 or 16,384) or at an earlier ``tlast``, whichever comes first.
 * Early ``tlast``. The tile ends there and is used as it stands. Guide pixels past the last beat of a short guide
   tile read as zero. The output tile is short and carries ``out_tlast`` on its last pixel. The sticky status flag
-  ``GUIDE_EARLY`` or ``LAYER_EARLY`` is set.
+  ``GUIDE_EARLY`` or ``LAYER_EARLY`` is set on the second ``clk`` edge after the beat with ``tlast``.
 * Missing ``tlast``. A tile that reaches its full count without ``tlast`` ends there. On the second ``clk`` edge
   after that beat the status flag ``GUIDE_MISSING`` or ``LAYER_MISSING`` is set and the block halts (see Halt below),
   because the source and the block no longer agree on where the next tile starts.
@@ -131,7 +131,8 @@ same start (a reset or a restart after a halt), and because each short tile stil
 * ``layer_tready`` stays low at the start of layer tile ``n`` until the blend map of tile ``n`` is complete.
 * The guide stream must therefore run ahead of the layer stream. For the period of 32,768 cycles a tile, guide tile
   ``n+1`` must be complete within 10,000 cycles of the first beat of layer tile ``n``. A source pair that sends each
-  tile's guide and layer data in lockstep gets one tile in about 37,700 cycles, which misses the period.
+  tile's guide and layer data in lockstep (both sources start a tile together once the sink has taken the previous
+  output tile's ``out_tlast`` beat) gets one tile in about 37,700 cycles, which misses the period.
 
 Throughput
    The network takes about 22,000 cycles a tile. The blender takes up to one layer beat a cycle. With independent
@@ -279,7 +280,8 @@ asynchronous FIFO with Gray-coded pointers. Each entry is ``{kind[1:0], address 
 weight write, 2 for a parameter write and 3 for a control write. The core side takes one word a cycle and
 assembles weight words and parameter entries. A weight word is written into ``u_wmem0`` or ``u_wmem1`` (``u_wmem`` in
 the two-bank derivative) within 8 ``clk`` cycles of its last ring word reaching the core, and a parameter entry
-within 2 cycles.
+within 2 cycles. A control word reaches ``CTRL`` on the third or fourth ``clk`` edge after the ``ring_clk`` edge that
+follows the one that samples it, once every word ahead of it in the FIFO has been taken.
 
 Registers
 ---------
@@ -312,11 +314,12 @@ bit    name                function
 15:8   ``TILES``           output tiles whose ``out_tlast`` beat was taken since the core reset, modulo 256
 =====  ==================  ===========================================================================================
 
-``BUSY`` is the OR of the ``u_feat0`` full flag, a tile in ``L1`` to ``L4``, both map full flags and a started layer
-tile or pixels still in the blender. The core keeps the status and the ring side keeps a copy, which a handshake
+``BUSY`` is the OR of the ``u_feat0`` full flag, a tile in ``L1`` to ``L4``, both map full flags, a started layer
+tile, a layer beat held after an early ``tlast``, and pixels that the sink has not taken. It falls on the ``clk`` edge
+after the one on which the sink takes the last beat, when nothing else is held. The core keeps the status and the ring side keeps a copy, which a handshake
 across the two clocks refreshes every 3 to 4 ``ring_clk`` cycles. The value that a status read returns was sampled by
-the core at most 12 ``ring_clk`` cycles before the placeholder word leaves the block. While the core is in reset its
-fields read as zero. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
+the core at most 12 ``ring_clk`` cycles before the placeholder word leaves the block. While the core is in reset
+every field but ``RING_DROPPED`` reads as zero. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
 
 A control word that the core takes with ``CLEAR`` = 1 clears flags 2 to 5 and 7 that are set when it reaches
 ``CTRL``, including one set after the status read that software acted on. Flag 6 is cleared on the ring side when a
@@ -388,9 +391,7 @@ Bank of a tile
 
    A ring reset cuts the packet that the decoder holds and empties the crossing FIFO. The words of a load that were
    written before it stay, and the rest are lost, also without a flag, since the ring reset clears ``RING_DROPPED``.
-   Software repeats a load that a ring reset may have cut. For a few cycles after a ring reset the status copy is
-   cleared: a status read that leaves the block within 10 ``ring_clk`` cycles of ``ring_rst_n`` rising can return
-   zero in every core field of ``STATUS`` and ``STATUS1``, so software reads status only after that.
+   Software repeats a load that a ring reset may have cut.
 
 Packets
    ``address[7]`` of a weight or parameter packet is its bank.
@@ -478,14 +479,20 @@ Core reset (``rst_n``)
    ``guide_tready``, ``layer_tready`` and ``out_tvalid`` are low. The network, the streams, the map and feature full
    flags, the blender, the output FIFO with any beat waiting at the output, a layer beat held after an early ``tlast``,
    ``CTRL`` and the parameter table (both sets in the two-bank derivative) are cleared. The weight memory keeps its
-   contents. Words for this block that the
-   ring delivers while the core is in reset are dropped and set ``RING_DROPPED``. After the reset ``ENABLE`` is low, so
+   contents. Write words (commands 1 to 3) for this block that the ring delivers while the core is in reset are
+   dropped and set ``RING_DROPPED``. After the reset ``ENABLE`` is low, so
    no stream starts a tile until software sets it. The sources must then restart at the same tile. ``rst_n`` must stay
    low for at least 32 ``clk`` cycles and 4 ``ring_clk`` cycles, whichever is longer.
 
 Ring reset (``ring_rst_n``)
    The decoder and the status copy are cleared, and the decoder waits for an idle word. Words keep passing through the
    forwarding register. ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
+
+   The decoder leaves the reset on the second or third ``ring_clk`` edge after ``ring_rst_n`` rises. A packet is
+   decoded if the idle word before its header is sampled on that edge or later, and an earlier one passes unchanged.
+   A status read that leaves the block within 10 ``ring_clk`` cycles of ``ring_rst_n`` rising can return zero in every
+   core field (of ``STATUS``, and of ``STATUS1`` in the two-bank derivative), so software reads status only after
+   that.
 
 Crossing FIFO
    Each reset is also synchronised into the other domain. While either side is in reset, both FIFO pointers and both
