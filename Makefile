@@ -27,9 +27,9 @@ include tools/power.mk
 include tools/compare.mk
 
 # SIGN-OFF
-# The whole sign-off command on release 1.0's final layout, on ECO 1's, on the 1.2 GHz grade's, on the low-power
-# build's, on the compact derivative's, on ECO 2's and on the two-bank derivative's, then the project's own checks on
-# all seven, which the command does not make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or
+# The whole sign-off command on the final layouts of release 1.0, release 1.1 (ECO 1), the 1.2 GHz grade, the
+# low-power build, the compact derivative, release 2.3 (ECO 2) and the two-bank derivative, then the project's own
+# checks on all seven, which the command does not make. SIGNOFF_ARGS adds options of the sign-off command, such as --release or
 # --record, and ECO1_SIGNOFF_ARGS, GRADE_SIGNOFF_ARGS, LP_SIGNOFF_ARGS, COMPACT_SIGNOFF_ARGS, ECO2_SIGNOFF_ARGS and
 # WBANK_SIGNOFF_ARGS those of one level's run alone.
 SIGNOFF_ARGS ?=
@@ -48,8 +48,8 @@ SIGNOFF_LANES ?= 1
 SIGNOFF_RUNS = signoff-run-base signoff-run-eco1 signoff-run-1g2 signoff-run-lp signoff-run-compact signoff-run-eco2 \
   signoff-run-wbank
 
-signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp-views compact-views eco2-views \
-  $(ECO2_SYNTH) $(ECO2_DESIGN) wbank-views $(WBANK_DESIGN)
+signoff: gds views eco1-views eco1-synth 1g2-views lp-views compact-views eco2-views eco2-synth wbank-views \
+  $(WBANK_DESIGN)
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LANES) --output-sync=target $(SIGNOFF_RUNS) || status=1; \
 	$(MAKE) --no-print-directory checks xcheck || status=1; \
@@ -58,8 +58,7 @@ signoff: gds views eco1-gds eco1-views $(ECO1_SYNTH) $(ECO1_DESIGN) 1g2-views lp
 	$(MAKE) --no-print-directory lp-checks lp-xcheck lp-check-power || status=1; \
 	$(MAKE) --no-print-directory compact-checks compact-check-pins compact-check-spares \
 	  COMPACT_SPARE_DB=$(COMPACT_DIR)/flow/$(COMPACT_FINAL).odb || status=1; \
-	$(MAKE) --no-print-directory eco2-checks eco2-check-spares eco2-check-spares-fails eco2-check-wiring \
-	  eco2-check-wiring-fails eco2-xcheck || status=1; \
+	$(MAKE) --no-print-directory eco2-checks eco2-check-spares eco2-xcheck || status=1; \
 	$(MAKE) --no-print-directory wbank-checks wbank-check-lef-pins wbank-check-spares wbank-check-spares-fails wbank-xcheck \
 	  WBANK_SPARE_DB=$(WBANK_DIR)/flow/$(WBANK_FINAL).odb || status=1; \
 	exit $$status

@@ -102,7 +102,7 @@ lp-picture: lp-gds
 LP_START = $(LP_DIR)/start
 
 .PHONY: lp-start
-lp-start: eco1-gds $(ECO1_SYNTH) $(ECO1_DESIGN)
+lp-start: eco1-gds eco1-synth
 	$(SIGNOFF) run $(ECO1_CONFIG) --only power -j $(JOBS) --out $(LP_START)/eco1_power
 	python3 lp/power_breakdown.py --instances $(LP_START)/eco1_power/power/instances.tsv \
 	  --report $(LP_START)/eco1_power/report.json --netlist $(LP_START)/eco1_power/layout/final.v \

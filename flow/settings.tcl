@@ -2,6 +2,9 @@
 set core_utilization 0.53
 set core_aspect 0.75                 ;# height over width
 set core_outline {174.690 131.220}   ;# core width and height in um, fixed at RTL freeze
+# The pins were fixed with release 1.0's abstract, which the SoC floorplan holds, so every later layout in this
+# outline copies each signal pin's shape from it.
+set pin_abstract views/hayward_bru.lef
 set core_margin 1.08
 set site asap7sc7p5t
 set pin_channel 10.0                 ;# rows facing a macro's pin edge

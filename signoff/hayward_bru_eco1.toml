@@ -2,40 +2,22 @@ include = "signoff/hayward_bru_eco1.limits.toml"
 design = "build/eco1/design.json"
 patience = 3
 
-# ECO 1 LAYOUT
+# RELEASE 1.1 LAYOUT
 # The design description is the patched copy's (eco/), the synthesised netlist is the patched RTL's, and the layout
-# is the ECO stage's on the routed database of release 1.0.
+# is the patched RTL's, laid out anew with release 1.0's scripts and settings.
 [files]
 synth = "build/eco1/synth/hayward_bru.v"
-def = "build/eco1/flow/eco1.def"
-gds = "build/eco1/flow/eco1.gds"
+def = "build/eco1/flow/6_final.def"
+gds = "build/eco1/flow/6_final.gds"
 
 # FROZEN RELEASE 1.0
-# The ECO starts from release 1.0's final database and keeps its ports, pin shapes, pin order, outline and the place
-# of every cell. It does not keep the netlist and logic, since it adds a register and gates and rewires the port
-# buffer of out_tdata[30] and one scan link, nor the clock tree, whose leaf gains the new register as a sink.
+# Release 1.1 keeps release 1.0's ports, pin shapes, pin order and outline, so that it takes the same place in the
+# SoC floorplan. It keeps neither the netlist and logic, since it adds the start-of-tile flag, nor the placement and
+# clock tree, since it is laid out anew.
 [frozen]
 start = "build/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "ECO 1 adds the start-of-tile register and its gates in free sites and moves no cell of release 1.0"
-
-# ECO TARGETS
-# cells_added and nets_rerouted are the bounds that the ECO's record predicts.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 8
-
-[[goal]]
-figure = "nets_rerouted"
-max = 40
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.0's function with the start-of-tile flag, laid out anew in release 1.0's outline and pins"
 
 # ELECTRICAL LIMITS
 # The block's own data-path slew and fanout limits, which the SDCs of both modes set (the plan's electrical limits).
@@ -121,7 +103,7 @@ names = ["layer_tdata[120]", "layer_tdata[121]", "layer_tdata[122]", "layer_tdat
 reason = "the layer beat's bits 127:120 are ignored by the interface's field layout"
 
 # RELEASED VIEWS
-# Each committed view of the ECO equals the one that `make eco1-views` builds from the ECO's layout.
+# Each committed view of the release equals the one that `make eco1-views` builds from its layout.
 [[rebuilt]]
 committed = "views/eco1/hayward_bru.lef"
 built = "build/eco1/views/release/hayward_bru.lef"
@@ -142,7 +124,7 @@ built = "build/eco1/views/release/hayward_bru_slices.csv"
 committed = "doc/handoff_tables_eco1.rst"
 built = "build/eco1/views/handoff_tables.rst"
 
-# The ECO leaves the abstract as release 1.0 released it.
+# The abstract is release 1.0's.
 [[rebuilt]]
 committed = "views/hayward_bru.lef"
 built = "build/eco1/views/release/hayward_bru.lef"

@@ -2,47 +2,22 @@ include = "signoff/hayward_bru_eco2.limits.toml"
 design = "build/eco2/design.json"
 patience = 3
 
-# ECO 2 LAYOUT
+# RELEASE 2.3 LAYOUT
 # The design description is the patched copy's (eco/), the synthesised netlist is the patched RTL's, and the layout
-# is the metal-only ECO stage's on the routed database of the compact derivative.
+# is the patched RTL's, laid out anew with the compact derivative's scripts and settings in its outline.
 [files]
 synth = "build/eco2/synth/hayward_bru.v"
-def = "build/eco2/flow/eco2.def"
-gds = "build/eco2/flow/eco2.gds"
+def = "build/eco2/flow/6_final.def"
+gds = "build/eco2/flow/6_final.gds"
 
 # FROZEN COMPACT DERIVATIVE
-# The ECO starts from the compact derivative's final layout and keeps its ports, pin shapes, pin order, outline and
-# base layers, with every cell in its place and of its size, and the masks from V4 up. It does not keep the netlist,
-# logic or clock tree, since spare cells take the parity register and its gates and the register joins a leaf of clk.
+# Release 2.3 keeps the compact derivative's ports, pin shapes, pin order and outline, so that it takes the same
+# place in the smaller SoC's floorplan. It keeps neither the netlist and logic, since it adds the tile parity, nor the
+# placement and clock tree, since it is laid out anew.
 [frozen]
 start = "build/compact/flow/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "ECO 2 is made in M1 to M4 and V1 to V3 through the spare cells, on base layers that are already made"
-
-# ECO TARGETS
-# A metal-only change adds, removes, resizes and moves no cell. nets_rerouted is bounded by the plan's count: the
-# seven new nets, the five tapped nets and the island's tie net, which gain or take wiring, and the port bit's old
-# tie net, which loses it.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 14
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the compact derivative's function with the tile parity, laid out anew in its outline and pins"
 
 # ELECTRICAL LIMITS
 # The block's own data-path slew and fanout limits, which the SDCs of both modes set (the plan's electrical limits).
@@ -113,7 +88,7 @@ names = ["layer_tdata[120]", "layer_tdata[121]", "layer_tdata[122]", "layer_tdat
 reason = "the layer beat's bits 127:120 are ignored by the interface's field layout"
 
 # RELEASED VIEWS
-# Each committed view of the ECO equals the one that `make eco2-views` builds from the ECO's layout.
+# Each committed view of the release equals the one that `make eco2-views` builds from its layout.
 [[rebuilt]]
 committed = "views/eco2/hayward_bru.lef"
 built = "build/eco2/views/release/hayward_bru.lef"
@@ -135,18 +110,10 @@ committed = "views/eco2/hayward_bru_spares.csv"
 built = "build/eco2/views/release/hayward_bru_spares.csv"
 
 [[rebuilt]]
-committed = "views/eco2/hayward_bru_changes.csv"
-built = "build/eco2/views/release/hayward_bru_changes.csv"
-
-[[rebuilt]]
-committed = "views/eco2/hayward_bru_masks.csv"
-built = "build/eco2/views/release/hayward_bru_masks.csv"
-
-[[rebuilt]]
 committed = "doc/handoff_tables_eco2.rst"
 built = "build/eco2/views/handoff_tables.rst"
 
-# The ECO leaves the compact derivative's abstract as it was released.
+# The abstract is the compact derivative's.
 [[rebuilt]]
 committed = "views/compact/hayward_bru.lef"
 built = "build/eco2/views/release/hayward_bru.lef"
