@@ -133,24 +133,52 @@ early: $(FLOW_DIR)/2_place.def
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/2_place.def --out $(EARLY_OUT)
 
 # CI
-# Each step runs even when an earlier one fails, and the last line counts them. Coverage and mutants run here on
-# release 1.0's RTL. For the ECOs and derivatives the bench runs alone, and their coverage, mutants and planted faults,
-# the four-state runs but release 1.0's and ECO 1's, the layouts past placement and the whole sign-off command
-# are left to make signoff.
-TEST_STEPS ?= function place-check equiv early check-floorplan xcheck eco1-bench eco1-xcheck proof-map-fetch \
-  1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv \
-  lp-check-power-fails proof-sram-gate lp-compare lp-compare-fails compact-place-check compact-check-floorplan \
-  compact-check-pins compact-check-pins-fails compact-check-spares compact-check-spares-fails compact-early compact-equiv \
-  eco2-bench eco2-compare eco2-compare-fails wbank-bench wbank-place-check wbank-check-floorplan wbank-early \
-  wbank-equiv wbank-compare wbank-compare-fails wbank-check-lef-pins wbank-check-lef-pins-fails
+# Each step runs even when an earlier one fails, and the last line counts them. The steps are grouped by the layout
+# whose files they build, and TEST_JOBS groups run side by side once the patched copies are made, so that no two
+# groups write the same file. Coverage and mutants run here on release 1.0's RTL. For the other configurations the
+# bench runs alone, and their coverage, mutants and planted faults, the four-state runs but release 1.0's and
+# release 1.1's, the layouts past placement and the whole sign-off command are left to make signoff.
+TEST_GROUPS = base eco1 1g2 lp eco2 wbank
+TEST_base = function place-check equiv early check-floorplan xcheck proof-map-fetch
+TEST_eco1 = eco1-bench eco1-xcheck eco1-place-check eco1-check-floorplan eco1-early eco1-equiv
+TEST_1g2 = 1g2-place-check 1g2-check-floorplan 1g2-early 1g2-equiv
+TEST_lp = lp-bench lp-place-check lp-check-floorplan lp-early lp-equiv lp-check-power-fails proof-sram-gate lp-compare \
+  lp-compare-fails compact-place-check compact-check-floorplan compact-check-pins compact-check-pins-fails \
+  compact-check-spares compact-check-spares-fails compact-early compact-equiv
+TEST_eco2 = eco2-bench eco2-compare eco2-compare-fails eco2-place-check eco2-check-floorplan eco2-early eco2-equiv
+TEST_wbank = wbank-bench wbank-place-check wbank-check-floorplan wbank-early wbank-equiv wbank-compare \
+  wbank-compare-fails wbank-check-lef-pins wbank-check-lef-pins-fails
+TEST_STEPS = $(foreach group,$(TEST_GROUPS),$(TEST_$(group)))
+TEST_JOBS ?= 3
+TEST_DIR = $(BUILD)/test
 
+.PHONY: test test-group
 test:
+	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
+	@$(MAKE) --no-print-directory sources > $(TEST_DIR)/sources.log 2>&1 && touch $(TEST_DIR)/sources.pass; true
+	@printf '%s\n' $(TEST_GROUPS) | xargs -P $(TEST_JOBS) -I GROUP $(MAKE) --no-print-directory test-group GROUP=GROUP
 	@passed=0; failed=0; \
-	for step in $(TEST_STEPS); do \
-	  if $(MAKE) --no-print-directory $$step; then echo "PASS $$step"; passed=$$((passed + 1)); \
-	  else echo "FAIL $$step"; failed=$$((failed + 1)); fi; \
+	for step in sources $(TEST_STEPS); do \
+	  if [ -f $(TEST_DIR)/$$step.pass ]; then passed=$$((passed + 1)); \
+	  else echo "--- $$step"; tail -40 $(TEST_DIR)/$$step.log 2>/dev/null; failed=$$((failed + 1)); fi; \
+	done; \
+	for step in sources $(TEST_STEPS); do \
+	  if [ -f $(TEST_DIR)/$$step.pass ]; then echo "PASS $$step"; else echo "FAIL $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+# The patched copies that several groups read.
+.PHONY: sources
+sources: eco1-src 1g2-src lp-src compact-src eco2-src wbank-src
+
+# One group's steps in turn, each step's output in its own log and its verdict in a file of its own.
+test-group:
+	@for step in $(TEST_$(GROUP)); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > $(TEST_DIR)/$$step.log 2>&1; then touch $(TEST_DIR)/$$step.pass; verdict=PASS; \
+	  else verdict=FAIL; fi; \
+	  echo "$$verdict $$step ($$(( $$(date +%s) - start )) s)"; \
+	done
 
 # PICTURE
 # The placement coloured by unit and the clock tree, drawn from a table of the final DEF's cells, nets and clock wires.

@@ -13,8 +13,8 @@ ECO_PARASITICS ?= build/signoff/hayward_bru/parasitics
 define content_sum
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) > $$@.$$$$.new; \
+	  if cmp -s $$@.$$$$.new $$@; then rm -f $$@.$$$$.new; else mv -f $$@.$$$$.new $$@; fi
 endef
 
 $(eval $(call stage,3_cts,$(FLOW_DIR)/2_place.odb flow/cts.tcl flow/corners.tcl,flow/cts.tcl))

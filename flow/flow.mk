@@ -12,8 +12,8 @@ FLOW_ENV = FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_SDC=$(FLOW_S
 define stage
 $(FLOW_DIR)/$(1).sum: $(2) $(FLOW_COMMON) FORCE
 	@mkdir -p $$(@D)/logs
-	@sha256sum $(2) $(FLOW_COMMON) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@sha256sum $(2) $(FLOW_COMMON) > $$@.$$$$.new; \
+	  if cmp -s $$@.$$$$.new $$@; then rm -f $$@.$$$$.new; else mv -f $$@.$$$$.new $$@; fi
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sum
 	$(FLOW_ENV) $(PNR) -log $(FLOW_DIR)/logs/$(1).log $(3) > /dev/null || { tail -20 $(FLOW_DIR)/logs/$(1).log; exit 1; }
