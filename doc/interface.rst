@@ -293,7 +293,8 @@ bit    name            function
 =====  ==============  ============================================================================================
 0      ``ENABLE``      The streams may start new tiles, and the network may start ``L1``, only while it is high.
                        A halt clears it.
-1      ``CLEAR``       Writing 1 clears the sticky flags of ``STATUS``. Reads as 0.
+1      ``CLEAR``       Writing 1 clears the sticky flags of ``STATUS``. With ``ENABLE`` = 0 it also ends a halt
+                       and clears the block (see Halt). Reads as 0.
 2      ``WBANK``       Two-bank derivative only: the bank of weights and parameters that the next tile reads (see
                        Weight banks). Other releases ignore the bit.
 =====  ==============  ============================================================================================
@@ -304,7 +305,7 @@ bit    name            function
 bit    name                function
 =====  ==================  ===========================================================================================
 0      ``ENABLE``          ``CTRL.ENABLE``
-1      ``BUSY``            a tile is held in ``u_feat0``, in the network, in a map buffer or in the blender
+1      ``BUSY``            a tile is held in the block or a beat waits for the sink (see below)
 2      ``GUIDE_EARLY``     sticky, a guide tile ended on an early ``tlast``
 3      ``GUIDE_MISSING``   sticky, a guide tile reached its count without ``tlast``
 4      ``LAYER_EARLY``     sticky, a layer tile ended on an early ``tlast``
@@ -316,16 +317,20 @@ bit    name                function
 
 ``BUSY`` is the OR of the ``u_feat0`` full flag, a tile in ``L1`` to ``L4``, both map full flags, a started layer
 tile, a layer beat held after an early ``tlast``, and pixels that the sink has not taken. It falls on the ``clk`` edge
-after the one on which the sink takes the last beat, when nothing else is held. The core keeps the status and the ring side keeps a copy, which a handshake
+after the one on which the sink takes the last beat, when nothing else is held. A guide tile that has begun counts
+only from its last beat, which sets the ``u_feat0`` full flag. The core keeps the status and the ring side keeps a copy, which a handshake
 across the two clocks refreshes every 3 to 4 ``ring_clk`` cycles. The value that a status read returns was sampled by
-the core at most 12 ``ring_clk`` cycles before the placeholder word leaves the block. While the core is in reset
-every field but ``RING_DROPPED`` reads as zero. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
+the core at most 12 ``ring_clk`` cycles before the placeholder word leaves the block. ``RING_DROPPED`` is the ring
+side's own and is read as it stands when the placeholder leaves. While the core is in reset every field but
+``RING_DROPPED`` reads as zero. A status read therefore shows the effect of a control write if it leaves the block
+at least 14 ``ring_clk`` cycles after the write's data word passed it, with no other write for the block still in
+the crossing FIFO. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
 
 A control word that the core takes with ``CLEAR`` = 1 clears flags 2 to 5 and 7 that are set when it reaches
 ``CTRL``, including one set after the status read that software acted on. Flag 6 is cleared on the ring side when a
 control word with ``CLEAR`` = 1 passes the decoder, also one that the core then ignores in a halt. An event in the same
-cycle as the clear leaves its flag set. From a halt's edge until the restart, the core ignores every control word with
-``ENABLE`` = 1, whole (see Halt).
+cycle as the clear leaves its flag set. From a halt's edge until a control word with ``CLEAR`` = 1 and ``ENABLE`` =
+0 is taken, the core ignores every control word with ``ENABLE`` = 1, whole (see Halt).
 
 Shared resources
 ----------------
@@ -375,8 +380,8 @@ Bank of a tile
    holds the first value for a few cycles and a tile can start on it. Software sends control writes with ``N`` = 1.
 
    A halt clears ``ENABLE`` and keeps ``WBANK``. A control write with ``ENABLE`` = 1 that reaches ``CTRL`` on the
-   halt's edge or later, before the restart, is ignored with its ``WBANK`` (see Halt), so a bank switch sent while
-   the block halts is lost. The tile that the sources send again after the restart is a new tile to the network, and
+   halt's edge or later, before a control word with ``CLEAR`` = 1 and ``ENABLE`` = 0 is taken, is ignored with its
+   ``WBANK`` (see Halt), so a bank switch sent while the block halts is lost. The tile that the sources send again after the restart is a new tile to the network, and
    it reads the bank that ``CTRL.WBANK`` holds when its ``L1`` starts, which is the bank selected at the restart.
    Every control write that the core takes writes every bit of ``CTRL``, both writes of the restart included, so
    software keeps a copy of the bank it selected and sends it in every control write. The restart is ``0x0002`` then
@@ -462,7 +467,8 @@ Network change while tiles stream
       starts after the write takes effect runs network B.
    #. Read status with ``N`` = 2 until ``STATUS1`` returns both ``WBANK`` and ``NET_BANK`` equal to ``1 - b`` in one
       read. ``WBANK`` shows that the sample is newer than the switch, and ``NET_BANK`` that a tile has started on
-      network B. From then on bank ``b`` is idle and may be loaded with the next network. ``NET_BANK`` alone can read
+      network B. A read that shows ``HALTED`` ends the wait: software restarts the block (see Halt), with ``WBANK``
+      in both of the restart's writes, and no switch is pending then. From then on bank ``b`` is idle and may be loaded with the next network. ``NET_BANK`` alone can read
       ``1 - b`` too early, for example after a core reset, when it reads 0 before any tile has run.
 
    Loading the bank in use, or switching before a load has ended, gives a tile whose result mixes two networks in an
@@ -512,26 +518,33 @@ Halt
    parameters are kept. The beat that the output presents in the cycle after the halt's edge, if the sink does not
    take it then, stays presented with its data, ``out_tlast`` and bits 30 and 31 until the sink takes it. It is a
    normal beat: it counts in ``TILES`` and bit 31 when it carries ``out_tlast``, and the beat after it carries bit 30.
-   ``BUSY`` stays high until it is taken.
+   ``BUSY`` stays high until it is taken. Before it the sink has taken, in order, the first beats of the output tile
+   that was streaming, and how many is left free to a model.
 
    From the halt's edge the core ignores every control word with ``ENABLE`` = 1, whole, with its ``CLEAR`` and
    ``WBANK``. Software learns of a halt only from a status read and sends control writes with ``ENABLE`` = 1 while
    tiles stream, so none of those may restart the block or clear a flag. A control word with ``ENABLE`` = 0 is taken.
-   One with ``CLEAR`` = 1 and ``ENABLE`` = 0 clears every sticky flag, ``HALTED`` included, and ends the halt, and
-   ``ENABLE`` stays low until the next control write sets it. Software therefore writes ``CLEAR`` with ``ENABLE`` = 0
-   only to restart, after a status read that returned ``HALTED``.
+   One with ``CLEAR`` = 1 and ``ENABLE`` = 0 clears every sticky flag, ``HALTED`` included, ends the halt, and clears
+   the block as a halt does (every held tile, while a waiting output beat stays), and ``ENABLE`` stays low until a
+   later control write sets it. A halt on the same edge as that word keeps ``HALTED`` set, and the halt goes on. The
+   same word outside a halt stops the block and discards every held tile, so software sends it only to restart or to
+   give up the tiles in flight.
 
    Restart. Once a status read returns ``HALTED`` and ``BUSY`` = 0, so that the sink has taken any beat that waited,
    software resets both sources and starts them at the same tile, the oldest tile whose ``out_tlast`` beat the sink
    has not taken, each from its first beat. It writes ``CTRL`` = ``0x0002`` (``CLEAR`` with ``ENABLE`` = 0) and then
-   ``0x0001`` (``ENABLE``). Both readies stay low until the second write reaches ``CTRL``, so the sources may be
-   restarted before or after the first write.
+   ``0x0001`` (``ENABLE``). Both readies stay low until the second write reaches ``CTRL``, so each source must have been
+   reset, and offer no beat of the old tile, before that write is sent. After a restart software reads status again
+   only in a read that shows the restart's effect (see Registers). A second restart, sent on an older read or because
+   a ring reset may have cut one of the writes, clears the block again, so the sources start once more at the same
+   tile.
 
    The halt acts on the second ``clk`` edge after the beat that reached the full count without ``tlast``, the edge
-   that sets ``HALTED``. In the cycle after that edge ``guide_tready`` and ``layer_tready`` can still be high. An input
-   beat accepted then is discarded with the rest, so the restarted source sends it again. An output beat taken then is
-   a normal beat. The next edge clears the block. From then on both input readies are low until the restart, and no
-   new beat enters the output.
+   that sets ``HALTED``. An input beat accepted on that edge is still framed: it can set an early or a missing flag,
+   and a missing one halts the block again two edges later. In the cycle after the edge ``guide_tready`` and
+   ``layer_tready`` can still be high, and an input beat accepted then is discarded without a flag. The restarted
+   source sends both again. An output beat taken in that cycle is a normal beat. The next edge clears the block. From
+   then on both input readies are low until the restart, and no new beat enters the output.
 
 Scan
 ----

@@ -57,6 +57,7 @@ module bru_config (
 
   logic        halt;
   logic        halted;
+  logic        restart;                  // CLEAR with ENABLE clear: ends a halt and clears the block
   logic        clear;
   logic [4:0]  sticky;                   // {halted, layer_missing, layer_early, guide_missing, guide_early}
   logic [7:0]  tiles;
@@ -141,6 +142,7 @@ module bru_config (
   assign halted = sticky[4];
   assign control_taken = control_word && !(entry_data[0] && (halt || halted));
   assign clear = control_taken && entry_data[1];
+  assign restart = clear && !entry_data[0];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -152,11 +154,13 @@ module bru_config (
     end
   end
 
+  // A restart clears the block as a halt does, so a restart that software sends again on a stale status read
+  // discards what the first one let in and the sources can start once more at the same tile.
   always_ff @(posedge clk) begin
     if (rst) begin
       flush <= 1'b0;
     end else begin
-      flush <= halt;
+      flush <= halt || restart;
     end
   end
 
