@@ -863,3 +863,121 @@ and channels, the read-data band at mid-height, the ``clk`` pin 274.5 um from th
 the areas and both utilization figures, the power derivation of 7.8 mW and 6.8 mW, the macro's timing against the
 plan, 1,656 flops a parameter set, the address limits, status reads with ``N`` of 0 to 3, a whole load of 1,768 ring
 cycles fitting in one tile period, and a halt with a pending switch restarting on the new bank.
+
+Halt and restart
+----------------
+
+Two faults of the halt were found at the ports of release 1.1 and of the two-bank derivative, and both lay in files
+that every configuration builds from. After the mend, one reader who had only the requirements, the interface
+specification and the integration notes worked cases through the new halt and restart (R1 to R6 and A1 to A7 in that
+reading, H3 to H15 here). Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - The guide source runs ahead, layer tile 1 misses its ``tlast``, and a control write with ``ENABLE`` = 1 sent
+       just before reaches ``CTRL`` 5 to 43 cycles after the halt. ``ENABLE`` rises again, a stale guide tile is
+       taken, and after the restart the sink gets tiles with right framing and wrong pixels. With ``CLEAR`` in the
+       same write ``HALTED`` is erased and the halt leaves no trace.
+     - high
+     - From the halt's edge every control word with ``ENABLE`` = 1 is ignored whole until a word with ``CLEAR`` = 1
+       and ``ENABLE`` = 0 ends the halt. The restart is ``0x0002`` then ``0x0001``.
+     - the bench's halt runs (``doc/verification.rst``)
+   * - H2
+     - The sink holds ``out_tready`` low with a beat waiting when the block halts, and ``out_tvalid`` falls without a
+       handshake, which AXI4-Stream forbids.
+     - high
+     - The halt's flush keeps the output registers. The waiting beat stays with its data, ``out_tlast`` and bits 30
+       and 31 until taken, and counts in ``TILES``, bit 31 and ``BUSY``. ``TILES`` counts every taken ``out_tlast``
+       beat.
+     - the bench's halt runs
+   * - H3
+     - Software restarts, then acts on a status read that is older than the restart (``HALTED`` = 1, ``BUSY`` = 0)
+       and restarts again. The second ``0x0002`` only cleared the flags, and every later layer tile was blended with
+       the previous tile's map.
+     - high
+     - A control word with ``CLEAR`` = 1 and ``ENABLE`` = 0 clears the block as a halt does, so a second restart is
+       harmless. The specification gives the age at which a status read shows a control write.
+     - the bench's halt runs where they repeat the restart; by reading otherwise
+   * - H4
+     - A guide source that lags sends guide tile ``n`` after layer tile ``n - 1`` has drained. ``BUSY`` reads 0, the
+       reload writes ``ENABLE`` = 0 and loads, and tile ``n`` runs on the new weights.
+     - medium
+     - The reload waits for the guide source's last beat before it polls ``BUSY``, and the specification says that a
+       guide tile counts in ``BUSY`` only from its last beat.
+     - by reading
+   * - H5
+     - A halt during the reload or during a bank switch: the sequences poll ``BUSY`` or ``STATUS1`` and never look at
+       ``HALTED``, so they wait forever or start the sources on a halted block.
+     - medium
+     - Every status read in the software sequences is checked for ``HALTED`` first, and the bank switch's wait ends
+       on ``HALTED``.
+     - by reading
+   * - H6
+     - No control word clears the sticky flags while ``ENABLE`` stays low.
+     - low
+     - ``0x0002`` is defined at any time. Outside a halt it stops the block and discards every held tile.
+     - by reading
+   * - H7
+     - A ring reset during the restart cuts one of its two writes, and repeating the restart was the double restart
+       of H3.
+     - low
+     - With H3's fix the restart may be sent again, and the specification says so.
+     - by reading
+   * - H8
+     - A sink that never takes the waiting beat keeps the block halted until a core reset, which withdraws the beat,
+       and the restart tile after a core reset was not defined.
+     - low
+     - The integration notes reset the sink with the block and restart at the oldest tile whose ``out_tlast`` beat
+       the sink has not taken, as the sink counts.
+     - by reading
+   * - H9
+     - An input beat accepted on the halt's edge is still framed and can set a flag or halt the block again, while
+       one accepted in the next cycle sets nothing.
+     - low
+     - The Halt section says so.
+     - by reading
+   * - H10
+     - A halt on the edge on which ``0x0002`` reaches ``CTRL``.
+     - low
+     - ``HALTED`` stays set and the halt goes on, as for any event in the cycle of a clear.
+     - by reading
+   * - H11
+     - "Until the restart" could end at the first or at the second write of the restart.
+     - low
+     - The text names the word that ends the halt.
+     - by reading
+   * - H12
+     - How many beats of the streaming tile reach the sink before a halt.
+     - low
+     - A prefix in order, its length left free to a model, and then any waiting beat.
+     - the bench's halt runs
+   * - H13
+     - ``RING_DROPPED`` is read live while the other fields are up to 12 cycles old.
+     - low
+     - The ``STATUS`` text says so.
+     - by reading
+   * - H14
+     - "The sources may be restarted before or after the first write" leaves open when a source's reset must end.
+     - low
+     - Each source is reset, offering no beat of the old tile, before the second write is sent.
+     - by reading
+   * - H15
+     - The ``BUSY`` row of the table named fewer terms than the text below it.
+     - low
+     - The row points to the text, which lists every term.
+     - by reading
+   * - H16
+     - A routine ``CLEAR`` with ``ENABLE`` = 1 while tiles stream also clears ``GUIDE_EARLY``, ``LAYER_EARLY`` and
+       ``RING_DROPPED`` when the event came between software's status read and the clear.
+     - low
+     - None. A clear of only the flags that a read returned needs a mask in the control word, which is a new field.
+       The specification says that ``CLEAR`` clears every flag set when it lands.
+     - by reading
