@@ -163,56 +163,76 @@ if {$scan_order eq "band"} {
       lappend core $place
     }
   }
-  set split [expr {min(max($split, 1), [llength $core] - 1)}]
-  set path [concat [lrange $core 0 $split-1] $ring [lrange $core $split end]]
+  set first_split [expr {min(max($split, 1), [llength $core] - 1)}]
 
-  set order {}
-  foreach place $path {
-    set branch_start([llength $order]) 1
-    lappend order {*}[walk [dict get $groups [lindex $place 0]] $x $y]
-    set x [lindex $order end 2]
-    set y [lindex $order end 3]
+  # The ring_clk branches go where the serpentine first meets one of them. No cut may fall among their flops, so
+  # where no cuts keep the spread there they move to the nearest boundary between clk branches at which cuts do.
+  set candidates {}
+  for {set boundary 1} {$boundary < [llength $core]} {incr boundary} {
+    lappend candidates [list [expr {abs($boundary - $first_split)}] $boundary]
   }
-
-  # CHAIN CUTS
-  # Every length from length_min to length_max keeps the chains within scan_cut_spread of each other, 5% unless the
-  # settings ask for less. Of the cuts that keep to them and put no ring_clk flop at a scan port, those with the most
-  # cuts between branches are taken, and of these the ones with the least sum of squared deviations from equal
-  # lengths. A cut inside a branch costs more than any such sum.
-  set total [llength $order]
-  set spread [expr {[info exists scan_cut_spread] ? $scan_cut_spread : 0.05}]
-  set length_min [expr {int(ceil(double($total) / $scan_chain_count / (1.0 + $spread / 2)))}]
-  set length_max [expr {int(floor($length_min * (1.0 + $spread)))}]
-  set inside_branch [expr {$scan_chain_count * ($scan_chain_count * $length_max) ** 2}]
-  set cost(0,0) 0
-  set reached {0}
-  for {set chain 1} {$chain <= $scan_chain_count} {incr chain} {
-    set rest [expr {$scan_chain_count - $chain}]
-    set next {}
-    foreach start $reached {
-      for {set length $length_min} {$length <= $length_max} {incr length} {
-        set cut [expr {$start + $length}]
-        if {$total - $cut < $rest * $length_min || $total - $cut > $rest * $length_max} continue
-        set spent [expr {$cost([expr {$chain - 1}],$start) + ($length * $scan_chain_count - $total) ** 2}]
-        if {$rest > 0} {
-          if {[lindex $order $cut-1 1] eq "ring_clk" || [lindex $order $cut 1] eq "ring_clk"} continue
-          if {![info exists branch_start($cut)]} {
-            incr spent $inside_branch
-          }
-        }
-        if {![info exists cost($chain,$cut)]} {
-          lappend next $cut
-        } elseif {$spent >= $cost($chain,$cut)} {
-          continue
-        }
-        set cost($chain,$cut) $spent
-        set from($chain,$cut) $start
-      }
+  set start_x $x
+  set start_y $y
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set split [lindex $candidate 1]
+    set path [concat [lrange $core 0 $split-1] $ring [lrange $core $split end]]
+    array unset branch_start
+    array unset cost
+    array unset from
+    set x $start_x
+    set y $start_y
+    set order {}
+    foreach place $path {
+      set branch_start([llength $order]) 1
+      lappend order {*}[walk [dict get $groups [lindex $place 0]] $x $y]
+      set x [lindex $order end 2]
+      set y [lindex $order end 3]
     }
-    set reached $next
+
+    # CHAIN CUTS
+    # Every length from length_min to length_max keeps the chains within scan_cut_spread of each other, 5% unless the
+    # settings ask for less. Of the cuts that keep to them and put no ring_clk flop at a scan port, those with the most
+    # cuts between branches are taken, and of these the ones with the least sum of squared deviations from equal
+    # lengths. A cut inside a branch costs more than any such sum.
+    set total [llength $order]
+    set spread [expr {[info exists scan_cut_spread] ? $scan_cut_spread : 0.05}]
+    set length_min [expr {int(ceil(double($total) / $scan_chain_count / (1.0 + $spread / 2)))}]
+    set length_max [expr {int(floor($length_min * (1.0 + $spread)))}]
+    set inside_branch [expr {$scan_chain_count * ($scan_chain_count * $length_max) ** 2}]
+    set cost(0,0) 0
+    set reached {0}
+    for {set chain 1} {$chain <= $scan_chain_count} {incr chain} {
+      set rest [expr {$scan_chain_count - $chain}]
+      set next {}
+      foreach start $reached {
+        for {set length $length_min} {$length <= $length_max} {incr length} {
+          set cut [expr {$start + $length}]
+          if {$total - $cut < $rest * $length_min || $total - $cut > $rest * $length_max} continue
+          set spent [expr {$cost([expr {$chain - 1}],$start) + ($length * $scan_chain_count - $total) ** 2}]
+          if {$rest > 0} {
+            if {[lindex $order $cut-1 1] eq "ring_clk" || [lindex $order $cut 1] eq "ring_clk"} continue
+            if {![info exists branch_start($cut)]} {
+              incr spent $inside_branch
+            }
+          }
+          if {![info exists cost($chain,$cut)]} {
+            lappend next $cut
+          } elseif {$spent >= $cost($chain,$cut)} {
+            continue
+          }
+          set cost($chain,$cut) $spent
+          set from($chain,$cut) $start
+        }
+      }
+      set reached $next
+    }
+    if {[info exists cost($scan_chain_count,$total)]} break
   }
   if {![info exists cost($scan_chain_count,$total)]} {
     error "no cuts of $total flops into $scan_chain_count chains keep them within [expr {100 * $spread}]%"
+  }
+  if {$split != $first_split} {
+    puts "ring_clk branches moved from branch boundary $first_split to $split"
   }
 
   set chains {}
