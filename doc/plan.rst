@@ -931,3 +931,41 @@ Result
    builder left 17 ungated leaves on three feeds for seven SRAM gates, so each gate stands by its macro and is driven
    from its feed's driver through a buffer of its own (run record ``wbank layouts``); sharing the feeds unbuffered
    had put the clock-path slew at 86.2 ps.
+
+Halt and restart in every configuration
+---------------------------------------
+
+The halt was mended in the files that every configuration builds from (``bru_config``, ``bru_out_fifo``,
+``bru_blender``), so every configuration is synthesized and laid out again. The rule and the restart are in the
+interface specification, section Halt, and the review of the change in ``doc/design_review.rst``.
+
+Function and RTL
+~~~~~~~~~~~~~~~~
+
+* ``bru_config`` drops a control word with ``ENABLE`` = 1 while ``HALTED`` is set or a halt comes on its edge. A word
+  with ``CLEAR`` = 1 and ``ENABLE`` = 0 (the restart) clears the sticky flags and drives ``flush`` as a halt does.
+  No register is added.
+* ``bru_out_fifo`` keeps its output registers through a flush and loads no beat in the flush's cycle. ECO 1's
+  start-of-tile flag is loaded with its beat from ``out_last_q`` and one new register (no beat loaded since a reset
+  or flush), in place of moving on the taken beat, so a beat that waits through a flush keeps its flag.
+* ``bru_blender`` counts a beat that waits through a flush in its occupancy, so that ``BUSY`` stays high until the
+  sink takes it, and counts every taken ``out_tlast`` beat in ``TILES``.
+* The patches of ECO 1, ECO 2, the clock gating and the two-bank derivative are carried onto the mended files with no
+  other change.
+
+Layouts
+~~~~~~~
+
+The changed logic is a few gates on the control word's decode, the flush's fan-in and the output registers' load,
+all far inside the cycle, so each configuration is laid out with its own scripts and settings as before. Release 1.1
+and release 2.3 had been made as ECOs on the routed databases of release 1.0 and of the compact derivative. ECO 1's
+cone changes with the mend and ECO 2's sits on ECO 1's, so both are laid out anew: release 1.1 with release 1.0's
+scripts, settings, outline and pins (``make eco1-gds``), and release 2.3 with the compact derivative's
+(``make eco2-gds``). Their sign-off configurations keep the ports, pins, pin order and outline of the layout that
+they replace. The ECO stages (``flow/eco1.tcl``, ``flow/eco2*.tcl``, ``flow/eco2_splice.py``, ``flow/eco2_masks.py``,
+the pictures' scripts and ``checks/eco_wiring.py``) stay in the tree outside the build, as they ran at commit
+``cf38185`` (release 3.0).
+
+Release 1.0's pins had been placed by rule at its first layout, and a layout of a new netlist places them elsewhere.
+Every layout in release 1.0's outline therefore copies the pins from release 1.0's released abstract, which the SoC
+floorplan holds, and every abstract stays byte for byte as released.
