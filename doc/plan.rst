@@ -959,7 +959,7 @@ Layouts
 The changed logic is a few gates on the control word's decode, the flush's fan-in and the output registers' load,
 all far inside the cycle, so each configuration is laid out with its own scripts and settings as before. Release 1.1
 and release 2.3 had been made as ECOs on the routed databases of release 1.0 and of the compact derivative. ECO 1's
-cone changes with the mend and ECO 2's sits on ECO 1's, so both are laid out anew: release 1.1 with release 1.0's
+cone changes with the mend, and both databases change with the new netlists, so both are laid out anew: release 1.1 with release 1.0's
 scripts, settings, outline and pins (``make eco1-gds``), and release 2.3 with the compact derivative's
 (``make eco2-gds``). Their sign-off configurations keep the ports, pins, pin order and outline of the layout that
 they replace. The ECO stages (``flow/eco1.tcl``, ``flow/eco2*.tcl``, ``flow/eco2_splice.py``, ``flow/eco2_masks.py``,
