@@ -203,6 +203,10 @@ package bru_bench_pkg;
       return packet_start[id % PACKETS] >= 0.0;
     endfunction
 
+    function real start_time(int id);
+      return packet_start[id % PACKETS];
+    endfunction
+
     function real end_time(int id);
       return packet_end[id % PACKETS];
     endfunction
@@ -241,12 +245,20 @@ package bru_bench_pkg;
     param_t        shadow_params [36];
     logic [15:0]   ctrl_value;
     real           margin_ns;
+    real           halt_start;             // edge that took the beat without tlast, NEVER outside a halt
+    real           halt_edge;              // the halt's edge, two clk cycles later
+    int            ignored_writes;         // control words with ENABLE set that surely reached CTRL in a halt
+    int            unsure_writes;          // control words that may have reached CTRL before or after the halt's edge
 
     function new(ring_traffic ring, status_history history);
       this.ring = ring;
       this.history = history;
       ctrl_value = '0;
       margin_ns = 0.0;
+      halt_start = NEVER;
+      halt_edge = NEVER;
+      ignored_writes = 0;
+      unsure_writes = 0;
       foreach (shadow_params[i]) begin
         shadow_params[i] = '0;
       end
@@ -324,30 +336,87 @@ package bru_bench_pkg;
       p.value[15:0] = value;
       p.drop = drop;
       p.record = history.push(F_ENABLE, $realtime, NEVER, drop ? UNKNOWN : int'(value[0]));
-      if (!drop) begin
+      // A word with ENABLE set that is queued in a halt can only reach CTRL after the halt's edge.
+      if (!drop && !(halt_start < NEVER && value[0])) begin
         ctrl_value = value;
       end
       pending.push_back(p);
       return id;
     endfunction
 
+    function void halt(real start, real halt_edge_time);
+      halt_start = start;
+      halt_edge = halt_edge_time;
+      ctrl_value[0] = 1'b0;
+    endfunction
+
+    // From the halt's edge the core ignores a control word with ENABLE set, CLEAR included, and a word with CLEAR
+    // set and ENABLE clear ends the halt. A packet that started before the beat without tlast may reach CTRL on
+    // either side of the halt's edge, so its ENABLE can only have shown before that edge and the early flags that
+    // its CLEAR would clear become unknown. The halt's own flags are set on its edge whichever way it lands.
+    function void apply_control(pending_t p, real now);
+      real sent;
+      real start;
+      bit in_halt;
+      bit unsure;
+      sent = ring.end_time(p.packet);
+      start = ring.start_time(p.packet);
+      in_halt = halt_start < NEVER && now >= halt_edge && start >= halt_start;
+      unsure = halt_start < NEVER && now >= halt_edge && start < halt_start;
+      if (p.drop) begin
+        history.settle(p.record, history.lower(p.record), now, UNKNOWN);
+        return;
+      end
+      if (p.value[1]) begin
+        void'(history.push(F_RING_DROPPED, sent, now, 0));
+      end
+      if (in_halt && p.value[0]) begin
+        ignored_writes++;
+        history.settle(p.record, history.lower(p.record), now, 0);
+        return;
+      end
+      if (unsure) begin
+        unsure_writes++;
+        if (p.value[0]) begin
+          history.settle(p.record, history.lower(p.record), halt_edge, 1);
+        end else begin
+          history.settle(p.record, history.lower(p.record), now, 0);
+        end
+        if (p.value[1]) begin
+          void'(history.push(F_GUIDE_EARLY, sent, now, UNKNOWN));
+          void'(history.push(F_LAYER_EARLY, sent, now, UNKNOWN));
+          if (!p.value[0]) begin
+            void'(history.push(F_GUIDE_MISSING, sent, now, UNKNOWN));
+            void'(history.push(F_LAYER_MISSING, sent, now, UNKNOWN));
+            void'(history.push(F_HALTED, sent, now, UNKNOWN));
+          end
+        end
+        return;
+      end
+      history.settle(p.record, history.lower(p.record), now, int'(p.value[0]));
+      if (p.value[1]) begin
+        for (int f = F_GUIDE_EARLY; f <= F_HALTED; f++) begin
+          if (f != F_RING_DROPPED) begin
+            void'(history.push(f, sent, now, 0));
+          end
+        end
+        if (in_halt) begin
+          halt_start = NEVER;
+          halt_edge = NEVER;
+        end
+      end
+    endfunction
+
     function void apply(real now);
       pending_t p;
-      real sent;
       while (pending.size() > 0 && ring.done(pending[0].packet)
              && now >= ring.end_time(pending[0].packet) + margin_ns) begin
         p = pending.pop_front();
-        sent = ring.end_time(p.packet);
         if (p.kind != KIND_CONTROL && p.record >= 0) begin
           write_hi[p.record] = now;
         end
         if (p.kind == KIND_CONTROL) begin
-          history.settle(p.record, history.lower(p.record), now, p.drop ? UNKNOWN : int'(p.value[0]));
-          if (!p.drop && p.value[1]) begin
-            for (int f = F_GUIDE_EARLY; f <= F_HALTED; f++) begin
-              void'(history.push(f, sent, now, 0));
-            end
-          end
+          apply_control(p, now);
         end else if (!p.drop) begin
           if (p.kind == KIND_WEIGHT) begin
             weights[p.index] = p.value;
@@ -370,6 +439,8 @@ package bru_bench_pkg;
         shadow_params[i] = '0;
       end
       ctrl_value = '0;
+      halt_start = NEVER;
+      halt_edge = NEVER;
     endfunction
 
     // After writes that were partly dropped, the shadow arrays take what the block holds.
