@@ -482,14 +482,24 @@ module bru_tb;
   int          edges_since_rise;
   bit          in_core_reset;              // monitors ignore beats from the fall until the ports are quiet
   bit          halted;
-  longint      halt_cycle;
-  bit          halt_settled;
+  longint      halt_cycle;                 // edge that took the beat without tlast; the halt's edge is two later
+  bit          halt_settled;               // from the edge after the halt's edge, which clears the block
+  bit          halt_waiting;               // the beat presented in the cycle after the halt's edge still waits
+  int          halt_waits;                 // halts that left a beat waiting
   bit          prev_out_waiting;
   logic [31:0] prev_out_data;
   logic        prev_out_last;
   int          unchecked_tiles;
 
-  function automatic void epoch_restart();
+  // With keep_head set the next expected beat stays, as the beat that waits at the output through a halt.
+  function automatic void epoch_restart(bit keep_head = 1'b0);
+    expected_t e;
+    bit keep;
+    keep = keep_head && expected.size() > 0;
+    if (keep) begin
+      e = expected.pop_front();
+      resolve_held(e);
+    end
     guide_count = 0;
     guide_tiles = 0;
     layer_count = 0;
@@ -499,6 +509,28 @@ module bru_tb;
       map_ready[i] = 1'b0;
     end
     expected.delete();
+    if (keep) begin
+      expected.push_back(e);
+    end
+  endfunction
+
+  // A first beat taken before its map is computed once the map is there.
+  function automatic void resolve_held(ref expected_t e);
+    int n;
+    int y0, y1, fy, x0, x1, fx;
+    if (!e.held) begin
+      return;
+    end
+    n = e.tile % TILES_MAX;
+    if (!map_ready[n]) begin
+      fail($sformatf("tile %0d left the block before its map was complete", e.tile));
+    end
+    map_position(0, y0, y1, fy);
+    map_position(0, x0, x1, fx);
+    e.data = blend_pixel(tile_maps[n][16 * y0 + x0], tile_maps[n][16 * y0 + x1], tile_maps[n][16 * y1 + x0],
+                         tile_maps[n][16 * y1 + x1], fy, fx, e.layer);
+    e.check = tile_checked[n];
+    e.held = 1'b0;
   endfunction
 
   function automatic bit enable_surely_low();
@@ -511,6 +543,8 @@ module bru_tb;
       halted = 1'b1;
       halt_cycle = cycle;
       halt_settled = 1'b0;
+      halt_waiting = 1'b0;
+      setup.halt($realtime, $realtime + 2.0 * clk_period_ns);
       void'(history_push(F_ENABLE, $realtime, $realtime + core_latency_ns(), 0));
       void'(history_push(F_HALTED, $realtime, $realtime + core_latency_ns(), 1));
     end
@@ -591,7 +625,8 @@ module bru_tb;
     if (in_core_reset) begin
       return;
     end
-    if (halted) begin
+    // Beats taken up to the halt's edge are ordinary ones, and the beat taken in the cycle after it is discarded.
+    if (halted && cycle > halt_cycle + 2) begin
       if (halt_settled) begin
         fail("layer beat accepted while halted");
       end
@@ -652,12 +687,10 @@ module bru_tb;
 
   function automatic void monitor_out();
     expected_t e;
-    int n;
-    int y0, y1, fy, x0, x1, fx;
     if (out_tvalid && out_tdata[31:30] != 2'b00 && !in_core_reset) begin
       fail($sformatf("out_tdata %h has bits 31:30 set", out_tdata));
     end
-    if (prev_out_waiting && !in_core_reset && !halted) begin
+    if (prev_out_waiting && !in_core_reset) begin
       if (!out_tvalid) begin
         fail("out_tvalid fell before the beat was taken");
       end else if (out_tdata !== prev_out_data || out_tlast !== prev_out_last) begin
@@ -673,28 +706,22 @@ module bru_tb;
     if (in_core_reset) begin
       return;
     end
+    // After the halt's flush only the beat that waited may still be taken, as an ordinary beat.
     if (halted && halt_settled) begin
-      fail("output beat presented while halted");
-      return;
+      if (!halt_waiting) begin
+        fail("output beat taken after the halt's flush with no beat waiting");
+        return;
+      end
+      halt_waiting = 1'b0;
+      $display("cycle %0d: the beat that waited through the halt is taken, %0d edges after the missing tlast%s", cycle,
+               cycle - halt_cycle, out_tlast ? ", with out_tlast" : "");
     end
     if (expected.size() == 0) begin
-      if (!halted) begin
-        fail("output beat without a layer beat behind it");
-      end
+      fail("output beat without a layer beat behind it");
       return;
     end
     e = expected.pop_front();
-    if (e.held) begin
-      n = e.tile % TILES_MAX;
-      if (!map_ready[n]) begin
-        fail($sformatf("tile %0d left the block before its map was complete", e.tile));
-      end
-      map_position(0, y0, y1, fy);
-      map_position(0, x0, x1, fx);
-      e.data = blend_pixel(tile_maps[n][16 * y0 + x0], tile_maps[n][16 * y0 + x1], tile_maps[n][16 * y1 + x0],
-                           tile_maps[n][16 * y1 + x1], fy, fx, e.layer);
-      e.check = tile_checked[n];
-    end
+    resolve_held(e);
     if (e.check && out_tdata !== e.data) begin
       fail($sformatf("tile %0d pixel (%0d, %0d): out %h, model %h", e.tile, e.beat / 128, e.beat % 128,
                      out_tdata, e.data));
@@ -723,9 +750,9 @@ module bru_tb;
       end
     end
     if (halted && halt_settled) begin
-      if (guide_tready !== 1'b0 || layer_tready !== 1'b0 || out_tvalid !== 1'b0) begin
-        fail($sformatf("halted: guide_tready %b layer_tready %b out_tvalid %b, expected low", guide_tready,
-                       layer_tready, out_tvalid));
+      if (guide_tready !== 1'b0 || layer_tready !== 1'b0 || out_tvalid !== halt_waiting) begin
+        fail($sformatf("halted: guide_tready %b layer_tready %b out_tvalid %b, expected low%s", guide_tready,
+                       layer_tready, out_tvalid, halt_waiting ? " but out_tvalid high under the waiting beat" : ""));
       end
     end
   endfunction
@@ -742,6 +769,8 @@ module bru_tb;
         end
         setup.core_reset();
         halted = 1'b0;
+        halt_settled = 1'b0;
+        halt_waiting = 1'b0;
         out_tiles = 0;
         prev_out_waiting = 1'b0;
       end
@@ -762,26 +791,58 @@ module bru_tb;
     monitor_guide();
     monitor_layer();
     monitor_out();
-    if (halted && !halt_settled && cycle >= halt_cycle + CORE_LATENCY) begin
+    if (halted && !halt_settled && cycle == halt_cycle + 3) begin
       halt_settled = 1'b1;
-      epoch_restart();
-      prev_out_waiting = 1'b0;
+      halt_waiting = out_tvalid === 1'b1 && out_tready !== 1'b1;
+      halt_waits += halt_waiting;
+      epoch_restart(halt_waiting);
+      if (halt_waiting && expected.size() == 0) begin
+        fail("a beat waits through the halt with no layer beat behind it");
+      end
     end
     if (rst_n) begin
       setup.apply($realtime);
     end
   end
 
-  // Restart after a halt: the sources start again at the same tile and software sets ENABLE.
-  task automatic restart_after_halt();
+  // RESTART AFTER A HALT
+  // Software polls status until HALTED is set with BUSY low, resets both sources, and writes CLEAR with ENABLE low,
+  // then ENABLE. The caller offers the oldest tile whose out_tlast beat was not taken, before or after the first
+  // write. Until the second write is queued the monitors still judge the block as halted.
+  task automatic restart_clear();
+    logic [15:0] reply;
+    int reads;
+    reads = 0;
+    do begin
+      wait_ring(14);
+      status_read(reply);
+      reads++;
+    end while ((!reply[F_HALTED] || reply[F_BUSY]) && reads < 60);
+    if (!reply[F_HALTED] || reply[F_BUSY]) begin
+      fail($sformatf("restart: STATUS %h after %0d reads, expected HALTED with BUSY low", reply, reads));
+    end
+    if (halt_waiting) begin
+      fail($sformatf("restart: STATUS %h shows BUSY low while a beat waits at the output", reply));
+    end
     guide_flush = 1'b1;
     layer_flush = 1'b1;
     @(posedge clk);
     @(posedge clk);
-    halted = 1'b0;
-    epoch_restart();
-    control_write(16'h0003);
+    control_write(16'h0002);
     wait_landed();
+  endtask
+
+  task automatic restart_enable();
+    halted = 1'b0;
+    halt_settled = 1'b0;
+    epoch_restart();
+    control_write(16'h0001);
+    wait_landed();
+  endtask
+
+  task automatic restart_after_halt();
+    restart_clear();
+    restart_enable();
   endtask
 
   // CLOCK PERIOD
@@ -1734,6 +1795,8 @@ module bru_tb;
     halted = 1'b0;
     halt_cycle = 0;
     halt_settled = 1'b0;
+    halt_waiting = 1'b0;
+    halt_waits = 0;
     prev_out_waiting = 1'b0;
     unchecked_tiles = 0;
     ring_check_on = 1'b0;
