@@ -298,6 +298,7 @@ module bru_tb;
   bit         guide_taken;
   int         guide_stall_pct;
   bit         guide_flush;
+  int         guide_hold_at;             // beat of the tile that the source keeps back while set, or -1
 
   tile_plan_t layer_plans [$];
   tile_plan_t layer_tile;
@@ -309,6 +310,8 @@ module bru_tb;
 
   int         out_stall_pct;
   bit         out_hold;                  // test holds out_tready low
+  bit         out_hold_last;             // test holds out_tready low under a beat with out_tlast
+  int         halt_release;              // edge after the missing tlast at which out_tready is raised, or 0
 
   function automatic logic [31:0] guide_beat(int mode);
     logic [31:0] beat;
@@ -375,7 +378,7 @@ module bru_tb;
         guide_loaded = 1'b1;
         guide_index = 0;
       end
-      if (guide_loaded && $urandom_range(99) >= guide_stall_pct) begin
+      if (guide_loaded && guide_index != guide_hold_at && $urandom_range(99) >= guide_stall_pct) begin
         guide_tdata = guide_beat(guide_tile.mode);
         guide_tlast = (guide_index == guide_tile.last_at);
         guide_tvalid = 1'b1;
@@ -421,7 +424,11 @@ module bru_tb;
   end
 
   always @(negedge clk) begin
-    out_tready = !out_hold && ($urandom_range(99) >= out_stall_pct);
+    out_tready = !out_hold && !(out_hold_last && out_tvalid === 1'b1 && out_tlast === 1'b1)
+                 && ($urandom_range(99) >= out_stall_pct);
+    if (halt_release > 0 && halted && cycle + 1 == halt_cycle + halt_release) begin
+      out_tready = 1'b1;
+    end
   end
 
   function automatic void guide_push(int beats = 256, int last_at = 255, int mode = 0);
@@ -485,6 +492,7 @@ module bru_tb;
   longint      halt_cycle;                 // edge that took the beat without tlast; the halt's edge is two later
   bit          halt_settled;               // from the edge after the halt's edge, which clears the block
   bit          halt_waiting;               // the beat presented in the cycle after the halt's edge still waits
+  longint      last_out_taken;
   int          halt_waits;                 // halts that left a beat waiting
   bit          prev_out_waiting;
   logic [31:0] prev_out_data;
@@ -730,6 +738,7 @@ module bru_tb;
       fail($sformatf("tile %0d beat %0d: out_tlast %b, expected %b", e.tile, e.beat, out_tlast, e.last));
     end
     out_beats++;
+    last_out_taken = cycle;
     if (out_tlast) begin
       out_tiles++;
       out_tiles_run++;
@@ -1728,6 +1737,412 @@ module bru_tb;
     wait_drained();
   endtask
 
+  // OUTPUT HOLDS
+  // Holds out_tready low until a beat waits at the output.
+  task automatic hold_output();
+    out_hold = 1'b1;
+    @(posedge clk);
+    while (out_tvalid !== 1'b1 || out_tready !== 1'b0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Lets the given number of beats go, then holds the next one.
+  task automatic hold_output_after(int beats);
+    int mark;
+    mark = out_beats;
+    out_hold = 1'b0;
+    while (out_beats < mark + beats) begin
+      @(posedge clk);
+    end
+    hold_output();
+  endtask
+
+  task automatic wait_last_waiting();
+    while (out_tvalid !== 1'b1 || out_tready !== 1'b0 || out_tlast !== 1'b1) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // HALT CHECKS
+  // A status read that shows the halt, at least 14 ring cycles after the state that it must show. TILES is
+  // checked unless negative.
+  task automatic expect_halted(string scenario, bit busy, int tiles, output logic [15:0] reply);
+    wait_ring(14);
+    status_read(reply);
+    if (!reply[F_HALTED] || reply[F_ENABLE] || reply[F_BUSY] !== busy || (tiles >= 0 && reply[15:8] != 8'(tiles))) begin
+      fail($sformatf("%s: STATUS %h, expected HALTED, ENABLE low, BUSY %b%s", scenario, reply, busy,
+                     (tiles >= 0) ? $sformatf(" and TILES %0d", tiles) : ""));
+    end
+  endtask
+
+  task automatic halt_on_guide_tile();
+    guide_push(256, -1, 0);
+    wait (halted && halt_settled);
+  endtask
+
+  // CONTROL WRITE AROUND THE HALT'S EDGE
+  // A control write goes out on a ring_clk edge, and the last beat of a guide tile without tlast is offered so
+  // that the edge that takes it lies offset clk cycles after the write's data word. With set_early a one-beat guide
+  // tile first sets GUIDE_EARLY, and its state after the halt shows on which side of the halt's edge the write
+  // reached CTRL: CLEAR clears it before the edge and is ignored from the edge on. The next guide tile is offered
+  // throughout the halt and must not be taken.
+  task automatic halt_write_step(logic [15:0] value, int offset, bit set_early, output bit early_kept);
+    logic [15:0] reply;
+    real ring_edge;
+    real data_time;
+    int mark;
+    string scenario;
+    scenario = $sformatf("control write %h, beat without tlast %0d cycles after its data word", value, offset);
+    if (set_early) begin
+      mark = guide_tiles;
+      guide_push(1, 0);
+      wait (guide_tiles == mark + 1);
+    end
+    guide_hold_at = 255;
+    guide_push(256, -1, 0);
+    wait (guide_count == 255);
+    ring_drain();
+    @(posedge ring_clk);
+    ring_edge = $realtime;
+    control_write(value);
+    // The header leaves on the next falling ring_clk edge and the data word two ring cycles after it.
+    data_time = ring_edge + 2.5 * ring_period_ns;
+    while ($realtime < data_time + (offset - 1) * clk_period_ns) begin
+      @(posedge clk);
+    end
+    guide_hold_at = -1;
+    wait (halted && halt_settled);
+    guide_push();
+    wait_landed();
+    wait_cycles(100);
+    expect_halted(scenario, 1'b0, -1, reply);
+    if (!reply[F_GUIDE_MISSING]) begin
+      fail($sformatf("%s: STATUS %h without GUIDE_MISSING", scenario, reply));
+    end
+    early_kept = reply[F_GUIDE_EARLY];
+    if (verbose || set_early) begin
+      $display("cycle %0d: %s, halt's edge %.1f cycles after the data word, GUIDE_EARLY %s", cycle, scenario,
+               ($realtime - data_time) / clk_period_ns - (cycle - halt_cycle - 2), early_kept ? "kept" : "cleared");
+    end
+    restart_after_halt();
+  endtask
+
+  // The edge between a CLEAR that lands before the halt's edge and one that lands on it or later is found by
+  // bisection and swept a cycle at a time. Writes of ENABLE alone are then swept from that edge to a dozen cycles
+  // after it. Tiles after the last restart are compared.
+  task automatic halt_write_sweep();
+    int low;
+    int high;
+    int middle;
+    int kept_steps;
+    int cleared_steps;
+    bit kept;
+    $display("cycle %0d: control writes around the halt's edge", cycle);
+    kept_steps = 0;
+    cleared_steps = 0;
+    low = -10;
+    high = 80;
+    halt_write_step(16'h0003, low, 1'b1, kept);
+    if (!kept) begin
+      fail("a CLEAR that reached the block well after the halt's edge cleared GUIDE_EARLY");
+    end
+    halt_write_step(16'h0003, high, 1'b1, kept);
+    if (kept) begin
+      fail("a CLEAR that reached the block well before the halt's edge left GUIDE_EARLY set");
+    end
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      halt_write_step(16'h0003, middle, 1'b1, kept);
+      if (kept) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+    end
+    for (int offset = low - 2; offset <= high + 2; offset++) begin
+      halt_write_step(16'h0003, offset, 1'b1, kept);
+      kept_steps += kept;
+      cleared_steps += !kept;
+    end
+    if (kept_steps == 0 || cleared_steps == 0) begin
+      fail($sformatf("sweep across the halt's edge: CLEAR ignored %0d times and taken %0d times", kept_steps,
+                     cleared_steps));
+    end
+    for (int offset = high - 12; offset <= high + 1; offset++) begin
+      halt_write_step(16'h0001, offset, 1'b0, kept);
+    end
+    $display("cycle %0d: sweep done, outcome changes between offsets %0d and %0d; %0d words ignored in a halt, %0d unsure",
+             cycle, low, high, setup.ignored_writes, setup.unsure_writes);
+    guide_push();
+    guide_push();
+    layer_push_short(300);
+    layer_push_short(300);
+    wait_out_tiles(out_tiles_run + 2);
+    wait_drained();
+  endtask
+
+  // CONTROL WRITES LONG AFTER THE HALT'S EDGE
+  // Both sources keep offering while the block halts in mid-tile. ENABLE, then ENABLE with CLEAR, then a word with
+  // ENABLE low and no CLEAR reach CTRL: the first two are ignored and the third leaves the halt in place.
+  task automatic halt_write_late();
+    logic [15:0] reply;
+    int out_mark;
+    string scenario;
+    scenario = "control writes long after the halt's edge";
+    $display("cycle %0d: %s", cycle, scenario);
+    out_mark = out_tiles_run;
+    guide_push();
+    layer_push_short(3000);
+    layer_push_short(300);
+    wait (layer_count > 500);
+    halt_on_guide_tile();
+    guide_push();
+    wait_cycles(500);
+    control_write(16'h0001);
+    wait_landed();
+    wait_cycles(300);
+    expect_halted({scenario, ", ENABLE"}, 1'b0, -1, reply);
+    wait_cycles(2000);
+    control_write(16'h0003);
+    wait_landed();
+    wait_cycles(300);
+    expect_halted({scenario, ", ENABLE with CLEAR"}, 1'b0, -1, reply);
+    if (!reply[F_GUIDE_MISSING]) begin
+      fail($sformatf("%s: STATUS %h, GUIDE_MISSING cleared by an ignored CLEAR", scenario, reply));
+    end
+    control_write(16'h0000);
+    wait_landed();
+    wait_cycles(300);
+    expect_halted({scenario, ", ENABLE low"}, 1'b0, -1, reply);
+    if (layer_tvalid !== 1'b1 || guide_tvalid !== 1'b1) begin
+      fail($sformatf("%s: the sources stopped offering", scenario));
+    end
+    restart_after_halt();
+    guide_push();
+    layer_push_short(500);
+    wait_out_tiles(out_mark + 1);
+    wait_drained();
+  endtask
+
+  // STALE GUIDE TILE
+  // The guide source runs ahead with tiles 0 to 3, layer tile 0 ends on an early tlast and layer tile 1 reaches its
+  // count without tlast. The control write leaves about ten layer beats before that count, so it reaches CTRL after the
+  // halt's edge. The layer source goes on to tile 2. After the restart at tile 1 each output tile must be that of
+  // the guide tile sent with it again, not of a guide tile left over from before the halt.
+  task automatic halt_stale_guide(logic [15:0] value);
+    logic [15:0] reply;
+    int out_mark;
+    int tile_mark;
+    string scenario;
+    scenario = $sformatf("control write %h ten beats before a missing layer tlast", value);
+    $display("cycle %0d: %s", cycle, scenario);
+    out_mark = out_tiles_run;
+    tile_mark = layer_tiles;
+    for (int i = 0; i < 4; i++) begin
+      guide_push();
+    end
+    layer_push_short(2000);
+    layer_push(16384, -1, 0);
+    layer_push();
+    wait (layer_tiles == tile_mark + 1 && layer_count >= 16384 - 10);
+    control_write(value);
+    wait (halted && halt_settled);
+    wait_landed();
+    wait_cycles(3000);
+    expect_halted(scenario, 1'b0, -1, reply);
+    if (!reply[F_LAYER_MISSING]) begin
+      fail($sformatf("%s: STATUS %h without LAYER_MISSING", scenario, reply));
+    end
+    if (out_tiles_run != out_mark + 1) begin
+      fail($sformatf("%s: %0d output tiles ended before the halt, expected 1", scenario, out_tiles_run - out_mark));
+    end
+
+    // restart at tile 1 with the sources offered before ENABLE
+    restart_clear();
+    for (int i = 0; i < 3; i++) begin
+      guide_push();
+    end
+    layer_push_short(2000);
+    layer_push_short(2000);
+    wait_cycles(600);
+    restart_enable();
+    wait_out_tiles(out_mark + 3);
+    wait_drained();
+  endtask
+
+  // ROUTINE CLEARS
+  // Software writes ENABLE with CLEAR every few dozen ring cycles while tiles stream with stalls on every stream,
+  // before, across and after a halt, until it reads HALTED.
+  bit routine_clears;
+
+  task automatic halt_routine_clear();
+    logic [15:0] reply;
+    int out_mark;
+    string scenario;
+    scenario = "routine CLEAR writes across a halt";
+    $display("cycle %0d: %s", cycle, scenario);
+    out_mark = out_tiles_run;
+    guide_stall_pct = 10;
+    layer_stall_pct = 20;
+    out_stall_pct = 40;
+    routine_clears = 1'b1;
+    fork
+      while (routine_clears) begin
+        control_write(16'h0003);
+        wait_ring(12 + $urandom_range(30));
+      end
+    join_none
+    guide_push();
+    guide_push();
+    layer_push_short(1500);
+    layer_push_short(1500);
+    wait_out_tiles(out_mark + 1);
+    wait (layer_count > 300);
+    halt_on_guide_tile();
+    guide_push();
+    wait_cycles(4000);
+    do begin
+      wait_ring(14);
+      status_read(reply);
+    end while (!reply[F_HALTED]);
+    routine_clears = 1'b0;
+    wait_ring(50);
+    wait_landed();
+    expect_halted(scenario, 1'b0, -1, reply);
+    restart_after_halt();
+    guide_push();
+    layer_push_short(800);
+    wait_out_tiles(out_mark + 2);
+    wait_drained();
+    guide_stall_pct = 0;
+    layer_stall_pct = 0;
+    out_stall_pct = 0;
+  endtask
+
+  // BEAT WAITING THROUGH A HALT
+  // The sink holds out_tready low under a beat in mid-tile, or under tile n's out_tlast beat with last set, when a
+  // guide tile without tlast halts the block. The beat stays presented with its data and out_tlast, keeps BUSY high
+  // and, once taken, counts in TILES like any beat. The restart is at tile n when the beat was in mid-tile and at
+  // tile n+1 after an out_tlast beat.
+  task automatic halt_waiting_beat(bit last);
+    logic [15:0] reply;
+    int out_mark;
+    int tiles;
+    string scenario;
+    scenario = last ? "out_tlast beat waiting through a halt" : "beat in mid-tile waiting through a halt";
+    $display("cycle %0d: %s", cycle, scenario);
+    out_mark = out_tiles_run;
+    tiles = out_tiles;
+    guide_push();
+    if (last) begin
+      out_hold_last = 1'b1;
+      layer_push_short(150);
+      wait_last_waiting();
+    end else begin
+      layer_push_short(2000);
+      hold_output_after(300);
+    end
+    wait_cycles(300);
+    halt_on_guide_tile();
+    if (!halt_waiting || out_tlast !== last) begin
+      fail($sformatf("%s: no beat waits after the halt's flush", scenario));
+    end
+    wait_cycles(2000);
+    expect_halted({scenario, ", beat waiting"}, 1'b1, tiles, reply);
+    out_hold = 1'b0;
+    out_hold_last = 1'b0;
+    wait (!halt_waiting);
+    expect_halted({scenario, ", beat taken"}, 1'b0, tiles + int'(last), reply);
+    if (out_tiles_run != out_mark + int'(last)) begin
+      fail($sformatf("%s: %0d output tiles ended", scenario, out_tiles_run - out_mark));
+    end
+    restart_after_halt();
+    guide_push();
+    layer_push_short(400);
+    wait_out_tiles(out_mark + 1 + int'(last));
+    wait_drained();
+  endtask
+
+  // BEAT TAKEN NEAR THE HALT'S EDGE
+  // A beat waits under out_tready low, out_tlast with last set, and out_tready rises for the single edge that is
+  // release edges after the missing tlast. Edges 1 and 2 come before the halt's edge and edge 3 is the cycle after
+  // it: the beat is taken as an ordinary one, and in mid-tile the next beat may then be the one presented in the
+  // cycle after the halt's edge, which waits. From edge 4 on the beat has waited through the flush. Every taken
+  // out_tlast beat counts in TILES. The tile behind the halt is the next call's first tile.
+  task automatic halt_edge_release(bit last, int release_edge);
+    logic [15:0] reply;
+    int out_mark;
+    int tiles;
+    string scenario;
+    scenario = $sformatf("%s taken on edge %0d after the missing tlast", last ? "out_tlast beat" : "beat in mid-tile",
+                         release_edge);
+    $display("cycle %0d: %s", cycle, scenario);
+    out_mark = out_tiles_run;
+    tiles = out_tiles;
+    guide_push();
+    if (last) begin
+      out_hold_last = 1'b1;
+      layer_push_short(60);
+      wait_last_waiting();
+    end else begin
+      layer_push_short(600);
+      hold_output_after(100);
+    end
+    wait_cycles(100);
+    halt_release = release_edge;
+    halt_on_guide_tile();
+    if (release_edge > 3) begin
+      if (!halt_waiting) begin
+        fail($sformatf("%s: no beat waits after the halt's flush", scenario));
+      end
+      wait (!halt_waiting);
+    end
+    halt_release = 0;
+    if (last_out_taken != halt_cycle + release_edge) begin
+      fail($sformatf("%s: the held beat was taken %0d edges after the missing tlast", scenario,
+                     last_out_taken - halt_cycle));
+    end
+    wait_cycles(50);
+    expect_halted(scenario, halt_waiting, tiles + int'(last), reply);
+    out_hold = 1'b0;
+    out_hold_last = 1'b0;
+    wait (!halt_waiting);
+    expect_halted(scenario, 1'b0, tiles + int'(last), reply);
+    restart_after_halt();
+  endtask
+
+  task automatic run_halt();
+    string name;
+    name = "";
+    void'($value$plusargs("case=%s", name));
+    wait_landed();
+    if (!setup.ctrl_value[0]) begin
+      set_enable(1'b1);
+    end
+    if (name == "" || name == "sweep") halt_write_sweep();
+    if (name == "" || name == "late") halt_write_late();
+    // ENABLE alone runs on request, since ENABLE with CLEAR reopens the same path and also tests HALTED
+    if (name == "stale1") halt_stale_guide(16'h0001);
+    if (name == "" || name == "stale3") halt_stale_guide(16'h0003);
+    if (name == "" || name == "routine") halt_routine_clear();
+    if (name == "" || name == "waiting") halt_waiting_beat(1'b0);
+    if (name == "" || name == "waiting_last") halt_waiting_beat(1'b1);
+    if (name == "" || name == "edge") begin
+      halt_edge_release(1'b1, 2);
+      halt_edge_release(1'b1, 3);
+      halt_edge_release(1'b1, 4);
+      halt_edge_release(1'b0, 2);
+      halt_edge_release(1'b0, 3);
+      guide_push();
+      layer_push_short(300);
+      wait_out_tiles(out_tiles_run + 1);
+      wait_drained();
+    end
+    $display("%0d halts left a beat waiting, %0d control words ignored in a halt, %0d unsure of the halt's edge",
+             halt_waits, setup.ignored_writes, setup.unsure_writes);
+  endtask
+
   // MAIN
   initial begin
     int ring_half_ps;
@@ -1774,6 +2189,7 @@ module bru_tb;
     guide_taken = 1'b0;
     guide_stall_pct = 0;
     guide_flush = 1'b0;
+    guide_hold_at = -1;
     layer_loaded = 1'b0;
     layer_index = 0;
     layer_taken = 1'b0;
@@ -1781,6 +2197,8 @@ module bru_tb;
     layer_flush = 1'b0;
     out_stall_pct = 0;
     out_hold = 1'b0;
+    out_hold_last = 1'b0;
+    halt_release = 0;
     guide_count = 0;
     guide_tiles = 0;
     layer_count = 0;
@@ -1796,6 +2214,8 @@ module bru_tb;
     halt_cycle = 0;
     halt_settled = 1'b0;
     halt_waiting = 1'b0;
+    last_out_taken = -10;
+    routine_clears = 1'b0;
     halt_waits = 0;
     prev_out_waiting = 1'b0;
     unchecked_tiles = 0;
@@ -1820,7 +2240,8 @@ module bru_tb;
     case (test)
       "workload": timeout_cycles = 300000;
       "lockstep": timeout_cycles = 300000;
-      "framing":  timeout_cycles = 400000;
+      "framing":  timeout_cycles = 2000000;
+      "halt":     timeout_cycles = 1600000;
       default:    timeout_cycles = 300000;
     endcase
 
@@ -1844,7 +2265,11 @@ module bru_tb;
       "stalls":   run_stalls();
       "ring":     run_ring();
       "resets":   run_resets();
-      "framing":  run_framing();
+      "framing":  begin
+        run_framing();
+        run_halt();
+      end
+      "halt":     run_halt();
       "lead":     run_lead();
       "lockstep": run_lockstep();
       "weights":  run_weights();
