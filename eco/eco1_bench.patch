@@ -1,3 +1,4 @@
+diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -72,7 +72,8 @@
@@ -10,16 +11,18 @@
      ]
    },
    "spec": "doc/interface.rst",
+diff --git a/tb/bru_model_pkg.sv b/tb/bru_model_pkg.sv
 --- a/tb/bru_model_pkg.sv
 +++ b/tb/bru_model_pkg.sv
-@@ -240,6 +240,48 @@
+@@ -240,6 +240,49 @@ package bru_model_pkg;
      endcase
    endfunction
  
 +  // START-OF-TILE FLAG
 +  // opens is out_tdata[30] of the next beat presented. A core reset or a halt opens a tile, whether or not the tile
-+  // that it cut short had reached out_tlast, and so does a taken beat with out_tlast. A withdrawn beat counts for
-+  // nothing.
++  // that it cut short had reached out_tlast, and so does a taken beat with out_tlast. A beat that a core reset
++  // withdraws counts for nothing. A beat that waits through a halt is taken as an ordinary beat, and the halt opens
++  // the tile after it.
 +  class tile_flag_model;
 +    bit opens;
 +
@@ -61,27 +64,10 @@
    // SELF-TEST ON HAND-WORKED CASES
    // Returns the number of failed cases.
    function automatic int self_test();
+diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
 --- a/tb/bru_tb.sv
 +++ b/tb/bru_tb.sv
-@@ -309,6 +309,7 @@
- 
-   int         out_stall_pct;
-   bit         out_hold;                  // test holds out_tready low
-+  bit         out_hold_last;             // test holds out_tready low under a beat with out_tlast
- 
-   function automatic logic [31:0] guide_beat(int mode);
-     logic [31:0] beat;
-@@ -421,7 +422,8 @@
-   end
- 
-   always @(negedge clk) begin
--    out_tready = !out_hold && ($urandom_range(99) >= out_stall_pct);
-+    out_tready = !out_hold && !(out_hold_last && out_tvalid === 1'b1 && out_tlast === 1'b1)
-+                 && ($urandom_range(99) >= out_stall_pct);
-   end
- 
-   function automatic void guide_push(int beats = 256, int last_at = 255, int mode = 0);
-@@ -488,6 +490,59 @@
+@@ -498,6 +498,58 @@ module bru_tb;
    logic [31:0] prev_out_data;
    logic        prev_out_last;
    int          unchecked_tiles;
@@ -119,7 +105,6 @@
 +  longint      last_layer_taken;
 +  int          last_layer_streak;
 +  bit          layer_refused;              // a layer beat was offered and refused right after the last one taken
-+  longint      last_out_taken;
 +  int          last_out_streak;
 +  bit          last_out_flag;
 +  bit          last_out_opens;
@@ -139,23 +124,26 @@
 +    out_tile_now.ended = 1'b0;
 +  endfunction
  
-   function automatic void epoch_restart();
-     guide_count = 0;
-@@ -499,6 +554,10 @@
+   // With keep_head set the next expected beat stays, as the beat that waits at the output through a halt.
+   function automatic void epoch_restart(bit keep_head = 1'b0);
+@@ -517,8 +569,13 @@ module bru_tb;
        map_ready[i] = 1'b0;
      end
      expected.delete();
-+    // The flag restarts only here, once the output is quiet, because a beat that a halt still lets through is an
-+    // ordinary beat of its tile.
-+    tile_flag.restart();
-+    close_out_tile(1'b0);
++    // The flag restarts only once the output is quiet. A beat that waits through a halt is an ordinary beat of its
++    // tile, so the flag restarts after it has been taken.
+     if (keep) begin
+       expected.push_back(e);
++    end else begin
++      tile_flag.restart();
++      close_out_tile(1'b0);
+     end
    endfunction
  
-   function automatic bit enable_surely_low();
-@@ -511,6 +570,11 @@
-       halted = 1'b1;
-       halt_cycle = cycle;
+@@ -553,6 +610,11 @@ module bru_tb;
        halt_settled = 1'b0;
+       halt_waiting = 1'b0;
+       setup.halt($realtime, $realtime + 2.0 * clk_period_ns);
 +      halt_field = field;
 +      halt_tlast_waiting = out_tvalid === 1'b1 && out_tready === 1'b0 && out_tlast === 1'b1;
 +      halt_beats = 0;
@@ -164,7 +152,7 @@
        void'(history_push(F_ENABLE, $realtime, $realtime + core_latency_ns(), 0));
        void'(history_push(F_HALTED, $realtime, $realtime + core_latency_ns(), 1));
      end
-@@ -606,6 +670,11 @@
+@@ -649,6 +711,11 @@ module bru_tb;
        fail($sformatf("layer tile %0d: first beat taken before its map, %0d cycles after the early tlast", layer_tiles,
                       cycle - layer_early_cycle));
      end
@@ -176,7 +164,7 @@
      if (layer_count == (layer_first_held ? 1 : 0)) begin
        if (enable_surely_low() && !layer_first_held) begin
          fail("layer tile started while CTRL.ENABLE is low");
-@@ -639,7 +708,8 @@
+@@ -682,7 +749,8 @@ module bru_tb;
        if (layer_tlast && layer_count < 16384) begin
          void'(history_push(F_LAYER_EARLY, $realtime, $realtime + core_latency_ns(), 1));
        end
@@ -186,10 +174,10 @@
        layer_early_cycle = cycle;
        layer_tiles++;
        layer_count = 0;
-@@ -654,8 +724,23 @@
+@@ -695,8 +763,23 @@ module bru_tb;
+ 
+   function automatic void monitor_out();
      expected_t e;
-     int n;
-     int y0, y1, fy, x0, x1, fx;
 -    if (out_tvalid && out_tdata[31:30] != 2'b00 && !in_core_reset) begin
 -      fail($sformatf("out_tdata %h has bits 31:30 set", out_tdata));
 +    // FIELD LAYOUT AND START-OF-TILE FLAG
@@ -210,9 +198,9 @@
 +    if (first_wait > longest_first_wait) begin
 +      longest_first_wait = first_wait;
      end
-     if (prev_out_waiting && !in_core_reset && !halted) begin
+     if (prev_out_waiting && !in_core_reset) begin
        if (!out_tvalid) begin
-@@ -673,6 +758,30 @@
+@@ -714,6 +797,29 @@ module bru_tb;
      if (in_core_reset) begin
        return;
      end
@@ -220,7 +208,6 @@
 +      first_beats++;
 +      one_beat_tiles += out_tlast;
 +    end
-+    last_out_taken = cycle;
 +    last_out_streak = out_streak;
 +    last_out_flag = out_tdata[30];
 +    last_out_opens = tile_flag.opens;
@@ -240,13 +227,13 @@
 +      close_out_tile(1'b1);
 +    end
 +    tile_flag.taken(out_tlast);
+     // After the halt's flush only the beat that waited may still be taken, as an ordinary beat.
      if (halted && halt_settled) begin
-       fail("output beat presented while halted");
-       return;
-@@ -695,13 +804,17 @@
-                            tile_maps[n][16 * y1 + x1], fy, fx, e.layer);
-       e.check = tile_checked[n];
+       if (!halt_waiting) begin
+@@ -730,13 +836,17 @@ module bru_tb;
      end
+     e = expected.pop_front();
+     resolve_held(e);
 -    if (e.check && out_tdata !== e.data) begin
 +    if (e.check && out_tdata[29:0] !== e.data[29:0]) begin
        fail($sformatf("tile %0d pixel (%0d, %0d): out %h, model %h", e.tile, e.beat / 128, e.beat % 128,
@@ -260,9 +247,9 @@
 +                     e.beat == 0));
 +    end
      out_beats++;
+     last_out_taken = cycle;
      if (out_tlast) begin
-       out_tiles++;
-@@ -730,6 +843,49 @@
+@@ -766,6 +876,49 @@ module bru_tb;
      end
    endfunction
  
@@ -312,53 +299,43 @@
    always @(posedge clk) begin
      cycle++;
      if (!rst_n) begin
-@@ -762,8 +918,10 @@
+@@ -800,6 +953,7 @@ module bru_tb;
      monitor_guide();
      monitor_layer();
      monitor_out();
 +    track_streams();
-     if (halted && !halt_settled && cycle >= halt_cycle + CORE_LATENCY) begin
+     if (halted && !halt_settled && cycle == halt_cycle + 3) begin
        halt_settled = 1'b1;
-+      judge_halt_edge();
-       epoch_restart();
-       prev_out_waiting = 1'b0;
+       halt_waiting = out_tvalid === 1'b1 && out_tready !== 1'b1;
+@@ -809,6 +963,9 @@ module bru_tb;
+         fail("a beat waits through the halt with no layer beat behind it");
+       end
      end
-@@ -1667,6 +1825,374 @@
-     wait_drained();
++    if (halted && halt_settled && cycle == halt_cycle + CORE_LATENCY) begin
++      judge_halt_edge();
++    end
+     if (rst_n) begin
+       setup.apply($realtime);
+     end
+@@ -2143,6 +2300,383 @@ module bru_tb;
+              halt_waits, setup.ignored_writes, setup.unsure_writes);
    endtask
  
-+  // OUTPUT HOLDS
-+  // Holds out_tready low until a beat waits at the output.
-+  task automatic hold_output();
-+    out_hold = 1'b1;
-+    @(posedge clk);
-+    while (out_tvalid !== 1'b1 || out_tready !== 1'b0) begin
-+      @(posedge clk);
-+    end
-+  endtask
-+
-+  // Lets the given number of beats go, then holds the next one.
-+  task automatic hold_output_after(int beats);
-+    int mark;
-+    mark = out_beats;
-+    out_hold = 1'b0;
-+    while (out_beats < mark + beats) begin
-+      @(posedge clk);
-+    end
-+    hold_output();
-+  endtask
-+
 +  function automatic void expect_waiting(bit opens, string scenario);
 +    if (out_tvalid !== 1'b1 || out_tready !== 1'b0 || out_tdata[30] !== opens || tile_flag.opens !== opens) begin
 +      fail($sformatf("%s: no %s beat waits at the output", scenario, opens ? "first" : "later"));
 +    end
 +  endfunction
 +
-+  // A guide tile without tlast halts the block, which is then restarted; out_tready is left as it is.
-+  task automatic halt_on_guide();
++  // A guide tile without tlast halts the block under a beat that waits with out_tready low. The beat keeps its flag
++  // through the flush and is taken once out_tready rises, and the block is then restarted.
++  task automatic halt_on_guide(bit opens, string scenario);
 +    guide_push(256, -1, 0);
 +    wait (halted && halt_settled);
 +    wait_cycles(100);
++    expect_waiting(opens, {scenario, ", after the halt's flush"});
++    out_hold = 1'b0;
++    wait (!halt_waiting);
 +    restart_after_halt();
 +  endtask
 +
@@ -492,8 +469,8 @@
 +  endtask
 +
 +  // HALT UNDER A WAITING OUT_TLAST
-+  // The halt withdraws tile n's out_tlast beat, so the sources restart at tile n, and TILES counts only the
-+  // out_tlast beats that were taken.
++  // Tile n's out_tlast beat waits through the halt with its flag low and is taken after the flush. Tile n is then
++  // complete and counts in TILES, and the sources restart at tile n+1, whose first beat carries the flag.
 +  task automatic halt_under_tlast();
 +    string scenario;
 +    logic [15:0] reply;
@@ -504,25 +481,24 @@
 +    out_hold_last = 1'b1;
 +    guide_push();
 +    layer_push_short(150);
-+    while (out_tvalid !== 1'b1 || out_tready !== 1'b0 || out_tlast !== 1'b1) begin
-+      @(posedge clk);
-+    end
++    wait_last_waiting();
 +    wait_cycles(300);
 +    taken = out_tiles;
 +    log_mark = out_tile_log.size();
 +    guide_push(256, -1, 0);
 +    wait (halted && halt_settled);
-+    if (!halt_tlast_waiting || halt_lasts != 0 || out_tiles != taken) begin
-+      fail($sformatf("%s: out_tlast beat %s at the missing tlast, %0d taken after it", scenario,
-+                     halt_tlast_waiting ? "waiting" : "not waiting", halt_lasts));
++    if (!halt_tlast_waiting || !halt_waiting || out_tlast !== 1'b1 || out_tdata[30] !== 1'b0) begin
++      fail($sformatf("%s: out_tlast beat %s at the missing tlast, %s after the flush", scenario,
++                     halt_tlast_waiting ? "waiting" : "not waiting", halt_waiting ? "waiting" : "gone"));
 +    end
-+    if (out_tile_log.size() != log_mark + 1 || out_tile_log[log_mark].ended
-+        || out_tile_log[log_mark].beats != 150 - 1) begin
-+      fail($sformatf("%s: tile n was not cut right before its out_tlast beat", scenario));
-+    end
-+    wait_cycles(100);
-+    restart_after_halt();
++    wait_cycles(500);
 +    out_hold_last = 1'b0;
++    wait (!halt_waiting);
++    if (halt_lasts != 1 || out_tiles != taken + 1) begin
++      fail($sformatf("%s: %0d out_tlast beats taken after the missing tlast", scenario, halt_lasts));
++    end
++    expect_out_tile(log_mark, 150, {scenario, ", tile n"});
++    restart_after_halt();
 +    wait_ring(14);
 +    status_read(reply);
 +    if (reply[15:8] != 8'(out_tiles)) begin
@@ -532,8 +508,11 @@
 +    log_mark = out_tile_log.size();
 +    guide_push();
 +    layer_push_short(150);
++    hold_output();
++    expect_waiting(1'b1, {scenario, ", first beat of tile n+1"});
++    out_hold = 1'b0;
 +    wait_out_log(log_mark + 1);
-+    expect_out_tile(log_mark, 150, scenario);
++    expect_out_tile(log_mark, 150, {scenario, ", tile n+1"});
 +    wait_ring(14);
 +    status_read(reply);
 +    if (reply[15:8] != 8'(out_tiles)) begin
@@ -557,6 +536,7 @@
 +    wait (layer_count > 500);
 +    guide_push(256, -1, 0);
 +    wait (halted && halt_settled);
++    wait_cycles(CORE_LATENCY);
 +    if (halt_edge_beats != edge_mark + 1) begin
 +      fail($sformatf("%s: no beat taken in the cycle after the halt's edge", scenario));
 +    end else if (halt_edge_flag !== 1'b0 || halt_edge_opens !== 1'b0) begin
@@ -639,16 +619,17 @@
 +                     longest_first_wait));
 +    end
 +
-+    // a first beat behind out_tlast waits, then a missing guide tlast halts the block and withdraws it
++    // a first beat behind out_tlast waits, and a missing guide tlast halts the block; the beat keeps its flag
++    // through the halt, and the sources restart at its tile
 +    out_hold = 1'b1;
 +    guide_push();
 +    layer_push_short(40);
 +    hold_output();
 +    wait_cycles(2000);
 +    expect_waiting(1'b1, "halt");
-+    halt_on_guide();
++    halt_on_guide(1'b1, "first beat waiting through a halt");
 +
-+    // the first beat after the restart waits too; then a halt withdraws a later beat of the tile
++    // the first beat after the restart waits too; then a later beat of the tile waits through a halt
 +    guide_push();
 +    layer_push_short(300);
 +    hold_output();
@@ -657,7 +638,29 @@
 +    hold_output_after(20);
 +    wait_cycles(50);
 +    expect_waiting(1'b0, "halt in mid-tile");
-+    halt_on_guide();
++    halt_on_guide(1'b0, "later beat waiting through a halt");
++
++    // the beat after it is the first of the restarted tile; then a one-beat tile waits through a halt, and the
++    // first beat of the next tile follows it
++    guide_push();
++    layer_push(1, 0);
++    hold_output();
++    expect_waiting(1'b1, "restart after a later beat");
++    out_hold = 1'b0;
++    wait_out_tiles(out_tiles_run + 1);
++    out_hold = 1'b1;
++    guide_push();
++    layer_push(1, 0);
++    hold_output();
++    expect_waiting(1'b1, "one-beat tile");
++    halt_on_guide(1'b1, "one-beat tile waiting through a halt");
++    out_hold = 1'b1;
++    guide_push();
++    layer_push_short(50);
++    hold_output();
++    expect_waiting(1'b1, "restart after a one-beat tile");
++    out_hold = 1'b0;
++    wait_out_tiles(out_tiles_run + 1);
 +
 +    // core reset with a later beat waiting under out_tready low
 +    guide_push();
@@ -698,16 +701,8 @@
    // MAIN
    initial begin
      int ring_half_ps;
-@@ -1720,6 +2246,7 @@
-     layer_flush = 1'b0;
-     out_stall_pct = 0;
-     out_hold = 1'b0;
-+    out_hold_last = 1'b0;
-     guide_count = 0;
-     guide_tiles = 0;
-     layer_count = 0;
-@@ -1736,6 +2263,35 @@
-     halt_settled = 1'b0;
+@@ -2219,6 +2753,34 @@ module bru_tb;
+     halt_waits = 0;
      prev_out_waiting = 1'b0;
      unchecked_tiles = 0;
 +    first_beats = 0;
@@ -731,7 +726,6 @@
 +    last_layer_taken = -10;
 +    last_layer_streak = 0;
 +    layer_refused = 1'b0;
-+    last_out_taken = -10;
 +    last_out_streak = 0;
 +    last_out_flag = 1'b0;
 +    last_out_opens = 1'b0;
@@ -742,7 +736,7 @@
      ring_check_on = 1'b0;
      ring_expected_known = 1'b0;
      for (int i = 0; i < TILES_MAX; i++) begin
-@@ -1745,6 +2301,7 @@
+@@ -2228,6 +2790,7 @@ module bru_tb;
      history = new();
      ring = new();
      setup = new(ring, history);
@@ -750,7 +744,7 @@
      setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
      tile_size = 16;
      foreach (params[i]) begin
-@@ -1753,11 +2310,15 @@
+@@ -2236,12 +2799,16 @@ module bru_tb;
      if (self_test() != 0) begin
        fail($sformatf("reference model self-test: %0d cases wrong", self_test()));
      end
@@ -761,12 +755,13 @@
      case (test)
        "workload": timeout_cycles = 300000;
        "lockstep": timeout_cycles = 300000;
-       "framing":  timeout_cycles = 400000;
+       "framing":  timeout_cycles = 2000000;
+       "halt":     timeout_cycles = 1600000;
 +      "tile_start": timeout_cycles = 900000;
        default:    timeout_cycles = 300000;
      endcase
  
-@@ -1786,6 +2347,7 @@
+@@ -2274,6 +2841,7 @@ module bru_tb;
        "lockstep": run_lockstep();
        "weights":  run_weights();
        "extremes": run_extremes();
@@ -774,7 +769,7 @@
        default:    fail($sformatf("unknown test %s", test));
      endcase
      ring_drain();
-@@ -1795,6 +2357,10 @@
+@@ -2283,6 +2851,10 @@ module bru_tb;
      end
      $display("%0d output tiles, %0d output beats, %0d tiles not compared, %0d ring words, %0d cycles",
               out_tiles_run, out_beats, unchecked_tiles, ring.words_driven, cycle);
@@ -785,9 +780,10 @@
      finish_run();
    end
  
+diff --git a/tb/bru_xcheck_tb.sv b/tb/bru_xcheck_tb.sv
 --- a/tb/bru_xcheck_tb.sv
 +++ b/tb/bru_xcheck_tb.sv
-@@ -60,10 +60,10 @@
+@@ -60,10 +60,10 @@ module bru_xcheck_tb;
    );
  
    // CHECKS
@@ -802,7 +798,7 @@
    int  core_edges;
    int  ring_edges;
    int  guide_beats;
-@@ -74,11 +74,11 @@
+@@ -74,11 +74,11 @@ module bru_xcheck_tb;
    always @(posedge clk) begin
      cycle++;
      core_edges++;
