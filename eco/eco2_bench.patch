@@ -1,3 +1,4 @@
+diff --git a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
 @@ -72,8 +72,8 @@
@@ -11,19 +12,19 @@
      ]
    },
    "spec": "doc/interface.rst",
+diff --git a/tb/bru_model_pkg.sv b/tb/bru_model_pkg.sv
 --- a/tb/bru_model_pkg.sv
 +++ b/tb/bru_model_pkg.sv
-@@ -282,6 +282,60 @@
+@@ -283,6 +283,51 @@ package bru_model_pkg;
      return failures;
    endfunction
  
 +  // TILE PARITY
 +  // parity is out_tdata[31] of the next beat presented, the count of taken out_tlast beats since the core reset
-+  // modulo 2. A halt leaves it as it is, and an out_tlast beat taken in the cycle after the halt's edge counts.
-+  // STATUS.TILES leaves such a beat out, and uncounted is the parity of the beats that it left out.
++  // modulo 2, and equals TILES[0] once TILES counts the same beats. A halt leaves it as it is, and a beat that waits
++  // through a halt counts once it is taken.
 +  class tile_parity_model;
 +    bit parity;
-+    bit uncounted;
 +
 +    function new();
 +      core_reset();
@@ -31,70 +32,45 @@
 +
 +    function void core_reset();
 +      parity = 1'b0;
-+      uncounted = 1'b0;
 +    endfunction
 +
-+    function void taken(bit last, bit after_halt_edge);
++    function void taken(bit last);
 +      if (last) begin
 +        parity = !parity;
-+        uncounted ^= after_halt_edge;
 +      end
-+    endfunction
-+
-+    function bit tiles_bit(logic [7:0] tiles);
-+      return tiles[0] ^ uncounted;
 +    endfunction
 +  endclass
 +
-+  // Tiles 0 to 4 taken, then a halt and a restart at tile 5; a last beat after a halt's edge; a core reset.
++  // Tiles 0 to 4 taken, then a halt and a restart at tile 5; an out_tlast beat waiting through a halt; a core reset.
 +  function automatic int tile_parity_self_test();
 +    tile_parity_model tile_parity;
 +    int failures;
 +    failures = 0;
 +    tile_parity = new();
 +    if (tile_parity.parity != 1'b0) failures++;
-+    tile_parity.taken(1'b0, 1'b0);
++    tile_parity.taken(1'b0);
 +    if (tile_parity.parity != 1'b0) failures++;
 +    for (int n = 0; n < 5; n++) begin
-+      tile_parity.taken(1'b0, 1'b0);
-+      tile_parity.taken(1'b1, 1'b0);
++      tile_parity.taken(1'b0);
++      tile_parity.taken(1'b1);
 +    end
-+    if (tile_parity.parity != 1'b1 || tile_parity.tiles_bit(8'd5) != 1'b1) failures++;
-+    tile_parity.taken(1'b0, 1'b1);
 +    if (tile_parity.parity != 1'b1) failures++;
-+    tile_parity.taken(1'b1, 1'b1);
-+    if (tile_parity.parity != 1'b0 || tile_parity.tiles_bit(8'd5) != 1'b0) failures++;
-+    tile_parity.taken(1'b1, 1'b0);
-+    if (tile_parity.parity != 1'b1 || tile_parity.tiles_bit(8'd6) != 1'b1) failures++;
++    tile_parity.taken(1'b0);
++    if (tile_parity.parity != 1'b1) failures++;
++    tile_parity.taken(1'b1);
++    if (tile_parity.parity != 1'b0) failures++;
 +    tile_parity.core_reset();
-+    if (tile_parity.parity != 1'b0 || tile_parity.tiles_bit(8'd0) != 1'b0) failures++;
++    if (tile_parity.parity != 1'b0) failures++;
 +    return failures;
 +  endfunction
 +
    // SELF-TEST ON HAND-WORKED CASES
    // Returns the number of failed cases.
    function automatic int self_test();
+diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
 --- a/tb/bru_tb.sv
 +++ b/tb/bru_tb.sv
-@@ -310,6 +310,7 @@
-   int         out_stall_pct;
-   bit         out_hold;                  // test holds out_tready low
-   bit         out_hold_last;             // test holds out_tready low under a beat with out_tlast
-+  int         halt_release;              // edge after the missing tlast at which out_tready is raised, or 0
- 
-   function automatic logic [31:0] guide_beat(int mode);
-     logic [31:0] beat;
-@@ -424,6 +425,9 @@
-   always @(negedge clk) begin
-     out_tready = !out_hold && !(out_hold_last && out_tvalid === 1'b1 && out_tlast === 1'b1)
-                  && ($urandom_range(99) >= out_stall_pct);
-+    if (halt_release > 0 && halted && !halt_settled && cycle + 1 == halt_cycle + halt_release) begin
-+      out_tready = 1'b1;
-+    end
-   end
- 
-   function automatic void guide_push(int beats = 256, int last_at = 255, int mode = 0);
-@@ -496,12 +500,21 @@
+@@ -504,12 +504,21 @@ module bru_tb;
    int          first_wait;                 // cycles that the first beat at the output has waited
    int          longest_first_wait;
  
@@ -116,7 +92,7 @@
    } out_tile_t;
  
    out_tile_t   out_tile_now;
-@@ -542,6 +555,8 @@
+@@ -549,6 +558,8 @@ module bru_tb;
      out_tile_now.starts = 0;
      out_tile_now.start_at = -1;
      out_tile_now.ended = 1'b0;
@@ -124,13 +100,12 @@
 +    out_tile_now.parity_changes = 0;
    endfunction
  
-   function automatic void epoch_restart();
-@@ -724,20 +739,32 @@
+   // With keep_head set the next expected beat stays, as the beat that waits at the output through a halt.
+@@ -763,20 +774,30 @@ module bru_tb;
+ 
+   function automatic void monitor_out();
      expected_t e;
-     int n;
-     int y0, y1, fy, x0, x1, fx;
 -    // FIELD LAYOUT AND START-OF-TILE FLAG
-+    bit after_halt_edge;
 +    // FIELD LAYOUT, START-OF-TILE FLAG AND TILE PARITY
      // Judged in every cycle once the first reset has acted, also during a core reset.
      if (cycle >= 3) begin
@@ -154,9 +129,8 @@
 +    if (tiles_read_known && out_tvalid === 1'b1 && !in_core_reset) begin
 +      if (out_tdata[30] === 1'b1) begin
 +        tiles_compares++;
-+        if (out_tdata[31] !== tile_parity.tiles_bit(tiles_read)) begin
-+          fail($sformatf("first beat with out_tdata[31] %b after STATUS.TILES read %0d, %0d out_tlast beats not in it",
-+                         out_tdata[31], tiles_read, tile_parity.uncounted));
++        if (out_tdata[31] !== tiles_read[0]) begin
++          fail($sformatf("first beat with out_tdata[31] %b after STATUS.TILES read %0d", out_tdata[31], tiles_read));
 +        end
 +      end
 +      tiles_read_known = 1'b0;
@@ -164,22 +138,17 @@
      first_wait = (out_tvalid === 1'b1 && out_tready === 1'b0 && out_tdata[30] === 1'b1) ? first_wait + 1 : 0;
      if (first_wait > longest_first_wait) begin
        longest_first_wait = first_wait;
-@@ -766,10 +793,24 @@
+@@ -804,10 +825,19 @@ module bru_tb;
      last_out_streak = out_streak;
      last_out_flag = out_tdata[30];
      last_out_opens = tile_flag.opens;
 +    // The halt's edge is the second after the beat that went without tlast, and the edge after it is the last that
-+    // can take a beat.
-+    after_halt_edge = halted && cycle == halt_cycle + 3;
++    // can take a beat that was not waiting.
      if (halted) begin
        halt_beats++;
        halt_flags += out_tdata[30];
        halt_lasts += out_tlast;
-+      halt_edge_lasts += after_halt_edge && out_tlast;
-+      if (cycle > halt_cycle + 3 && !halt_settled) begin
-+        fail($sformatf("output beat taken %0d edges after the missing tlast, after the halt's flush",
-+                       cycle - halt_cycle));
-+      end
++      halt_edge_lasts += cycle == halt_cycle + 3 && out_tlast;
 +    end
 +    if (out_tile_now.beats == 0) begin
 +      out_tile_now.parity = out_tdata[31];
@@ -189,41 +158,36 @@
      end
      if (out_tdata[30]) begin
        if (out_tile_now.starts == 0) begin
-@@ -782,6 +823,7 @@
+@@ -820,6 +850,7 @@ module bru_tb;
        close_out_tile(1'b1);
      end
      tile_flag.taken(out_tlast);
-+    tile_parity.taken(out_tlast, after_halt_edge);
++    tile_parity.taken(out_tlast);
+     // After the halt's flush only the beat that waited may still be taken, as an ordinary beat.
      if (halted && halt_settled) begin
-       fail("output beat presented while halted");
-       return;
-@@ -817,11 +859,14 @@
-     end
+       if (!halt_waiting) begin
+@@ -850,10 +881,10 @@ module bru_tb;
      out_beats++;
+     last_out_taken = cycle;
      if (out_tlast) begin
 -      out_tiles++;
        out_tiles_run++;
        out_tile_end.push_back(cycle);
        if (verbose) $display("cycle %0d: output tile %0d ends", cycle, out_tiles_run - 1);
--      void'(history_push(F_TILES, $realtime, $realtime + core_latency_ns(), out_tiles % 256));
-+      // STATUS.TILES leaves out a beat with out_tlast taken in the cycle after the halt's edge.
-+      if (!after_halt_edge) begin
-+        out_tiles++;
-+        void'(history_push(F_TILES, $realtime, $realtime + core_latency_ns(), out_tiles % 256));
-+      end
++      out_tiles++;
+       void'(history_push(F_TILES, $realtime, $realtime + core_latency_ns(), out_tiles % 256));
      end
    endfunction
- 
-@@ -899,6 +944,8 @@
-         setup.core_reset();
-         halted = 1'b0;
+@@ -934,6 +965,8 @@ module bru_tb;
+         halt_settled = 1'b0;
+         halt_waiting = 1'b0;
          out_tiles = 0;
 +        tile_parity.core_reset();
 +        tiles_read_known = 1'b0;
          prev_out_waiting = 1'b0;
        end
        edges_since_fall++;
-@@ -2193,6 +2240,318 @@
+@@ -2677,6 +2710,318 @@ module bru_tb;
      end
    endtask
  
@@ -241,12 +205,6 @@
 +                     scenario, t.beats, t.parity, t.parity_changes, parity));
 +    end
 +  endfunction
-+
-+  task automatic wait_last_waiting();
-+    while (out_tvalid !== 1'b1 || out_tready !== 1'b0 || out_tlast !== 1'b1) begin
-+      @(posedge clk);
-+    end
-+  endtask
 +
 +  function automatic void expect_parity_waiting(bit last, bit parity, string scenario);
 +    if (out_tvalid !== 1'b1 || out_tready !== 1'b0 || out_tlast !== last || out_tdata[31] !== parity) begin
@@ -338,13 +296,14 @@
 +  endtask
 +
 +  // HALT UNDER A WAITING OUT_TLAST BEAT
-+  // The halt withdraws the beat, so the parity stays, and tile n comes again with the same out_tdata[31].
-+  task automatic parity_halt_withdraws_last();
++  // The beat waits through the halt with tile n's out_tdata[31] and counts once it is taken, so TILES and the
++  // parity move on and tile n+1, the first after the restart, carries the other parity.
++  task automatic parity_halt_waiting_last();
 +    string scenario;
 +    int log_mark;
 +    int tiles;
 +    bit parity;
-+    scenario = "halt withdraws a waiting out_tlast beat";
++    scenario = "out_tlast beat waiting through a halt";
 +    $display("cycle %0d: %s", cycle, scenario);
 +    log_mark = out_tile_log.size();
 +    parity = tile_parity.parity;
@@ -356,39 +315,40 @@
 +    wait_cycles(200);
 +    guide_push(256, -1, 0);
 +    wait (halted && halt_settled);
++    wait_cycles(1000);
++    expect_parity_waiting(1'b1, parity, {scenario, ", after the halt's flush"});
++    read_tiles(tiles, {scenario, ", beat waiting"});
 +    out_hold_last = 1'b0;
-+    if (halt_lasts != 0 || out_tile_log.size() != log_mark + 1 || out_tile_log[log_mark].ended) begin
++    wait (!halt_waiting);
++    if (halt_lasts != 1 || out_tile_log.size() != log_mark + 1 || !out_tile_log[log_mark].ended) begin
 +      fail($sformatf("%s: %0d out_tlast beats taken after the missing tlast", scenario, halt_lasts));
 +    end
-+    wait_cycles(100);
 +    restart_after_halt();
-+    read_tiles(tiles, scenario);
++    read_tiles(tiles + 1, scenario);
 +    guide_push();
 +    layer_push_short(80);
 +    wait_out_log(log_mark + 2);
-+    expect_parity(log_mark, parity, {scenario, ", cut tile n"});
++    expect_parity(log_mark, parity, {scenario, ", tile n"});
 +    expect_out_tile(log_mark + 1, 80, scenario);
-+    expect_parity(log_mark + 1, parity, {scenario, ", tile n again"});
++    expect_parity(log_mark + 1, !parity, {scenario, ", tile n+1"});
 +    wait_drained();
 +  endtask
 +
 +  // OUT_TLAST BEAT AROUND THE HALT'S EDGE
 +  // Tile n's out_tlast beat waits, a guide tile without tlast halts the block, and out_tready rises for the edge
-+  // that is the given count after the missing tlast. On edges 1 and 2 the beat is an ordinary one, on edge 3 (the
-+  // cycle after the halt's edge) it is taken but left out of TILES, and on edge 4 it has been withdrawn. The sources
-+  // restart at the oldest tile whose out_tlast beat was not taken.
++  // that is the given count after the missing tlast. On edges 1 and 2 the beat is taken before the halt's edge, on
++  // edge 3 in the cycle after it, and from edge 4 on it has waited through the flush. Each time it is an ordinary
++  // beat that TILES and the parity count, and the sources restart at tile n+1.
 +  task automatic parity_halt_edge(int offered_edge);
 +    string scenario;
 +    int log_mark;
 +    int tiles;
 +    bit parity;
-+    bit taken;
 +    scenario = $sformatf("out_tlast beat offered for edge %0d after the missing tlast", offered_edge);
 +    $display("cycle %0d: %s", cycle, scenario);
 +    log_mark = out_tile_log.size();
 +    parity = tile_parity.parity;
 +    tiles = out_tiles;
-+    taken = offered_edge <= 3;
 +    out_hold_last = 1'b1;
 +    guide_push();
 +    layer_push_short(60);
@@ -397,24 +357,27 @@
 +    halt_release = offered_edge;
 +    guide_push(256, -1, 0);
 +    wait (halted && halt_settled);
++    if (offered_edge > 3) begin
++      wait (!halt_waiting);
++    end
 +    halt_release = 0;
 +    out_hold_last = 1'b0;
-+    if (halt_lasts != int'(taken) || (taken && last_out_taken != halt_cycle + offered_edge)) begin
++    if (halt_lasts != 1 || last_out_taken != halt_cycle + offered_edge) begin
 +      fail($sformatf("%s: %0d out_tlast beats taken after the missing tlast, the last %0d edges after it", scenario,
 +                     halt_lasts, last_out_taken - halt_cycle));
 +    end
-+    if (out_tile_log.size() != log_mark + 1 || out_tile_log[log_mark].ended != taken) begin
-+      fail($sformatf("%s: tile n %s", scenario, taken ? "did not end" : "ended"));
++    if (out_tile_log.size() != log_mark + 1 || !out_tile_log[log_mark].ended) begin
++      fail($sformatf("%s: tile n did not end", scenario));
 +    end
 +    wait_cycles(100);
 +    restart_after_halt();
-+    read_tiles(tiles + int'(offered_edge <= 2), scenario);
++    read_tiles(tiles + 1, scenario);
 +    guide_push();
 +    layer_push_short(60);
 +    wait_out_log(log_mark + 2);
 +    expect_parity(log_mark, parity, {scenario, ", tile n"});
 +    expect_out_tile(log_mark + 1, 60, scenario);
-+    expect_parity(log_mark + 1, parity ^ taken, {scenario, ", restarted tile"});
++    expect_parity(log_mark + 1, !parity, {scenario, ", tile n+1"});
 +    wait_drained();
 +  endtask
 +
@@ -527,10 +490,11 @@
 +    parity_short_tiles();
 +    read_tiles(4, "after the short tiles");
 +    parity_stalls();
-+    parity_halt_withdraws_last();
++    parity_halt_waiting_last();
 +    for (int offered_edge = 1; offered_edge <= 4; offered_edge++) begin
 +      parity_halt_edge(offered_edge);
 +    end
++    parity_halt_edge(400);
 +    parity_odd_halt();
 +    parity_core_resets();
 +    if (halt_edge_lasts != 1 || tiles_compares < 8) begin
@@ -542,15 +506,7 @@
    // MAIN
    initial begin
      int ring_half_ps;
-@@ -2247,6 +2606,7 @@
-     out_stall_pct = 0;
-     out_hold = 1'b0;
-     out_hold_last = 1'b0;
-+    halt_release = 0;
-     guide_count = 0;
-     guide_tiles = 0;
-     layer_count = 0;
-@@ -2292,6 +2652,11 @@
+@@ -2781,6 +3126,11 @@ module bru_tb;
      valid_gaps = 0;
      watch_ready = 1'b0;
      ready_highs = 0;
@@ -562,7 +518,7 @@
      ring_check_on = 1'b0;
      ring_expected_known = 1'b0;
      for (int i = 0; i < TILES_MAX; i++) begin
-@@ -2302,6 +2667,7 @@
+@@ -2791,6 +3141,7 @@ module bru_tb;
      ring = new();
      setup = new(ring, history);
      tile_flag = new();
@@ -570,7 +526,7 @@
      setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
      tile_size = 16;
      foreach (params[i]) begin
-@@ -2313,12 +2679,16 @@
+@@ -2802,6 +3153,9 @@ module bru_tb;
      if (tile_flag_self_test() != 0) begin
        fail($sformatf("start-of-tile flag self-test: %0d cases wrong", tile_flag_self_test()));
      end
@@ -580,14 +536,15 @@
  
      case (test)
        "workload": timeout_cycles = 300000;
-       "lockstep": timeout_cycles = 300000;
-       "framing":  timeout_cycles = 400000;
+@@ -2809,6 +3163,7 @@ module bru_tb;
+       "framing":  timeout_cycles = 2000000;
+       "halt":     timeout_cycles = 1600000;
        "tile_start": timeout_cycles = 900000;
 +      "tile_parity": timeout_cycles = 1200000;
        default:    timeout_cycles = 300000;
      endcase
  
-@@ -2348,6 +2718,7 @@
+@@ -2842,6 +3197,7 @@ module bru_tb;
        "weights":  run_weights();
        "extremes": run_extremes();
        "tile_start": run_tile_start();
@@ -595,7 +552,7 @@
        default:    fail($sformatf("unknown test %s", test));
      endcase
      ring_drain();
-@@ -2361,6 +2732,9 @@
+@@ -2855,6 +3211,9 @@ module bru_tb;
               one_beat_tiles, longest_first_wait);
      $display("%0d layer beats held behind an early tlast, %0d output beats taken in the cycle after a halt's edge",
               held_beats, halt_edge_beats);
@@ -605,9 +562,10 @@
      finish_run();
    end
  
+diff --git a/tb/bru_xcheck_tb.sv b/tb/bru_xcheck_tb.sv
 --- a/tb/bru_xcheck_tb.sv
 +++ b/tb/bru_xcheck_tb.sv
-@@ -60,10 +60,10 @@
+@@ -60,10 +60,10 @@ module bru_xcheck_tb;
    );
  
    // CHECKS
@@ -622,7 +580,7 @@
    int  core_edges;
    int  ring_edges;
    int  guide_beats;
-@@ -74,11 +74,11 @@
+@@ -74,11 +74,11 @@ module bru_xcheck_tb;
    always @(posedge clk) begin
      cycle++;
      core_edges++;
