@@ -35,8 +35,8 @@ logic (22 further draws were set aside by the sign-off command's rule and redraw
      - each reset alone in mid-traffic at its minimum length, the core reset stepped one clock at a time across a ring-to-core transfer, the ring reset at every word of a passing and an own packet, an access in the first cycle after each reset, the stale-word case of R20, both resets together (R4, R5, R11, R20; two seeds)
      - 213k
    * - ``test=framing``
-     - early, late and missing ``tlast`` on both streams, the halt and the restart, a core reset in mid-tile and a restart with pairing checked (R6, R19)
-     - 225k
+     - early, late and missing ``tlast`` on both streams, the halt and the restart, a core reset in mid-tile and a restart with pairing checked (R6, R19); then the halt cases: control words with ``ENABLE`` set swept a cycle at a time across the halt's edge and sent thousands of cycles into a halt, routine ``CLEAR`` writes across a halt, a stale guide tile behind a missing layer ``tlast``, and a beat in mid-tile or an ``out_tlast`` beat that waits through the halt or is taken 2, 3 or 4 edges after the beat that missed its ``tlast``
+     - 810k
    * - ``test=lead``
      - layer stream offered before the guide stream after reset and in steady state,      1 guide source two tiles ahead, ``L4`` waiting on a full map buffer, one-beat layer tiles behind an early ``tlast`` (R1, R2)
      - 24k
@@ -116,12 +116,13 @@ Every run of the patched bench makes these checks, and one run is added:
      - clk cycles
    * - ``test=tile_start``
      - one-beat tiles with the flag and ``out_tlast`` on one beat, a first beat held 2,500 cycles under ``out_tready``
-       low, halts while a first or a later beat waits, core resets with the output stalled, and the review cases of
-       ECO 1: a held layer beat before a halt and before a core reset (E1), a held one-beat tile with
-       ``layer_tvalid`` high throughout (E2), a halt under a waiting ``out_tlast`` beat with ``TILES`` read back (E3),
+       low, a first beat, a later beat and a one-beat tile that each wait through a halt with their flag, the flagged
+       first beat after each restart, core resets with the output stalled, and the review cases of ECO 1: a held
+       layer beat before a halt and before a core reset (E1), a held one-beat tile with ``layer_tvalid`` high
+       throughout (E2), an ``out_tlast`` beat that waits through a halt and is then taken, with ``TILES`` read back (E3),
        a halt with the output always ready (E5) and a halt on a missing layer ``tlast`` (E8). Each scenario fails the
        run when its precondition does not arise.
-     - 494k
+     - 560k
 
 In the run ``full sign-off ECO 1`` (bench of ``d110f37``, before the review scenarios) the ECO's configuration passed
 the bench, gate-level runs, coverage (99.3% of lines, 98.5% of branches) and mutants (29 of 30 over all modules, 20 of
@@ -198,12 +199,12 @@ ECO 2
 ECO 2's bench is the compact derivative's with a patch (``eco/eco2_bench.patch``, applied by make to the ECO's copy).
 Its model keeps the tile parity, and the bench compares ``out_tdata[31]`` with it on every presented beat, checks that
 bits 31 and 30 are low whenever ``out_tvalid`` is low, and compares bit 31 of a tile's first beat with
-``STATUS.TILES[0]`` read while the output is quiet, allowing for the beat that ``TILES`` leaves out. The run
+``STATUS.TILES[0]`` read while the output is quiet. The run
 ``test=tile_parity`` (in place of the second ``test=resets`` run, since the sign-off command takes twelve runs) has
 one-beat and short tiles under random stalls, stalls of 2,000 and 3,000 cycles on a beat with and without
-``out_tlast`` in tiles of both parities, a halt that withdraws a waiting last beat, the waiting last beat released 1, 2,
-3 and 4 edges after the beat that missed its ``tlast`` (taken on the first three, withdrawn on the fourth, and left
-out of ``TILES`` only on the third), a halt after tiles 0 to 4 with the restart at tile 5 (bit 31 high), a ring reset
+``out_tlast`` in tiles of both parities, a last beat that waits through a halt with its bit 31 and counts once taken,
+the waiting last beat released 1, 2, 3, 4 and 400 edges after the beat that missed its ``tlast`` (an ordinary beat
+each time, counted in ``TILES``, with the restart at the next tile), a halt after tiles 0 to 4 with the restart at tile 5 (bit 31 high), a ring reset
 and core resets mid-tile and under a waiting last beat with the parity high. The ECO's sign-off lists three planted
 faults, each a patch of the RTL patch, and the bench fails on each: the parity cleared by a halt's flush, the parity
 toggled by a last beat that is not taken, and bit 31 without ``out_tvalid``. Coverage is 99.3% of lines and 98.4% of
@@ -242,7 +243,10 @@ unchanged.
   guide beat, then one cycle a step across the change of outcome), each step ended by a halt, so halts with
   ``WBANK`` = 1 and restarts on bank 1 are among them;
 * a core reset in mid-load, after which ``STATUS1`` reads 0, the cut words are written again, four entries of each
-  set are left unwritten and must read as cleared, and a switch lands while a tile waits in ``L4`` for a map buffer.
+  set are left unwritten and must read as cleared, and a switch lands while a tile waits in ``L4`` for a map buffer;
+* a halt on bank 0 in which ``0x0005`` and ``0x0007`` are ignored with their ``WBANK`` and ``0x0004`` is taken with
+  it, the restart on bank 1 (``0x0006``, ``0x0005``) with two tiles compared against bank 1 alone, and a second halt
+  that keeps ``WBANK`` 1 and ignores ``0x0001``, followed by the restart on bank 0.
 
 The other eleven runs set no address bit 7, read no second status word and run the same cycles as release 2.3's. In
 the sweep the outcome changes between leads of 5 and 6 cycles, and all 14 halting steps fell where the bench allows
