@@ -72,7 +72,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_v
 # functional mode bounds them.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfifo.u_write_gray_sync.stage1*/D u_config.u_req_sync.stage1*/D
   u_config.wt_data*/D u_config.wt_valid*/D u_config.write_addr*/D u_config.word_count*/D u_config.sticky*/D
-  u_config.enable*/D u_config.par_we*/D}]
+  u_config.enable*/D u_config.flush*/D u_config.par_we*/D}]
 # The same for the D pins in the ring_clk domain that take functional data from clk.
 set_false_path -hold -from [get_clocks clk] -to [get_pins {u_cfifo.u_read_gray_sync.stage1*/D u_ring.u_ack_sync.stage1*/D
   u_ring.status_copy*/D}]

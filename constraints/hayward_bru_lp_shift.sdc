@@ -72,7 +72,7 @@ set_output_delay {*}$ring_outside -min 0 [get_ports {ring_out_data[*] ring_out_v
 # functional mode bounds them.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins {u_cfifo.u_write_gray_sync.stage1*/D u_config.u_req_sync.stage1*/D
   u_config.wt_data*/D u_config.wt_valid*/D u_config.write_addr*/D u_config.word_count*/D u_config.sticky*/D
-  u_config.enable*/D u_config.par_we*/D}]
+  u_config.enable*/D u_config.flush*/D u_config.par_we*/D}]
 # The weight-word assembly's clock gate takes its enable from the crossing FIFO's entries. scan_en holds every clock
 # gate open in this mode, so that enable pin captures nothing either, and its hold is not checked here.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_pins u_config.u_word_gate.u_icg/ENA]
