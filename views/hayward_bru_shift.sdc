@@ -550,6 +550,7 @@ set_false_path -hold\
            [get_pins {u_cfifo.u_write_gray_sync.stage1[2]$_SDFF_PP0_/D}]\
            [get_pins {u_cfifo.u_write_gray_sync.stage1[3]$_SDFF_PP0_/D}]\
            [get_pins {u_config.enable$_SDFFE_PP0P_/D}]\
+           [get_pins {u_config.flush$_SDFF_PP0_/D}]\
            [get_pins {u_config.par_we$_SDFF_PP0_/D}]\
            [get_pins {u_config.sticky[0]$_SDFF_PP0_/D}]\
            [get_pins {u_config.sticky[1]$_SDFF_PP0_/D}]\
