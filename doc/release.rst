@@ -1,6 +1,48 @@
 Hayward-BRU releases
 ====================
 
+Release 3.1
+-----------
+
+Release 3.1 mends the halt and the restart in every configuration: releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0
+are synthesized and laid out again from the mended RTL with their own scripts and settings, and signed off again
+(run records ``halt layouts``, ``halt sign-off`` and ``release 3.1``). Releases 1.1 and 2.3 are layouts of their own
+from their patched RTL in place of ECOs on the databases of release 1.0 and of the compact derivative.
+
+What changes for software
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* From a halt's edge the block ignores every control write with ``ENABLE`` = 1, its ``CLEAR`` and ``WBANK``
+  included. The restart is ``CTRL`` = ``0x0002`` (``CLEAR`` with ``ENABLE`` = 0), which clears the flags and every
+  held tile, then ``0x0001`` (``0x0006`` and ``0x0005`` for bank 1 in the two-bank derivative). A restart written as
+  before (``0x0003``) is ignored in a halt.
+* ``0x0002`` outside a halt stops the block and discards every held tile.
+* ``TILES`` counts every taken ``out_tlast`` beat, also one taken in the cycle after a halt's edge.
+* The software sequences check every status read for ``HALTED``, reload weights only after the guide source's last
+  beat of the tile has been taken, and reset the sink with the block (integration notes, Software sequence).
+
+What changes for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* A beat that waits at the output when the block halts stays presented until the sink takes it, as AXI4-Stream
+  asks. Only a core reset withdraws a waiting beat.
+* Every abstract is byte for byte as released, so the SoC floorplans and their wiring stay as they are. The timing
+  models, constraints, slice and spare tables and hand-off tables are the new layouts', in ``views/`` and
+  ``doc/handoff_tables*.rst``.
+* Release 2.3 is a layout of its own in the compact derivative's outline and pins, so its masks are a full set and
+  no longer the compact derivative's base layers with changed metal. Release 1.1's layout is likewise its own.
+
+What 3.1 holds
+~~~~~~~~~~~~~~
+
+The mended RTL and the RTL patches carried onto it; the bench's halt cases and the derivative benches' patches for
+them; release 1.1's and release 2.3's make rules as layouts (``eco/eco1.mk``, ``eco/eco2.mk``) with their sign-off
+configurations' ``[frozen]`` tables against the layouts they replace; release 1.0's pins copied from its released
+abstract; the scan stitch's move of the ``ring_clk`` branches where the cuts need it; the restart's flush in the
+shift constraints' hold exception; CI in six groups with release 1.1's and release 2.3's flow through placement, early
+run and equivalence proof. ECO 1's and ECO 2's stages stay in the tree outside the build; they run at commit
+``cf38185`` (release 3.0).
+
 Release 3.0
 -----------
 
