@@ -30,5 +30,9 @@ set spare_mix {NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 AO
                OAI22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1}
 
 # CLOCK TREE
-# At most two macro gates on one tree net, which keeps the net's edge within the clock-path slew limit.
+# At most two macro gates on one tree net, which keeps the net's edge within the clock-path slew limit. The tree can
+# have as few as three feeds for the eight gates, and then a feed carries three gates spread across the MAC channel
+# and the slew at the gates passes the limit, so each gate stands by its macro, takes the feed whose driver is
+# nearest, and a buffer at that driver drives the wire to it, as in the two-bank derivative.
 set macro_gates_per_feed 2
+set macro_feed_buffer BUFx12f_ASAP7_75t_SL
