@@ -46,6 +46,23 @@ The first sign-off timing of release 1.0, release 1.1 and the grade failed hold 
 already except the hold of every such D pin of the configuration, since a scan flop loads SI while ``scan_en`` is
 high, so ``u_config.flush*/D`` joins that list in every configuration's shift constraints. No layout changed.
 
+The compact derivative's clock-path slew
+----------------------------------------
+
+The project's clock-path slew check failed the compact derivative's first routed layout::
+
+    clock_slew_func_ss_ps 78.3
+    clock_slew_limit_ps 70
+    clock_slew_over_limit 3
+    worst clock pin u_wmem0.u_gate.u_icg/CLK
+
+Its tree gave three feeds for the eight SRAM gates, so one feed took ``u_wmem1``'s, ``u_wmem0``'s and ``u_feat0``'s
+gates across the MAC channel, the case that the two-bank derivative met in its second layout. The derivative's
+settings now set ``macro_feed_buffer`` as the two-bank derivative's do: each gate stands by its macro and is driven
+from its feed's driver through a buffer of its own. The slew is 55.5 ps at SS (55.1 ps in release 2.3, which shares
+the settings), with insertion 260.1 ps and skew 36.2 ps. The figures of the two layouts in the table below are those
+after this change.
+
 Layouts
 -------
 
@@ -60,7 +77,7 @@ release 1.0         +25.6       +10.4      2,474         31               0
 release 1.1         +34.3       +9.2       2,296         34               0
 1.2 GHz grade       +15.8       +7.8       2,433         42               0
 low-power build     +40.1       +8.9       5,196         38               0
-compact derivative  +35.2       +9.8       3,497         46               0
-release 2.3         +38.2       +7.9       2,961         74               0
+compact derivative  +20.9       +5.7       3,281         66               0
+release 2.3         +24.5       +10.1      3,093         41               0
 two-bank            +20.7       +6.5       3,608         0                0
 ==================  ==========  =========  ============  ===============  ===========
