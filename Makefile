@@ -156,7 +156,7 @@ TEST_DIR = $(BUILD)/test
 test:
 	@rm -rf $(TEST_DIR) && mkdir -p $(TEST_DIR)
 	@$(MAKE) --no-print-directory sources > $(TEST_DIR)/sources.log 2>&1 && touch $(TEST_DIR)/sources.pass; true
-	@printf '%s\n' $(TEST_GROUPS) | xargs -P $(TEST_JOBS) -I GROUP $(MAKE) --no-print-directory test-group GROUP=GROUP
+	@printf '%s\n' $(TEST_GROUPS) | xargs -P $(TEST_JOBS) -I {} $(MAKE) --no-print-directory test-group GROUP={}
 	@passed=0; failed=0; \
 	for step in sources $(TEST_STEPS); do \
 	  if [ -f $(TEST_DIR)/$$step.pass ]; then passed=$$((passed + 1)); \
