@@ -87,8 +87,8 @@ Start-of-tile flag (ECO 1)
    ``out_tdata[30]`` marks the first beat of each output tile, so that the sink can find the first pixel of a tile
    without counting beats from ``out_tlast``. Release 1.0 drives the bit low on every beat. From ECO 1 on, bit 30 of a
    beat is high exactly when the beat before it carried ``out_tlast``, or when it is the first beat after a core reset
-   or the first beat built after a halt. A one-beat output tile therefore carries both ``out_tdata[30]`` and
-   ``out_tlast``.
+   or the first beat built after a halt or a restart word. A one-beat output tile therefore carries both
+   ``out_tdata[30]`` and ``out_tlast``.
 
    The flag belongs to the beat. It does not change while ``out_tvalid`` is high and ``out_tready`` low, however long
    the beat waits and whether or not a halt comes meanwhile, and it is low whenever ``out_tvalid`` is low. A beat that
@@ -103,8 +103,8 @@ Tile parity (ECO 2)
    the first tile after a core reset and changes only after a taken beat with ``out_tlast``: the first beat of tile
    ``n`` carries ``n`` modulo 2, counting from zero at the core reset.
 
-   A halt does not clear it. Software restarts both sources at the oldest tile whose ``out_tlast`` beat the sink has
-   not taken, so the restarted tile keeps its index and its parity. A beat that waits at the output through a halt is
+   Neither a halt nor a restart word clears it. Software restarts both sources at the oldest tile whose ``out_tlast``
+   beat the sink has not taken, so the restarted tile keeps its index and its parity. A beat that waits at the output through a halt is
    a normal beat and counts once the sink takes it. Like bit 30 the parity belongs to the beat: it does not change
    while ``out_tvalid`` is high and ``out_tready`` low, it is low whenever ``out_tvalid`` is low, and a beat that a
    core reset withdraws does not count.
@@ -530,14 +530,22 @@ Halt
    same word outside a halt stops the block and discards every held tile, so software sends it only to restart or to
    give up the tiles in flight.
 
-   Restart. Once a status read returns ``HALTED`` and ``BUSY`` = 0, so that the sink has taken any beat that waited,
-   software resets both sources and starts them at the same tile, the oldest tile whose ``out_tlast`` beat the sink
-   has not taken, each from its first beat. It writes ``CTRL`` = ``0x0002`` (``CLEAR`` with ``ENABLE`` = 0) and then
-   ``0x0001`` (``ENABLE``). Both readies stay low until the second write reaches ``CTRL``, so each source must have been
-   reset, and offer no beat of the old tile, before that write is sent. After a restart software reads status again
-   only in a read that shows the restart's effect (see Registers). A second restart, sent on an older read or because
-   a ring reset may have cut one of the writes, clears the block again, so the sources start once more at the same
-   tile.
+   Restart. Once a status read returns ``HALTED``, software restarts the block in five steps:
+
+   #. Write ``CTRL`` = ``0x0002`` (``CLEAR`` with ``ENABLE`` = 0), the restart word.
+   #. Reset both sources, so that neither offers a beat of the old tile.
+   #. Read status until a read shows the restart word's effect (see Registers) with ``ENABLE`` = 0, ``HALTED`` = 0
+      and ``BUSY`` = 0, so that the sink has taken any beat that waited.
+   #. Start both sources at the same tile, the oldest tile whose ``out_tlast`` beat the sink has not taken, each from
+      its first beat.
+   #. Write ``CTRL`` = ``0x0001`` (``ENABLE``).
+
+   From the restart word's edge both readies stay low until ``ENABLE`` is set, also outside a halt, so no beat of the
+   restarted tiles is taken before the fifth step. A second restart, sent on an older read or because a ring reset may
+   have cut one of the writes, clears the block again, and the same steps start the sources once more at the same
+   tile. The restart word acts as a halt's edge does: an input beat accepted on the edge on which it reaches
+   ``CTRL`` is still framed and can set a flag, one accepted in the next cycle is discarded without a flag, and the
+   next edge clears the block.
 
    The halt acts on the second ``clk`` edge after the beat that reached the full count without ``tlast``, the edge
    that sets ``HALTED``. An input beat accepted on that edge is still framed: it can set an early or a missing flag,
