@@ -249,6 +249,7 @@ package bru_bench_pkg;
     real           halt_edge;              // the halt's edge, two clk cycles later
     int            ignored_writes;         // control words with ENABLE set that surely reached CTRL in a halt
     int            unsure_writes;          // control words that may have reached CTRL before or after the halt's edge
+    int            restarts;               // control words with CLEAR set and ENABLE clear that surely reached CTRL
 
     function new(ring_traffic ring, status_history history);
       this.ring = ring;
@@ -259,6 +260,7 @@ package bru_bench_pkg;
       halt_edge = NEVER;
       ignored_writes = 0;
       unsure_writes = 0;
+      restarts = 0;
       foreach (shadow_params[i]) begin
         shadow_params[i] = '0;
       end
@@ -350,6 +352,12 @@ package bru_bench_pkg;
       ctrl_value[0] = 1'b0;
     endfunction
 
+    // A restart word whose edge was unsure against the halt's edge, and that status shows to have ended the halt.
+    function void end_halt();
+      halt_start = NEVER;
+      halt_edge = NEVER;
+    endfunction
+
     // From the halt's edge the core ignores a control word with ENABLE set, CLEAR included, and a word with CLEAR
     // set and ENABLE clear ends the halt. A packet that started before the beat without tlast may reach CTRL on
     // either side of the halt's edge, so its ENABLE can only have shown before that edge and the early flags that
@@ -394,6 +402,9 @@ package bru_bench_pkg;
         return;
       end
       history.settle(p.record, history.lower(p.record), now, int'(p.value[0]));
+      if (p.value[1] && !p.value[0]) begin
+        restarts++;
+      end
       if (p.value[1]) begin
         for (int f = F_GUIDE_EARLY; f <= F_HALTED; f++) begin
           if (f != F_RING_DROPPED) begin

@@ -112,6 +112,9 @@ module bru_tb;
   bit         ring_expected_known;
 
   always @(negedge ring_clk) begin
+    if (aim_pending && ring.words.size() == 0) begin
+      aim_restart_word();
+    end
     ring_driven = ring.next($realtime);
     ring_in_data = ring_driven.data;
     ring_in_valid = ring_driven.valid;
@@ -168,6 +171,9 @@ module bru_tb;
   endfunction
 
   function automatic void control_write(logic [15:0] value, bit drop = 1'b0, int idle = 1);
+    if (value[0]) begin
+      stopped = 1'b0;
+    end
     void'(setup.control_write(value, drop, idle));
   endfunction
 
@@ -299,6 +305,9 @@ module bru_tb;
   int         guide_stall_pct;
   bit         guide_flush;
   int         guide_hold_at;             // beat of the tile that the source keeps back while set, or -1
+  real        guide_release;             // clk edge at which the held beat is to be taken, or 0
+  bit         guide_ready_seen;          // guide_tready as sampled on the next clk edge
+  real        guide_ready_edge;
 
   tile_plan_t layer_plans [$];
   tile_plan_t layer_tile;
@@ -365,6 +374,12 @@ module bru_tb;
   endfunction
 
   always @(negedge clk) begin
+    guide_ready_seen = guide_tready;
+    guide_ready_edge = $realtime + clk_low_ps / 1000.0;
+    if (guide_release > 0.0 && guide_ready_edge > guide_release - 0.1 * clk_period_ns) begin
+      guide_hold_at = -1;
+      guide_release = 0.0;
+    end
     if (guide_flush) begin
       guide_plans.delete();
       guide_loaded = 1'b0;
@@ -498,6 +513,11 @@ module bru_tb;
   logic [31:0] prev_out_data;
   logic        prev_out_last;
   int          unchecked_tiles;
+  bit          stopped;                    // a restart word cleared the block outside a halt, until ENABLE is sent
+  bit          stop_waiting;               // the beat presented at that clear still waits
+  int          restarts_seen;
+  int          stops;                      // such clears, and those that left a beat waiting
+  int          stop_waits;
 
   // With keep_head set the next expected beat stays, as the beat that waits at the output through a halt.
   function automatic void epoch_restart(bit keep_head = 1'b0);
@@ -606,6 +626,10 @@ module bru_tb;
       end
       return;
     end
+    if (stopped) begin
+      fail("guide beat accepted after a restart word cleared the block");
+      return;
+    end
     if (guide_count == 0 && enable_surely_low()) begin
       fail("guide tile started while CTRL.ENABLE is low");
     end
@@ -638,6 +662,10 @@ module bru_tb;
       if (halt_settled) begin
         fail("layer beat accepted while halted");
       end
+      return;
+    end
+    if (stopped) begin
+      fail("layer beat accepted after a restart word cleared the block");
       return;
     end
     n = layer_tiles % TILES_MAX;
@@ -724,6 +752,15 @@ module bru_tb;
       $display("cycle %0d: the beat that waited through the halt is taken, %0d edges after the missing tlast%s", cycle,
                cycle - halt_cycle, out_tlast ? ", with out_tlast" : "");
     end
+    if (stopped) begin
+      if (!stop_waiting) begin
+        fail("output beat taken after a restart word cleared the block, with no beat waiting");
+        return;
+      end
+      stop_waiting = 1'b0;
+      $display("cycle %0d: the beat that waited through the restart's clear is taken%s", cycle,
+               out_tlast ? ", with out_tlast" : "");
+    end
     if (expected.size() == 0) begin
       fail("output beat without a layer beat behind it");
       return;
@@ -764,6 +801,28 @@ module bru_tb;
                        layer_tready, out_tvalid, halt_waiting ? " but out_tvalid high under the waiting beat" : ""));
       end
     end
+    if (stopped && !halted) begin
+      if (guide_tready !== 1'b0 || layer_tready !== 1'b0 || out_tvalid !== stop_waiting) begin
+        fail($sformatf("cleared by a restart word: guide_tready %b layer_tready %b out_tvalid %b, expected low%s",
+                       guide_tready, layer_tready, out_tvalid,
+                       stop_waiting ? " but out_tvalid high under the waiting beat" : ""));
+      end
+    end
+  endfunction
+
+  // A restart word outside a halt clears the block somewhere between its data word and the time at which it has
+  // surely landed. Beats taken before then are judged as usual, in order, so the sink may see any prefix of the
+  // tile in flight. From then on only a beat still presented may leave, and no input beat may enter.
+  function automatic void settle_stop();
+    stopped = 1'b1;
+    stop_waiting = out_tvalid === 1'b1 && out_tready !== 1'b1;
+    stops++;
+    stop_waits += stop_waiting;
+    $display("cycle %0d: restart word landed outside a halt%s", cycle, stop_waiting ? ", a beat waits" : "");
+    epoch_restart(stop_waiting);
+    if (stop_waiting && expected.size() == 0) begin
+      fail("a beat waits through the restart's clear with no layer beat behind it");
+    end
   endfunction
 
   always @(posedge clk) begin
@@ -780,6 +839,8 @@ module bru_tb;
         halted = 1'b0;
         halt_settled = 1'b0;
         halt_waiting = 1'b0;
+        stopped = 1'b0;
+        stop_waiting = 1'b0;
         out_tiles = 0;
         prev_out_waiting = 1'b0;
       end
@@ -812,6 +873,12 @@ module bru_tb;
     if (rst_n) begin
       setup.apply($realtime);
     end
+    if (setup.restarts != restarts_seen) begin
+      restarts_seen = setup.restarts;
+      if (!halted && !in_core_reset) begin
+        settle_stop();
+      end
+    end
   end
 
   // RESTART AFTER A HALT
@@ -842,6 +909,9 @@ module bru_tb;
   endtask
 
   task automatic restart_enable();
+    if (stop_waiting) begin
+      fail("restart: ENABLE sent while a beat still waits at the output");
+    end
     halted = 1'b0;
     halt_settled = 1'b0;
     epoch_restart();
@@ -2112,6 +2182,209 @@ module bru_tb;
     restart_after_halt();
   endtask
 
+  // RESTART SENT TWICE
+  // After a halt and the restart, tiles stream again with stalls at the output, and software restarts a second time
+  // on a status read older than the first restart. It resets both sources, sends CLEAR with ENABLE low and, once
+  // that has landed, starts the sources at the oldest tile whose out_tlast beat the sink has not taken and sends
+  // ENABLE. The clear lands while the output streams, so the sink sees a prefix of the tile in flight.
+  task automatic halt_repeat_restart();
+    logic [15:0] reply;
+    int out_mark;
+    int beat_mark;
+    string scenario;
+    scenario = "restart sent twice";
+    $display("cycle %0d: %s", cycle, scenario);
+    out_mark = out_tiles_run;
+    guide_push();
+    layer_push_short(2000);
+    wait (layer_count > 400);
+    halt_on_guide_tile();
+    restart_clear();
+    guide_push();
+    guide_push();
+    layer_push_short(2000);
+    layer_push_short(1200);
+    restart_enable();
+    out_stall_pct = 30;
+    beat_mark = out_beats + 500 + $urandom_range(500);
+    wait (out_beats > beat_mark);
+
+    // second restart while the output streams
+    guide_flush = 1'b1;
+    layer_flush = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    beat_mark = out_beats;
+    control_write(16'h0002);
+    wait_landed();
+    if (!stopped) begin
+      fail($sformatf("%s: the second CLEAR did not settle as a clear of the block", scenario));
+    end
+    wait (!stop_waiting);
+    $display("cycle %0d: %0d beats of the tile in flight taken after the second restart was sent", cycle,
+             out_beats - beat_mark);
+    wait_ring(14);
+    status_read(reply);
+    if (reply[F_ENABLE] || reply[F_BUSY] || reply[F_HALTED]) begin
+      fail($sformatf("%s: STATUS %h after the second CLEAR, expected ENABLE, BUSY and HALTED low", scenario, reply));
+    end
+    guide_push();
+    guide_push();
+    layer_push_short(2000);
+    layer_push_short(1200);
+    restart_enable();
+    wait_out_tiles(out_mark + 2);
+    wait_drained();
+    out_stall_pct = 0;
+  endtask
+
+  // RESTART WORD WHILE TILES STREAM
+  // Outside a halt, CLEAR with ENABLE low stops the block and discards every held tile: guide tile 2 in the network,
+  // the map of tile 1 and layer tile 1 in flight. The sink holds a beat of tile 1, which must wait through the
+  // clear with BUSY high and leave BUSY low once taken. The sources then restart at tile 1 and every tile compares.
+  task automatic stop_while_streaming();
+    logic [15:0] reply;
+    int out_mark;
+    int tile_mark;
+    string scenario;
+    scenario = "CLEAR with ENABLE low while tiles stream";
+    $display("cycle %0d: %s", cycle, scenario);
+    out_mark = out_tiles_run;
+    tile_mark = layer_tiles;
+    for (int i = 0; i < 3; i++) begin
+      guide_push();
+    end
+    layer_push_short(1500);
+    layer_push_short(3000);
+    wait (layer_tiles == tile_mark + 1 && layer_count > 600);
+    hold_output();
+    control_write(16'h0002);
+    wait_landed();
+    if (!stopped || !stop_waiting) begin
+      fail($sformatf("%s: no beat waits after the clear", scenario));
+    end
+    wait_cycles(300);
+    wait_ring(14);
+    status_read(reply);
+    if (reply[F_ENABLE] || !reply[F_BUSY] || reply[F_HALTED]) begin
+      fail($sformatf("%s, beat waiting: STATUS %h, expected ENABLE low, BUSY high, HALTED low", scenario, reply));
+    end
+    out_hold = 1'b0;
+    wait (!stop_waiting);
+    wait_ring(14);
+    status_read(reply);
+    if (reply[F_ENABLE] || reply[F_BUSY]) begin
+      fail($sformatf("%s, beat taken: STATUS %h, expected ENABLE and BUSY low", scenario, reply));
+    end
+    if (out_tiles_run != out_mark + 1) begin
+      fail($sformatf("%s: %0d output tiles ended, expected 1", scenario, out_tiles_run - out_mark));
+    end
+
+    // restart at tile 1
+    guide_flush = 1'b1;
+    layer_flush = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    guide_push();
+    guide_push();
+    layer_push_short(800);
+    layer_push_short(800);
+    restart_enable();
+    wait_out_tiles(out_mark + 3);
+    wait_drained();
+  endtask
+
+  // RESTART WORD ON THE HALT'S EDGE
+  // CLEAR with ENABLE low reaches CTRL on the third or fourth clk edge after the ring_clk edge that follows the one
+  // that samples its data word. The beat without tlast is offered so that those two edges lie ahead edges after the
+  // one that takes it, whose halt's edge is two edges later. With ahead 1 the word lands before or on the halt's
+  // edge and HALTED must stay set, with ahead 3 it lands after it and ends the halt, and ahead 2 may do either.
+  // While the source holds the last beat, guide_tready is high on every other edge, so the word goes out on the
+  // first ring_clk edge that puts the aimed edge on a high one.
+  int     aim_ahead;
+  bit     aim_pending;
+  int     aim_tries;
+  real    aim_take;
+
+  // Runs in the ring driver on a falling ring_clk edge with the ring idle, so that the header leaves on this edge.
+  function automatic void aim_restart_word();
+    real sample;
+    real first;
+    real take;
+    int  edges;
+    // data word on the third falling edge, sampled half a ring cycle later, then the next rising edge
+    sample = $realtime + 3.5 * ring_period_ns;
+    first = guide_ready_edge + ($rtoi((sample - guide_ready_edge) / clk_period_ns) + 1) * clk_period_ns;
+    take = first + (2 - aim_ahead) * clk_period_ns;
+    edges = $rtoi((take - guide_ready_edge) / clk_period_ns + 0.5);
+    aim_tries++;
+    if ((guide_ready_seen ^ (edges % 2 == 1)) || aim_tries > 8) begin
+      if (aim_tries > 8) begin
+        fail("no ring_clk edge put the beat without tlast on an edge with guide_tready high");
+      end
+      control_write(16'h0002);
+      aim_take = take;
+      guide_release = take;
+      aim_pending = 1'b0;
+    end
+  endfunction
+
+  task automatic halt_clear_step(int ahead);
+    logic [15:0] reply;
+    string scenario;
+    scenario = $sformatf("restart word landing %0d or %0d edges after the beat without tlast", ahead, ahead + 1);
+    guide_hold_at = 255;
+    guide_push(256, -1, 0);
+    wait (guide_count == 255);
+    ring_drain();
+    wait_cycles(20);
+    aim_ahead = ahead;
+    aim_tries = 0;
+    aim_pending = 1'b1;
+    wait (!aim_pending);
+    wait (halted && halt_settled);
+    if (setup.halt_start < aim_take - 0.1 * clk_period_ns || setup.halt_start > aim_take + 0.1 * clk_period_ns) begin
+      fail($sformatf("%s: the beat was taken at %.3f ns, not at %.3f ns", scenario, setup.halt_start, aim_take));
+    end
+    wait_landed();
+    wait_cycles(100);
+    wait_ring(14);
+    status_read(reply);
+    $display("cycle %0d: %s, STATUS %h", cycle, scenario, reply);
+    if (reply[F_ENABLE] || reply[F_HALTED] !== reply[F_GUIDE_MISSING]) begin
+      fail($sformatf("%s: STATUS %h, expected ENABLE low and GUIDE_MISSING equal to HALTED", scenario, reply));
+    end
+    if (ahead <= 1 && !reply[F_HALTED]) begin
+      fail($sformatf("%s: STATUS %h, HALTED cleared by a word that landed before or on the halt's edge", scenario,
+                     reply));
+    end
+    if (ahead >= 3 && reply[F_HALTED]) begin
+      fail($sformatf("%s: STATUS %h, HALTED kept after a word that landed after the halt's edge", scenario, reply));
+    end
+    if (reply[F_HALTED]) begin
+      restart_after_halt();
+    end else begin
+      setup.end_halt();
+      void'(history_push(F_HALTED, $realtime, $realtime, 0));
+      void'(history_push(F_GUIDE_MISSING, $realtime, $realtime, 0));
+      guide_flush = 1'b1;
+      @(posedge clk);
+      @(posedge clk);
+      restart_enable();
+    end
+  endtask
+
+  task automatic halt_clear_edge();
+    $display("cycle %0d: restart word around the halt's edge", cycle);
+    for (int ahead = 1; ahead <= 3; ahead++) begin
+      halt_clear_step(ahead);
+    end
+    guide_push();
+    layer_push_short(300);
+    wait_out_tiles(out_tiles_run + 1);
+    wait_drained();
+  endtask
+
   task automatic run_halt();
     string name;
     name = "";
@@ -2139,8 +2412,12 @@ module bru_tb;
       wait_out_tiles(out_tiles_run + 1);
       wait_drained();
     end
+    if (name == "" || name == "repeat") halt_repeat_restart();
+    if (name == "" || name == "stop") stop_while_streaming();
+    if (name == "" || name == "clear_edge") halt_clear_edge();
     $display("%0d halts left a beat waiting, %0d control words ignored in a halt, %0d unsure of the halt's edge",
              halt_waits, setup.ignored_writes, setup.unsure_writes);
+    $display("%0d restart words cleared the block outside a halt, %0d of them left a beat waiting", stops, stop_waits);
   endtask
 
   // MAIN
@@ -2190,6 +2467,10 @@ module bru_tb;
     guide_stall_pct = 0;
     guide_flush = 1'b0;
     guide_hold_at = -1;
+    guide_release = 0.0;
+    guide_ready_seen = 1'b0;
+    guide_ready_edge = 0.0;
+    aim_pending = 1'b0;
     layer_loaded = 1'b0;
     layer_index = 0;
     layer_taken = 1'b0;
@@ -2217,6 +2498,11 @@ module bru_tb;
     last_out_taken = -10;
     routine_clears = 1'b0;
     halt_waits = 0;
+    stopped = 1'b0;
+    stop_waiting = 1'b0;
+    restarts_seen = 0;
+    stops = 0;
+    stop_waits = 0;
     prev_out_waiting = 1'b0;
     unchecked_tiles = 0;
     ring_check_on = 1'b0;
