@@ -67,10 +67,10 @@ diff --git a/tb/bru_model_pkg.sv b/tb/bru_model_pkg.sv
 diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
 --- a/tb/bru_tb.sv
 +++ b/tb/bru_tb.sv
-@@ -498,6 +498,58 @@ module bru_tb;
-   logic [31:0] prev_out_data;
-   logic        prev_out_last;
-   int          unchecked_tiles;
+@@ -518,6 +518,58 @@ module bru_tb;
+   int          restarts_seen;
+   int          stops;                      // such clears, and those that left a beat waiting
+   int          stop_waits;
 +  tile_flag_model tile_flag;
 +  int          first_beats;                // beats taken with the start-of-tile flag
 +  int          one_beat_tiles;             // of those, beats that carried out_tlast too
@@ -126,7 +126,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
  
    // With keep_head set the next expected beat stays, as the beat that waits at the output through a halt.
    function automatic void epoch_restart(bit keep_head = 1'b0);
-@@ -517,8 +569,13 @@ module bru_tb;
+@@ -537,8 +589,13 @@ module bru_tb;
        map_ready[i] = 1'b0;
      end
      expected.delete();
@@ -140,7 +140,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      end
    endfunction
  
-@@ -553,6 +610,11 @@ module bru_tb;
+@@ -573,6 +630,11 @@ module bru_tb;
        halt_settled = 1'b0;
        halt_waiting = 1'b0;
        setup.halt($realtime, $realtime + 2.0 * clk_period_ns);
@@ -152,7 +152,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        void'(history_push(F_ENABLE, $realtime, $realtime + core_latency_ns(), 0));
        void'(history_push(F_HALTED, $realtime, $realtime + core_latency_ns(), 1));
      end
-@@ -649,6 +711,11 @@ module bru_tb;
+@@ -677,6 +739,11 @@ module bru_tb;
        fail($sformatf("layer tile %0d: first beat taken before its map, %0d cycles after the early tlast", layer_tiles,
                       cycle - layer_early_cycle));
      end
@@ -164,7 +164,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (layer_count == (layer_first_held ? 1 : 0)) begin
        if (enable_surely_low() && !layer_first_held) begin
          fail("layer tile started while CTRL.ENABLE is low");
-@@ -682,7 +749,8 @@ module bru_tb;
+@@ -710,7 +777,8 @@ module bru_tb;
        if (layer_tlast && layer_count < 16384) begin
          void'(history_push(F_LAYER_EARLY, $realtime, $realtime + core_latency_ns(), 1));
        end
@@ -174,7 +174,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        layer_early_cycle = cycle;
        layer_tiles++;
        layer_count = 0;
-@@ -695,8 +763,23 @@ module bru_tb;
+@@ -723,8 +791,23 @@ module bru_tb;
  
    function automatic void monitor_out();
      expected_t e;
@@ -200,7 +200,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      end
      if (prev_out_waiting && !in_core_reset) begin
        if (!out_tvalid) begin
-@@ -714,6 +797,29 @@ module bru_tb;
+@@ -742,6 +825,29 @@ module bru_tb;
      if (in_core_reset) begin
        return;
      end
@@ -230,7 +230,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      // After the halt's flush only the beat that waited may still be taken, as an ordinary beat.
      if (halted && halt_settled) begin
        if (!halt_waiting) begin
-@@ -730,13 +836,17 @@ module bru_tb;
+@@ -767,13 +873,17 @@ module bru_tb;
      end
      e = expected.pop_front();
      resolve_held(e);
@@ -249,7 +249,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      out_beats++;
      last_out_taken = cycle;
      if (out_tlast) begin
-@@ -766,6 +876,49 @@ module bru_tb;
+@@ -825,6 +935,49 @@ module bru_tb;
      end
    endfunction
  
@@ -299,7 +299,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
    always @(posedge clk) begin
      cycle++;
      if (!rst_n) begin
-@@ -800,6 +953,7 @@ module bru_tb;
+@@ -861,6 +1014,7 @@ module bru_tb;
      monitor_guide();
      monitor_layer();
      monitor_out();
@@ -307,7 +307,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (halted && !halt_settled && cycle == halt_cycle + 3) begin
        halt_settled = 1'b1;
        halt_waiting = out_tvalid === 1'b1 && out_tready !== 1'b1;
-@@ -809,6 +963,9 @@ module bru_tb;
+@@ -870,6 +1024,9 @@ module bru_tb;
          fail("a beat waits through the halt with no layer beat behind it");
        end
      end
@@ -317,8 +317,8 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (rst_n) begin
        setup.apply($realtime);
      end
-@@ -2143,6 +2300,383 @@ module bru_tb;
-              halt_waits, setup.ignored_writes, setup.unsure_writes);
+@@ -2420,6 +2577,383 @@ module bru_tb;
+     $display("%0d restart words cleared the block outside a halt, %0d of them left a beat waiting", stops, stop_waits);
    endtask
  
 +  function automatic void expect_waiting(bit opens, string scenario);
@@ -701,8 +701,8 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
    // MAIN
    initial begin
      int ring_half_ps;
-@@ -2219,6 +2753,34 @@ module bru_tb;
-     halt_waits = 0;
+@@ -2505,6 +3039,34 @@ module bru_tb;
+     stop_waits = 0;
      prev_out_waiting = 1'b0;
      unchecked_tiles = 0;
 +    first_beats = 0;
@@ -736,7 +736,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      ring_check_on = 1'b0;
      ring_expected_known = 1'b0;
      for (int i = 0; i < TILES_MAX; i++) begin
-@@ -2228,6 +2790,7 @@ module bru_tb;
+@@ -2514,6 +3076,7 @@ module bru_tb;
      history = new();
      ring = new();
      setup = new(ring, history);
@@ -744,7 +744,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
      tile_size = 16;
      foreach (params[i]) begin
-@@ -2236,12 +2799,16 @@ module bru_tb;
+@@ -2522,12 +3085,16 @@ module bru_tb;
      if (self_test() != 0) begin
        fail($sformatf("reference model self-test: %0d cases wrong", self_test()));
      end
@@ -761,7 +761,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    timeout_cycles = 300000;
      endcase
  
-@@ -2274,6 +2841,7 @@ module bru_tb;
+@@ -2560,6 +3127,7 @@ module bru_tb;
        "lockstep": run_lockstep();
        "weights":  run_weights();
        "extremes": run_extremes();
@@ -769,7 +769,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    fail($sformatf("unknown test %s", test));
      endcase
      ring_drain();
-@@ -2283,6 +2851,10 @@ module bru_tb;
+@@ -2569,6 +3137,10 @@ module bru_tb;
      end
      $display("%0d output tiles, %0d output beats, %0d tiles not compared, %0d ring words, %0d cycles",
               out_tiles_run, out_beats, unchecked_tiles, ring.words_driven, cycle);

@@ -70,7 +70,7 @@ diff --git a/tb/bru_model_pkg.sv b/tb/bru_model_pkg.sv
 diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
 --- a/tb/bru_tb.sv
 +++ b/tb/bru_tb.sv
-@@ -504,12 +504,21 @@ module bru_tb;
+@@ -524,12 +524,21 @@ module bru_tb;
    int          first_wait;                 // cycles that the first beat at the output has waited
    int          longest_first_wait;
  
@@ -92,7 +92,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
    } out_tile_t;
  
    out_tile_t   out_tile_now;
-@@ -549,6 +558,8 @@ module bru_tb;
+@@ -569,6 +578,8 @@ module bru_tb;
      out_tile_now.starts = 0;
      out_tile_now.start_at = -1;
      out_tile_now.ended = 1'b0;
@@ -101,7 +101,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
    endfunction
  
    // With keep_head set the next expected beat stays, as the beat that waits at the output through a halt.
-@@ -763,20 +774,30 @@ module bru_tb;
+@@ -791,20 +802,30 @@ module bru_tb;
  
    function automatic void monitor_out();
      expected_t e;
@@ -138,7 +138,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      first_wait = (out_tvalid === 1'b1 && out_tready === 1'b0 && out_tdata[30] === 1'b1) ? first_wait + 1 : 0;
      if (first_wait > longest_first_wait) begin
        longest_first_wait = first_wait;
-@@ -804,10 +825,19 @@ module bru_tb;
+@@ -832,10 +853,19 @@ module bru_tb;
      last_out_streak = out_streak;
      last_out_flag = out_tdata[30];
      last_out_opens = tile_flag.opens;
@@ -158,7 +158,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      end
      if (out_tdata[30]) begin
        if (out_tile_now.starts == 0) begin
-@@ -820,6 +850,7 @@ module bru_tb;
+@@ -848,6 +878,7 @@ module bru_tb;
        close_out_tile(1'b1);
      end
      tile_flag.taken(out_tlast);
@@ -166,7 +166,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      // After the halt's flush only the beat that waited may still be taken, as an ordinary beat.
      if (halted && halt_settled) begin
        if (!halt_waiting) begin
-@@ -850,10 +881,10 @@ module bru_tb;
+@@ -887,10 +918,10 @@ module bru_tb;
      out_beats++;
      last_out_taken = cycle;
      if (out_tlast) begin
@@ -178,16 +178,16 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        void'(history_push(F_TILES, $realtime, $realtime + core_latency_ns(), out_tiles % 256));
      end
    endfunction
-@@ -934,6 +965,8 @@ module bru_tb;
-         halt_settled = 1'b0;
-         halt_waiting = 1'b0;
+@@ -995,6 +1026,8 @@ module bru_tb;
+         stopped = 1'b0;
+         stop_waiting = 1'b0;
          out_tiles = 0;
 +        tile_parity.core_reset();
 +        tiles_read_known = 1'b0;
          prev_out_waiting = 1'b0;
        end
        edges_since_fall++;
-@@ -2677,6 +2710,318 @@ module bru_tb;
+@@ -2954,6 +2987,318 @@ module bru_tb;
      end
    endtask
  
@@ -506,7 +506,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
    // MAIN
    initial begin
      int ring_half_ps;
-@@ -2781,6 +3126,11 @@ module bru_tb;
+@@ -3067,6 +3412,11 @@ module bru_tb;
      valid_gaps = 0;
      watch_ready = 1'b0;
      ready_highs = 0;
@@ -518,7 +518,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      ring_check_on = 1'b0;
      ring_expected_known = 1'b0;
      for (int i = 0; i < TILES_MAX; i++) begin
-@@ -2791,6 +3141,7 @@ module bru_tb;
+@@ -3077,6 +3427,7 @@ module bru_tb;
      ring = new();
      setup = new(ring, history);
      tile_flag = new();
@@ -526,7 +526,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
      tile_size = 16;
      foreach (params[i]) begin
-@@ -2802,6 +3153,9 @@ module bru_tb;
+@@ -3088,6 +3439,9 @@ module bru_tb;
      if (tile_flag_self_test() != 0) begin
        fail($sformatf("start-of-tile flag self-test: %0d cases wrong", tile_flag_self_test()));
      end
@@ -536,7 +536,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
  
      case (test)
        "workload": timeout_cycles = 300000;
-@@ -2809,6 +3163,7 @@ module bru_tb;
+@@ -3095,6 +3449,7 @@ module bru_tb;
        "framing":  timeout_cycles = 2000000;
        "halt":     timeout_cycles = 1600000;
        "tile_start": timeout_cycles = 900000;
@@ -544,7 +544,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    timeout_cycles = 300000;
      endcase
  
-@@ -2842,6 +3197,7 @@ module bru_tb;
+@@ -3128,6 +3483,7 @@ module bru_tb;
        "weights":  run_weights();
        "extremes": run_extremes();
        "tile_start": run_tile_start();
@@ -552,7 +552,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    fail($sformatf("unknown test %s", test));
      endcase
      ring_drain();
-@@ -2855,6 +3211,9 @@ module bru_tb;
+@@ -3141,6 +3497,9 @@ module bru_tb;
               one_beat_tiles, longest_first_wait);
      $display("%0d layer beats held behind an early tlast, %0d output beats taken in the cycle after a halt's edge",
               held_beats, halt_edge_beats);
