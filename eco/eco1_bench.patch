@@ -317,7 +317,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      if (rst_n) begin
        setup.apply($realtime);
      end
-@@ -2420,6 +2577,383 @@ module bru_tb;
+@@ -2430,6 +2587,383 @@ module bru_tb;
      $display("%0d restart words cleared the block outside a halt, %0d of them left a beat waiting", stops, stop_waits);
    endtask
  
@@ -701,7 +701,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
    // MAIN
    initial begin
      int ring_half_ps;
-@@ -2505,6 +3039,34 @@ module bru_tb;
+@@ -2515,6 +3049,34 @@ module bru_tb;
      stop_waits = 0;
      prev_out_waiting = 1'b0;
      unchecked_tiles = 0;
@@ -736,7 +736,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      ring_check_on = 1'b0;
      ring_expected_known = 1'b0;
      for (int i = 0; i < TILES_MAX; i++) begin
-@@ -2514,6 +3076,7 @@ module bru_tb;
+@@ -2524,6 +3086,7 @@ module bru_tb;
      history = new();
      ring = new();
      setup = new(ring, history);
@@ -744,7 +744,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
      tile_size = 16;
      foreach (params[i]) begin
-@@ -2522,12 +3085,16 @@ module bru_tb;
+@@ -2532,12 +3095,16 @@ module bru_tb;
      if (self_test() != 0) begin
        fail($sformatf("reference model self-test: %0d cases wrong", self_test()));
      end
@@ -761,7 +761,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    timeout_cycles = 300000;
      endcase
  
-@@ -2560,6 +3127,7 @@ module bru_tb;
+@@ -2570,6 +3137,7 @@ module bru_tb;
        "lockstep": run_lockstep();
        "weights":  run_weights();
        "extremes": run_extremes();
@@ -769,7 +769,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    fail($sformatf("unknown test %s", test));
      endcase
      ring_drain();
-@@ -2569,6 +3137,10 @@ module bru_tb;
+@@ -2579,6 +3147,10 @@ module bru_tb;
      end
      $display("%0d output tiles, %0d output beats, %0d tiles not compared, %0d ring words, %0d cycles",
               out_tiles_run, out_beats, unchecked_tiles, ring.words_driven, cycle);

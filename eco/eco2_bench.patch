@@ -187,7 +187,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
          prev_out_waiting = 1'b0;
        end
        edges_since_fall++;
-@@ -2954,6 +2987,318 @@ module bru_tb;
+@@ -2964,6 +2997,318 @@ module bru_tb;
      end
    endtask
  
@@ -506,7 +506,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
    // MAIN
    initial begin
      int ring_half_ps;
-@@ -3067,6 +3412,11 @@ module bru_tb;
+@@ -3077,6 +3422,11 @@ module bru_tb;
      valid_gaps = 0;
      watch_ready = 1'b0;
      ready_highs = 0;
@@ -518,7 +518,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      ring_check_on = 1'b0;
      ring_expected_known = 1'b0;
      for (int i = 0; i < TILES_MAX; i++) begin
-@@ -3077,6 +3427,7 @@ module bru_tb;
+@@ -3087,6 +3437,7 @@ module bru_tb;
      ring = new();
      setup = new(ring, history);
      tile_flag = new();
@@ -526,7 +526,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
      setup.margin_ns = 2.0 * ring_period_ns + 16.0 * clk_period_ns;
      tile_size = 16;
      foreach (params[i]) begin
-@@ -3088,6 +3439,9 @@ module bru_tb;
+@@ -3098,6 +3449,9 @@ module bru_tb;
      if (tile_flag_self_test() != 0) begin
        fail($sformatf("start-of-tile flag self-test: %0d cases wrong", tile_flag_self_test()));
      end
@@ -536,7 +536,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
  
      case (test)
        "workload": timeout_cycles = 300000;
-@@ -3095,6 +3449,7 @@ module bru_tb;
+@@ -3105,6 +3459,7 @@ module bru_tb;
        "framing":  timeout_cycles = 2000000;
        "halt":     timeout_cycles = 1600000;
        "tile_start": timeout_cycles = 900000;
@@ -544,7 +544,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    timeout_cycles = 300000;
      endcase
  
-@@ -3128,6 +3483,7 @@ module bru_tb;
+@@ -3138,6 +3493,7 @@ module bru_tb;
        "weights":  run_weights();
        "extremes": run_extremes();
        "tile_start": run_tile_start();
@@ -552,7 +552,7 @@ diff --git a/tb/bru_tb.sv b/tb/bru_tb.sv
        default:    fail($sformatf("unknown test %s", test));
      endcase
      ring_drain();
-@@ -3141,6 +3497,9 @@ module bru_tb;
+@@ -3151,6 +3507,9 @@ module bru_tb;
               one_beat_tiles, longest_first_wait);
      $display("%0d layer beats held behind an early tlast, %0d output beats taken in the cycle after a halt's edge",
               held_beats, halt_edge_beats);

@@ -2239,8 +2239,9 @@ module bru_tb;
   endtask
 
   // RESTART WORD WHILE TILES STREAM
-  // Outside a halt, CLEAR with ENABLE low stops the block and discards every held tile: guide tile 2 in the network,
-  // the map of tile 1 and layer tile 1 in flight. The sink holds a beat of tile 1, which must wait through the
+  // A word with ENABLE low and no CLEAR, sent while layer tile 0 streams, must keep every held tile. Outside a halt,
+  // CLEAR with ENABLE low stops the block and discards every held tile: guide tile 2 in the network, the map of
+  // tile 1 and layer tile 1 in flight. The sink holds a beat of tile 1, which must wait through the
   // clear with BUSY high and leave BUSY low once taken. The sources then restart at tile 1 and every tile compares.
   task automatic stop_while_streaming();
     logic [15:0] reply;
@@ -2256,6 +2257,15 @@ module bru_tb;
     end
     layer_push_short(1500);
     layer_push_short(3000);
+
+    // ENABLE low without CLEAR keeps every held tile
+    wait (layer_tiles == tile_mark && layer_count > 300);
+    control_write(16'h0000);
+    wait_landed();
+    wait_cycles(200);
+    control_write(16'h0001);
+    wait_landed();
+
     wait (layer_tiles == tile_mark + 1 && layer_count > 600);
     hold_output();
     control_write(16'h0002);
