@@ -35,8 +35,8 @@ logic (22 further draws were set aside by the sign-off command's rule and redraw
      - each reset alone in mid-traffic at its minimum length, the core reset stepped one clock at a time across a ring-to-core transfer, the ring reset at every word of a passing and an own packet, an access in the first cycle after each reset, the stale-word case of R20, both resets together (R4, R5, R11, R20; two seeds)
      - 213k
    * - ``test=framing``
-     - early, late and missing ``tlast`` on both streams, the halt and the restart, a core reset in mid-tile and a restart with pairing checked (R6, R19); then the halt cases: control words with ``ENABLE`` set swept a cycle at a time across the halt's edge and sent thousands of cycles into a halt, routine ``CLEAR`` writes across a halt, a stale guide tile behind a missing layer ``tlast``, and a beat in mid-tile or an ``out_tlast`` beat that waits through the halt or is taken 2, 3 or 4 edges after the beat that missed its ``tlast``
-     - 810k
+     - early, late and missing ``tlast`` on both streams, the halt and the restart, a core reset in mid-tile and a restart with pairing checked (R6, R19); then the halt cases: control words with ``ENABLE`` set swept a cycle at a time across the halt's edge and sent thousands of cycles into a halt, routine ``CLEAR`` writes across a halt, a stale guide tile behind a missing layer ``tlast``, a beat in mid-tile or an ``out_tlast`` beat that waits through the halt or is taken 2, 3 or 4 edges after the beat that missed its ``tlast``, and the restart word's clear (below)
+     - 1,004k
    * - ``test=lead``
      - layer stream offered before the guide stream after reset and in steady state,      1 guide source two tiles ahead, ``L4`` waiting on a full map buffer, one-beat layer tiles behind an early ``tlast`` (R1, R2)
      - 24k
@@ -49,6 +49,31 @@ logic (22 further draws were set aside by the sign-off command's rule and redraw
    * - ``test=extremes``
      - all -128 and +127 weights and inputs, shift 0 and 31, bias extremes, exact halves, INT8 and blend saturation, negative gains and map weights, edge clamping
      - 190k
+
+A control word with ``CLEAR`` set and ``ENABLE`` clear clears the block as a halt does, in a halt and outside one.
+The bench takes such a word outside a halt as a clear at an unknown edge before the word has surely landed. Output
+beats taken until then are compared in order, so the sink may see any prefix of the tile in flight, and from then on
+both readies must stay low and only a beat that was presented may still leave, until ``ENABLE`` is sent. Three halt
+cases exercise it, each also alone with ``+test=halt +case=NAME``:
+
+* ``repeat``: a halt, the restart, and while the restarted tile streams with output stalls a second restart as on a
+  stale status read (sources reset, ``0x0002``, sources started at the oldest tile whose ``out_tlast`` beat was not
+  taken, ``0x0001``). The two tiles after it are compared.
+* ``stop``: first ``0x0000`` while layer tile 0 streams, which must keep every held tile, then ``0x0002`` while
+  guide tile 2 is in the network and layer tile 1 streams, with a beat of tile 1 held at
+  the output. ``ENABLE`` must read 0 and ``BUSY`` 1 while the beat waits, ``BUSY`` 0 once it is taken, and the two
+  tiles after the restart at tile 1 are compared.
+* ``clear_edge``: ``0x0002`` aimed so that it lands 1 or 2, 2 or 3, and 3 or 4 edges after the beat that missed its
+  ``tlast``, whose halt's edge is 2 edges after it. ``HALTED`` must stay set in the first step and be cleared in the
+  last. The landing edges follow the specification's crossing latency. The word is sent on a ring edge that puts
+  the beat on an edge with ``guide_tready`` high, since the ready is high only on every other edge while the last
+  beat of a guide tile is held back, and the step fails if the beat is taken on another edge.
+
+On the RTL without the restart's clear, ``repeat`` and ``stop`` fail (a layer ready high, and beats leaving the
+output, after the word has landed) in the base bench and in the benches of ECO 1, the low-power build, ECO 2 and the
+two-bank derivative. ``clear_edge`` passes there too, because the halt alone already keeps ``HALTED`` on those edges.
+The first step of ``stop`` fails on a restart clear that ignores ``CLEAR`` (a pixel of tile 0 differs), which neither
+the framing nor the ring run saw before.
 
 Where the specification leaves the order free (a weight write against a running tile), the bench checks only what
 it fixes. The sign-off command also runs the bench on the synthesized and the final netlists from three random start
