@@ -969,3 +969,11 @@ the pictures' scripts and ``checks/eco_wiring.py``) stay in the tree outside the
 Release 1.0's pins had been placed by rule at its first layout, and a layout of a new netlist places them elsewhere.
 Every layout in release 1.0's outline therefore copies the pins from release 1.0's released abstract, which the SoC
 floorplan holds, and every abstract stays byte for byte as released.
+
+Result
+   The seven layouts meet every target (run ``release 3.1``, with the figures of the README's table). The
+   ``Result`` paragraphs of the sections above give each configuration's figures at its first sign-off, on the layouts
+   before this change. Three layout passes decided something (run record ``halt layouts``): release 1.0's pins are
+   copied from its released abstract, the scan stitch moves the ``ring_clk`` branches where the chain cuts need it,
+   and the compact derivative's SRAM gates take a buffered feed each, which brought its clock-path slew from 78.3 ps
+   to 55.5 ps at SS. The restart's flush joined the shift constraints' hold exception.

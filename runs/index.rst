@@ -470,3 +470,23 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,952.9
      - ``38_release_3_0.rst``
+   * - halt layouts
+     - ``80b3a4e``
+     - routed, all seven configurations; release 1.0's pins from its abstract, compact stitch and clock feed mended
+     - +20.9 to +40.1 (flow)
+     - 0
+     - +5.7 to +10.4 (flow)
+     - 0 to 74 tracks at global route's last report
+     - 0
+     - 6,143.3 to 6,944.2
+     - ``39_halt_layouts.rst``
+   * - halt sign-off
+     - ``e8448ec``
+     - sign-off command with ``--record`` in three parts a configuration (coverage, mutants, gate-level runs and faults left to the release)
+     - +22.9 to +53.0
+     - 0
+     - +9.4 to +11.2
+     - as above
+     - 0
+     - 6,143.3 to 6,944.2
+     - ``40_halt_signoff.rst``
