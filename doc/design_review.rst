@@ -904,8 +904,9 @@ reading, H3 to H15 here). Bench runs are named by their plusargs.
        the previous tile's map.
      - high
      - A control word with ``CLEAR`` = 1 and ``ENABLE`` = 0 clears the block as a halt does, so a second restart is
-       harmless. The specification gives the age at which a status read shows a control write.
-     - the bench's halt runs where they repeat the restart; by reading otherwise
+       harmless. The specification gives the age at which a status read shows a control write, and the restart
+       starts the sources only once a read shows the restart word's effect.
+     - the bench's halt cases ``repeat`` and ``stop``
    * - H4
      - A guide source that lags sends guide tile ``n`` after layer tile ``n - 1`` has drained. ``BUSY`` reads 0, the
        reload writes ``ENABLE`` = 0 and loads, and tile ``n`` runs on the new weights.
@@ -924,7 +925,7 @@ reading, H3 to H15 here). Bench runs are named by their plusargs.
      - No control word clears the sticky flags while ``ENABLE`` stays low.
      - low
      - ``0x0002`` is defined at any time. Outside a halt it stops the block and discards every held tile.
-     - by reading
+     - the bench's halt case ``stop``
    * - H7
      - A ring reset during the restart cuts one of its two writes, and repeating the restart was the double restart
        of H3.
@@ -948,7 +949,7 @@ reading, H3 to H15 here). Bench runs are named by their plusargs.
      - A halt on the edge on which ``0x0002`` reaches ``CTRL``.
      - low
      - ``HALTED`` stays set and the halt goes on, as for any event in the cycle of a clear.
-     - by reading
+     - the bench's halt case ``clear_edge``
    * - H11
      - "Until the restart" could end at the first or at the second write of the restart.
      - low
