@@ -563,8 +563,8 @@ gates pass the clock while ``scan_en`` is high. In functional mode ``scan_en`` i
 In shift, ``clk`` and ``ring_clk`` come from one tester waveform: both rise at 0 ns and fall at 5 ns of each 10 ns
 period, with no offset between the two pins beyond the tester's own skew. Two chains pass from ``clk`` flops to
 ``ring_clk`` flops and back, each time through a lockup latch that is open while its launching clock is low, so the
-capturing flop sees a bit held for half a period. The compact derivative stitches its chains by clock branch, so one
-chain (chain 3) passes to ``ring_clk`` flops and back, through two such latches. The shift timing is signed off with the two clocks related this way;
-driving them at another phase (a quarter period apart, for example) is outside it. ``scan_in`` is driven at most
+capturing flop sees a bit held for half a period. The compact derivative, release 2.3 and the two-bank derivative
+stitch their chains by clock branch, so one chain passes to ``ring_clk`` flops and back, through two such latches. The
+shift timing is signed off with the two clocks related this way; driving them at another phase (a quarter period apart, for example) is outside it. ``scan_in`` is driven at most
 2.0 ns after a rising edge, and ``scan_out`` is sampled 2.0 ns before the next one, as in the scan shift budget of the
 plan.
