@@ -2310,7 +2310,8 @@ module bru_tb;
   // one that takes it, whose halt's edge is two edges later. With ahead 1 the word lands before or on the halt's
   // edge and HALTED must stay set, with ahead 3 it lands after it and ends the halt, and ahead 2 may do either.
   // While the source holds the last beat, guide_tready is high on every other edge, so the word goes out on the
-  // first ring_clk edge that puts the aimed edge on a high one.
+  // first ring_clk edge that puts the aimed edge on a high one. At 833 ps a ring cycle is 6.0024 clk cycles, so the
+  // parity of that edge changes only about every 420 ring cycles, and the search allows 1000.
   int     aim_ahead;
   bit     aim_pending;
   int     aim_tries;
@@ -2328,8 +2329,8 @@ module bru_tb;
     take = first + (2 - aim_ahead) * clk_period_ns;
     edges = $rtoi((take - guide_ready_edge) / clk_period_ns + 0.5);
     aim_tries++;
-    if ((guide_ready_seen ^ (edges % 2 == 1)) || aim_tries > 8) begin
-      if (aim_tries > 8) begin
+    if ((guide_ready_seen ^ (edges % 2 == 1)) || aim_tries > 1000) begin
+      if (aim_tries > 1000) begin
         fail("no ring_clk edge put the beat without tlast on an edge with guide_tready high");
       end
       control_write(16'h0002);
