@@ -7,7 +7,11 @@ Release 3.1
 Release 3.1 mends the halt and the restart in every configuration: releases 1.0, 1.1, 2.0, 2.1, 2.2, 2.3 and 3.0
 are synthesized and laid out again from the mended RTL with their own scripts and settings, and signed off again
 (run records ``halt layouts``, ``halt sign-off`` and ``release 3.1``). Releases 1.1 and 2.3 are layouts of their own
-from their patched RTL in place of ECOs on the databases of release 1.0 and of the compact derivative.
+from their patched RTL in place of ECOs on the databases of release 1.0 and of the compact derivative. ``make
+release`` from a clean checkout of ``9f9bd3c`` gave ``SIGNOFF PASS`` under the release bars on five configurations
+and passed every project check; the grade's run, killed by the out-of-memory handler, and the two-bank derivative's,
+whose planted-fault check refused a patch without its first line, gave ``SIGNOFF PASS`` when run again in the same
+clone, the latter on commit ``4944031``, tagged ``v3.1`` (``runs/41_release_3_1.rst``).
 
 What changes for software
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,6 +8,60 @@ from the specification's formulas, and checks itself on hand-worked cases at the
 forwarding in every ring cycle, holds the output stream to the AXI4-Stream rules, and checks every status reply
 against the window of values that the specification allows.
 
+Results in release 3.1
+----------------------
+
+In run ``release 3.1`` every configuration's bench passed on the RTL and, from three random starts and from all ones,
+on the synthesized and the final netlists. Coverage is of the RTL's lines and branches, mutants are caught over all
+modules and in control logic, and planted faults are those that the configuration lists. The survivors are the ones
+named in the sections below: ``bru_map_fetch.sv:98`` (``:99`` in the clock-gated copies, answered by
+``make proof-map-fetch``), ``bru_sram_256x32.sv:18`` (``make proof-sram-gate``), the grade's ``bru_param_table.sv:24``
+and the two-bank derivative's inverted clock at one parameter entry's gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - coverage, lines / branches
+     - mutants, all / control
+     - bench
+     - planted faults
+   * - release 1.0
+     - 99.3% / 98.8%
+     - 29 of 30 / 20 of 20
+     - pass, 15 items
+     - n/a
+   * - release 1.1
+     - 99.3% / 98.8%
+     - 29 of 30 / 20 of 20
+     - pass, 16 items
+     - n/a
+   * - 1.2 GHz grade
+     - 99.3% / 98.8%
+     - 30 of 30 / 19 of 20
+     - pass, 16 items
+     - n/a
+   * - low-power build
+     - 99.3% / 98.7%
+     - 28 of 30 / 20 of 20
+     - pass, 16 items
+     - n/a
+   * - compact derivative
+     - 99.3% / 98.7%
+     - 28 of 30 / 20 of 20
+     - pass, 16 items
+     - n/a
+   * - release 2.3
+     - 99.3% / 98.7%
+     - 28 of 30 / 20 of 20
+     - pass, 16 items
+     - pass (3)
+   * - two-bank derivative
+     - 100.0% / 100.0%
+     - 27 of 30 / 20 of 20
+     - pass, 16 items
+     - pass (4)
+
 Bench runs
 ----------
 

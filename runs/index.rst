@@ -490,3 +490,13 @@ tracks, DRC counts the router's markers, and area is standard-cell area in um2 w
      - 0
      - 6,143.3 to 6,944.2
      - ``40_halt_signoff.rst``
+   * - release 3.1
+     - ``9f9bd3c``, ``4944031``
+     - clean checkout, ``make release`` of the seven levels, three side by side: five SIGNOFF PASS; the grade (killed by the out-of-memory handler) and the two-bank derivative (a fault patch without its first line) passed when run again in the same clone
+     - +22.9 to +53.0
+     - 0
+     - +9.4 to +11.2
+     - as ``halt layouts``
+     - 0
+     - 6,143.3 to 6,944.2
+     - ``41_release_3_1.rst``
