@@ -909,10 +909,12 @@ reading, H3 to H15 here). Bench runs are named by their plusargs.
      - the bench's halt cases ``repeat`` and ``stop``
    * - H4
      - A guide source that lags sends guide tile ``n`` after layer tile ``n - 1`` has drained. ``BUSY`` reads 0, the
-       reload writes ``ENABLE`` = 0 and loads, and tile ``n`` runs on the new weights.
+       reload writes ``ENABLE`` = 0 and loads, and tile ``n`` runs on the new weights. A read sent just after the
+       guide tile's last beat can return a sample older than that beat, with the same result.
      - medium
-     - The reload waits for the guide source's last beat before it polls ``BUSY``, and the specification says that a
-       guide tile counts in ``BUSY`` only from its last beat.
+     - The reload waits for the guide source's last beat, then polls ``BUSY`` with reads sent at least 14
+       ``ring_clk`` cycles after that beat was taken, the age at which the specification says a read shows a beat
+       taken at a stream port. A guide tile counts in ``BUSY`` only from its last beat.
      - by reading
    * - H5
      - A halt during the reload or during a bank switch: the sequences poll ``BUSY`` or ``STATUS1`` and never look at

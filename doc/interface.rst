@@ -111,9 +111,9 @@ Tile parity (ECO 2)
 
    Relation to ``STATUS.TILES``: ``TILES`` counts the same taken ``out_tlast`` beats, modulo 256. Bit 31 therefore
    equals ``TILES[0]`` of a status sample taken between the taken ``out_tlast`` beat of tile ``n - 1`` and the first
-   taken beat of tile ``n``. Since a status read returns a sample up to 12 ``ring_clk`` cycles old, a read qualifies
-   only if it leaves the block at least 12 ``ring_clk`` cycles after that ``out_tlast`` beat was taken and the sink
-   has taken no beat of tile ``n`` by then. A core reset clears both; a ring reset changes neither.
+   taken beat of tile ``n``. A read qualifies only if it leaves the block at least 14 ``ring_clk`` cycles after
+   that ``out_tlast`` beat was taken (see Registers) and the sink has taken no beat of tile ``n`` by then. A core
+   reset clears both; a ring reset changes neither.
 
    A core reset clears the parity, so the first tile after it carries bit 31 low whatever its index in the frame.
    The port shows a core reset and a halt alike (a beat with bit 30 that follows no ``out_tlast``), so software must
@@ -324,7 +324,8 @@ the core at most 12 ``ring_clk`` cycles before the placeholder word leaves the b
 side's own and is read as it stands when the placeholder leaves. While the core is in reset every field but
 ``RING_DROPPED`` reads as zero. A status read therefore shows the effect of a control write if it leaves the block
 at least 14 ``ring_clk`` cycles after the write's data word passed it, with no other write for the block still in
-the crossing FIFO. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
+the crossing FIFO, and the effect of a beat taken at a stream port if it leaves the block at least 14 ``ring_clk``
+cycles after the beat was taken. A core reset clears the sticky flags 2 to 5 and 7, and a ring reset clears flag 6.
 
 A control word that the core takes with ``CLEAR`` = 1 clears flags 2 to 5 and 7 that are set when it reaches
 ``CTRL``, including one set after the status read that software acted on. Flag 6 is cleared on the ring side when a
