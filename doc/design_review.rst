@@ -167,8 +167,7 @@ more gap in the specification, E9.
        undefined, so the sink could not tell whether the next beat with bit 30 opens tile ``n`` or ``n+1``.
      - high
      - The restart tile is the oldest whose ``out_tlast`` beat the sink has not taken, and ``TILES`` counts taken
-       ``out_tlast`` beats. A beat with ``out_tlast`` taken in the one cycle after the halt's edge is not counted in
-       ``TILES`` (release 1.0 behaviour, now stated).
+       ``out_tlast`` beats, the one taken in the cycle after the halt's edge included (row H2).
      - ``test=tile_start`` (halt under a waiting ``out_tlast``, ``TILES`` read back)
    * - E4
      - A core reset with a full output FIFO under ``out_tready`` low. The reset text did not list the blender or the
@@ -617,8 +616,7 @@ scripts or its bench. The run ``eco2 trial`` judged the first layout, and ``eco2
        its index, while bit 30 shows no cut tile.
      - high
      - The core reset alone clears the parity, and every taken beat with ``out_tlast`` toggles it, the beat taken in
-       the cycle after the halt's edge included. The interface specification relates it to ``TILES[0]``, which
-       leaves that beat out.
+       the cycle after the halt's edge included. ``TILES`` counts the same beats, so bit 31 equals ``TILES[0]``.
      - the bench's ``test=tile_parity`` (this case, and the last beat taken 1 to 3 edges after the halt's beat); the
        planted fault ``parity_cleared_by_halt``, which the bench catches
    * - spare check on used spares
@@ -662,15 +660,16 @@ scripts or its bench. The run ``eco2 trial`` judged the first layout, and ``eco2
        beats more than ``TILES`` and ``TILES[0]`` equals bit 31 again, so "differ by one until the next core reset"
        is wrong.
      - low
-     - The interface specification gives bit 31 as ``TILES[0]`` XOR the parity of the number of such beats since the
-       core reset.
-     - the bench's model keeps the parity of the beats that ``TILES`` left out, and ``test=tile_parity`` compares
-       bit 31 with ``TILES[0]`` through it (one such beat in the run, so a second halt-cycle beat is not exercised)
+     - ``TILES`` counts every taken ``out_tlast`` beat, the one taken in the cycle after a halt's edge included, so
+       bit 31 equals ``TILES[0]``.
+     - ``test=tile_parity`` compares bit 31 of each tile's first beat after a ``STATUS.TILES`` read with ``TILES[0]``
+       (at least 8 such tiles, the halt cases included, with one beat taken in the cycle after a halt's edge), so
+       two halts with such a beat are not exercised
    * - Y5
      - A status read returns a sample up to 12 ``ring_clk`` cycles (about 66 ``clk`` cycles) old. A read that leaves
        between tile ``n - 1``'s last beat and tile ``n``'s first beat can return a sample from before that last beat.
      - medium
-     - The specification ties the relation to the sample: a read qualifies only if it leaves at least 12 ``ring_clk``
+     - The specification ties the relation to the sample: a read qualifies only if it leaves at least 14 ``ring_clk``
        cycles after the last beat and before tile ``n``'s first beat is taken.
      - the bench reads ``STATUS`` only while the output is quiet
    * - Y6
